@@ -1,0 +1,178 @@
+Ioran-PSF plan
+==============
+
+Ioran-PSF is the point-spread synthesizer of the projector's light-steering processor. For each color plane it scatters every steering-region intensity through that region's measured 16 x 16-tap kernel into a 480 x 270 illumination map on an 8-pixel region pitch, so every pixel away from the top and left edges sums four overlapping kernels. It runs at 1.0625 GHz (941.18 ps) on ASAP7 and is built as one hardened tile (psf_tile), placed 16 times, under a top level (psf_top) that holds the control, the spine logic and eight SRAM macros. What the block does at its ports is specified in the interface note. This note gives how it is built and why the sizes and margins are what they are.
+
+Figures marked "estimate" are planning figures. The runs that replace them are listed in ``runs/README.rst``.
+
+Data flow
+---------
+
+- Region words enter at the west edge, four regions a word. The top splits each word into regions, looks up the kernel slot and issues one region every 4 cycles.
+- Each region is processed in a slot of 4 beats. A beat's intensity, column and phase are broadcast down the spine to all 16 tiles, which receive it in the same cycle.
+- Tile r owns kernel row r. In beat c of region j, its lane l multiplies the intensity by tap 4c+l and adds the product into map column 8j+4c+l of its accumulation register file. Tile r therefore builds map row 8i+r of region row i.
+- Tiles 0 to 7 finish map rows 8i to 8i+7. Their retired sums are rounded, saturated and packed into output words, two columns of eight rows each, and leave at the east edge.
+- Tiles 8 to 15 build the upper half of the next band (map rows 8i+8 to 8i+15). Their partial sums go to a ping-pong line buffer in the spine and come back one region row later as the seeds of tiles 0 to 7.
+
+Tile
+----
+
+Pipeline
+~~~~~~~~
+
+Counting advancing edges from a beat at the tile's broadcast pins in cycle t:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - stage
+     - cycle
+     - work
+   * - S0
+     - end of t
+     - broadcast registered inside the tile; a swap beat exchanges the kernel copies
+   * - S1
+     - t+1
+     - tap select, first multiply stage, register-file read of the four lane entries, bypass from S3
+   * - S2
+     - t+2
+     - second multiply stage and rounding to 22 bits
+   * - S3
+     - t+3
+     - 24-bit add and write-back (the accumulate loop)
+   * - S4
+     - t+4
+     - retire read of two entries, seed write of two entries, retired sums registered to the tile outputs
+
+The seed for a beat arrives at the tile pins in cycle t+3 and is written at the end of t+4. The retired sums are at the tile pins in cycle t+5.
+
+Accumulation register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- N entries of 24 bits, entry = column mod N, N a multiple of 8 between 24 and 48 (N divides 480, so the modulo of a column equals that of its group taken modulo 60). Trial synthesis fixes N.
+- Six read ports (four lane reads, two retire reads) and six write ports (four lane writes, two seed writes), built from scan flops and multiplexers only, with no latch and no timing exception.
+- Each entry is one register group behind its own clock gate, enabled by the advance and any write that hits it. The write select drives the D pins.
+- The lanes read in S1, two cycles before the add, so the N-to-1 read multiplexers are out of the loop. Region j in beat c reads the columns that region j-1 writes in beat c+2, and that write is in S3 exactly when the read is in S1. The bypass gives S2 the new sum, so it is taken on every region that follows another without a bubble. After a bubble slot the array is already current. The accumulate loop is therefore the adder, the bypass multiplexer into the S2 read register and the write select into the entry.
+- During region j the tile seeds group j+2 (two entries a beat) and retires group j (two entries a beat) at the fixed stage S4, whatever slots follow. The live window is groups j-1 to j+2. With N = 24, group j+2 shares entries with group j-1, which was retired one slot earlier, so every N from 24 up works.
+- Columns 480 to 487 fall off the map. They alias entries 0 to 7, which by then hold the next row's seeds, so lane writes to them are disabled.
+
+Kernel row buffer
+~~~~~~~~~~~~~~~~~
+
+Two 192-bit copies of the tile's kernel row. The kernel loader writes the shadow copy in 64-bit pieces, and the swap flag on the first beat of a slot exchanges the copies as that beat is captured.
+
+Top
+---
+
+- Region input. A register at the west pins and a two-word skid buffer. rgn_ready is registered, so one more word can arrive after the block stops taking them.
+- Unpacker and zone lookup. Applies the input rules of the interface note and looks the slot up in a copy of the zone table taken with every plane-start word.
+- Issue control. Issues whole slots of 4 beats. A slot is a bubble when no region is ready or its kernel is not loaded.
+- Broadcast. Intensity, column, phase and flags travel down the spine through registered stages and reach all 16 tiles in the same cycle, at most 6 register stages after the input pin register.
+- Kernel loader. Loads the kernel of every new slot, and of the first word of every plane, from the four kernel SRAMs in parallel into the tiles' shadow copies. It looks one word ahead, so a zone change on every word costs no bubble. It is not frozen by the advance.
+- Line-buffer controller. Writes the retired partial sums of tiles 8 to 15 and reads the seeds of tiles 0 to 7, 384 bits a cycle each way.
+- Output. Rounds and saturates the 16 retired sums of tiles 0 to 7, packs them into a 256-bit word and sends it through a skid buffer to the east pins.
+- Control. AXI4-Lite slave and registers on cfg_clk, status bits and counters in the core domain.
+- Clock divider, clock mux, reset synchronizers and test control, each behind its own wrapper.
+
+Flow control
+~~~~~~~~~~~~
+
+The only backpressure is ill_ready. The output skid buffer derives an advance from its fill level. The advance is registered and sent with one fixed latency K to every engine register of the top and to every tile, which then freeze in the same cycle through their clock gates. ill_ready is seen one cycle late and the advance takes K more edges, so the skid buffer holds at least K+2 words beyond the output register.
+
+A macro's read data are valid for one cycle only. An engine SRAM read is therefore issued only at an edge that is followed by an advancing edge, using the advance one stage early. The kernel loader and the kernel window are outside the frozen engine.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - kernel store
+     - fakeram_256x128
+     - 4
+     - SRAM k holds kernel rows 4k to 4k+3 of all 36 slots, 6 words a slot at address 6s+b
+   * - line buffer
+     - fakeram7_256x256 and fakeram_256x128
+     - 2 banks of one each
+     - one bank word is 384 bits, 16 partial sums of 24 bits (8 tiles by 2 columns)
+
+All are single-port and clocked by core_clk. The kernel SRAMs are shared between the loader and AXI accesses. An AXI write of 32 bits is a read-modify-write of the 128-bit word because the macro has no write mask.
+
+Word w of region row i (columns 2w and 2w+1) is stored in bank w mod 2 at address 128*(i mod 2) + w/2. In every cycle one bank is written and the other is read, because the seed read and the retire write of a slot are an odd number of cycles apart and bubbles come in whole slots. The row bit of the address keeps the previous row until it is read.
+
+We use our own behavioural models of the macros, because the shipped ones OR new data into old. Read data are valid for one cycle after a read edge and unknown otherwise.
+
+Clocks, resets and test
+-----------------------
+
+- core_clk is the only clock input, at the middle of the south edge, so the tree root sits at the centre of the spine.
+- cfg_clk (531.25 MHz) is divided by two at the clock root and passes the test-mode clock mux, on whose output the SDC defines it as a generated clock. It is forwarded on the west pin cfg_clk, and the AXI4-Lite ports are timed against it there.
+- The clocks are synchronous, so paths between them are one-cycle paths. A core-domain event can last one core cycle and fall between cfg edges, so status bits and counters are core-domain levels that the AXI read path samples. A cfg-domain request is taken exactly once by the core side, in a core cycle that ends on a cfg edge. Kernel-window read data are held in a core-domain register until the cfg side takes them.
+- Each reset is asserted asynchronously and released through a three-stage synchronizer. Every other register is reset synchronously from the synchronizer output, because the scan flops of ASAP7 have no asynchronous reset, and because a reset that acts only at a clock edge cannot disturb an SRAM write inside its setup window. The synchronizer outputs also gate the ready and valid outputs low without a clock.
+- The divider is reset only while both resets are asserted.
+- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through tile k and a segment of the top. test_mode selects core_clk for the cfg domain and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
+- Every register is a scan flop behind an integrated clock gate, except the first stages of the reset synchronizers.
+
+Levels, modes and corners
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - names
+   * - levels
+     - psf_tile (hardened, 16 copies), psf_top (the block)
+   * - clocks
+     - core_clk, cfg_clk
+   * - modes
+     - func (test_mode 0, scan_en 0), shift (test_mode 1, scan_en 1, core_clk 10 ns)
+   * - corners
+     - SS (0.63 V, 100 C) for setup and hold, FF for hold, TT for power
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square at 52% utilization. With about 0.12 um2 a cell once repair and clock buffers are in (estimate), a tile of 26,000 cells needs 3,120 um2 of cells and a core of 6,000 um2, which is 77.5 um on a side. All tile pins are on the edge that faces the spine. Tiles route M1 to M5, with M1 and M2 rails and M5 straps as their supply pins.
+
+Top
+~~~
+
+- Two rows of eight tiles. The lower row (tiles 0 to 7, west to east) is placed R0 and the upper row (tiles 8 to 15) MX, so tile r+8 sits above tile r and every tile's pins face the spine. Channels between tiles are at most 10 um.
+- The spine between the rows is about 45 um tall. The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds.
+- With a 78 um tile (estimate), the die is 8 x 78 + 7 x 10 + 8 = 702 um wide and 2 x 78 + 45 + 4 = 205 um tall, an aspect of 3.4 against the target of 7:2.
+- The top logic lies in the spine beside the macros: input, AXI and control at the west end, output packing at the east end, and each column's broadcast, seed and retire registers beside that column.
+- Layers: top signals route up to M7 and cross the tiles on M6 and M7. M8 and M9 carry the top's power mesh. West and east pins use M4 and M6, south pins M5 and M7.
+- Power: an M8 and M9 mesh with via stacks to the tiles' M5 straps, to the spine grid and, through M6 straps, to the SRAMs' supply pins. Supply bumps are assumed on a 40 um pitch on M9 and given to sign-off as sources. The static-drop limit of 3% per rail is split 1% to the tile and 2% to the top, since their drops add.
+
+Clock tree
+~~~~~~~~~~
+
+- At the top, a built H-tree runs from the root at the centre of the spine to eight column taps, each feeding its two tile clock pins and the spine registers and SRAMs of that column. The trunk runs east and west on M6 with double width and spacing, with risers on M7. Inside the tile, horizontal clock wires use M4 and vertical ones M5.
+- core_clk budget: 595 ps from the block pin to any flop, made of at most 350 ps from the top pin to a tile pin and at most 180 ps inside the tile, with 100 ps of skew over both levels.
+- The tile's insertion delay is held to a window of about 150 plus or minus 15 ps, taken from its routed abstract. Each column's spine registers and SRAM clock pins are built to the tap time plus that window, because otherwise they clock 100 ps or more ahead of the tile flops and every tile input needs hold buffers.
+- cfg_clk: about 100 ps to the root, 100 ps through the divider and the test mux, 110 ps of wire to the west end and 75 ps for one buffer level and the clock gates, which is about 385 ps against 420 ps, with 80 ps of skew.
+
+Timing budgets
+--------------
+
+- Usable period for a register-to-register path at SS: 941 ps less 30 ps of setup uncertainty, 5% derate on the data path and the clock-to-output and setup of the flops leaves about 820 ps of logic and wire (estimate).
+- Accumulate loop: 24-bit add, bypass multiplexer and six-way write select, estimated at 350 ps in LVT.
+- Region input: 941 less the 376 ps input delay leaves 565 ps inside for the input pin register. Illumination output: 471 ps from the clock to the pin. AXI4-Lite: 847 ps each way of the 1,882 ps cfg_clk period, leaving 1,035 ps inside. ill_ready reaches the output register's enable and the skid pop within its 471 ps.
+- Broadcast: the longest hop between broadcast registers is about 240 um, which fits a cycle on M6 with one repeater level. The stage count is the same for every tile.
+- Line buffer: the 384-bit write and read paths converge on the central macros from up to 360 um away. Each column has a register beside it and the bank has one beside its pins.
+- The SRAMs' clock-to-output (218 ps) carries a 10% derate because they have only a typical view. Their read data are registered right at the macro.
+- SLVT cells are at most 25% of the cells at each level. Flops and clock buffers are LVT.
+
+Size
+----
+
+The tile is planned at about 26,000 cells and the top at about 14,000 of its own (estimates). The register file moves the tile's size most. Trial synthesis counts the cells for N = 24, 32, 40 and 48, and N is set to come nearest the plan. The counts are recorded in the runs.
