@@ -219,7 +219,7 @@ These lengths cover the synchronizers, the registered reset of each tile, the lo
 Registers
 ---------
 
-The AXI4-Lite slave handles one transaction at a time. A write needs its address and its data, in either order or together, and answers on B. A read answers on R. Unmapped addresses answer SLVERR (read data 0), and so do writes to read-only registers, which have no effect. wstrb selects bytes in every writable register and in the kernel window.
+The AXI4-Lite slave handles one transaction at a time. A write needs its address and its data, in either order or together, and answers on B. A read answers on R. Address bits 1:0 are ignored. Unmapped addresses answer SLVERR (read data 0), and so do writes to read-only registers, which have no effect. A write to STATUS answers OKAY. wstrb selects bytes in every writable register and in the kernel window, so CTRL.ENABLE is written through wstrb[0] and the STATUS sticky bits through wstrb[1]. A zone-table write is judged on the 32-bit value after the byte merge.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Requests that meet
    * - CTRL write during a plane
      - ENABLE applies at the next plane boundary. A plane in flight is finished.
    * - W1C of a sticky bit and a new error of that kind in one cycle
-     - The bit stays set.
+     - The bit stays set. The clear acts in the second core cycle after the edge at which s_axi_bvalid rises, and an error raised in that cycle or the one before keeps its bit.
    * - kernel-window access and a core reset
      - SLVERR, as above.
    * - kernel-window access and a cfg reset

@@ -53,7 +53,7 @@ Accumulation register file
 - N entries of 24 bits, entry = column mod N, N a multiple of 8 between 24 and 48 (N divides 480, so the modulo of a column equals that of its group taken modulo 60). Trial synthesis fixes N.
 - Six read ports (four lane reads, two retire reads) and six write ports (four lane writes, two seed writes), built from scan flops and multiplexers only, with no latch and no timing exception.
 - Each entry is one register group behind its own clock gate, enabled by the advance and any write that hits it. The write select drives the D pins.
-- The lanes read in S1, two cycles before the add, so the N-to-1 read multiplexers are out of the loop. Region j in beat c reads the columns that region j-1 writes in beat c+2, and that write is in S3 exactly when the read is in S1. The bypass gives S2 the new sum, so it is taken on every region that follows another without a bubble. After a bubble slot the array is already current. The accumulate loop is therefore the adder, the bypass multiplexer into the S2 read register and the write select into the entry.
+- The lanes read in S1, two cycles before the add, so the N-to-1 read multiplexers are out of the loop. Region j in beat c reads the columns that region j-1 writes in beat c+2, and that write is in S3 exactly when the read is in S1. The bypass gives S2 the new sum, so it is taken on every region that follows another without a bubble. After a bubble the array is already current. The accumulate loop is therefore the adder, the bypass multiplexer into the S2 read register and the write select into the entry.
 - During region j the tile seeds group j+2 (two entries a beat) and retires group j (two entries a beat) at the fixed stage S4, whatever slots follow. The live window is groups j-1 to j+2. With N = 24, group j+2 shares entries with group j-1, which was retired one slot earlier, so every N from 24 up works.
 - Columns 480 to 487 fall off the map. They alias entries 0 to 7, which by then hold the next row's seeds, so lane writes to them are disabled.
 
@@ -67,7 +67,7 @@ Top
 
 - Region input. A register at the west pins and a two-word skid buffer. rgn_ready is registered, so one more word can arrive after the block stops taking them.
 - Unpacker and zone lookup. Applies the input rules of the interface note and looks the slot up in a copy of the zone table taken with every plane-start word.
-- Issue control. Issues whole slots of 4 beats. A slot is a bubble when no region is ready or its kernel is not loaded.
+- Issue control. Issues whole slots of 4 beats. When no region is ready or its kernel is not loaded, it issues a bubble of 2 beats and looks again. Bubbles of 2 beats keep the wait for the next slot to at most one cycle, which holds the broadcast within 6 stages of the input pin register.
 - Broadcast. Intensity, column, phase and flags travel down the spine through registered stages and reach all 16 tiles in the same cycle, at most 6 register stages after the input pin register.
 - Kernel loader. Loads the kernel of every new slot, and of the first word of every plane, from the four kernel SRAMs in parallel into the tiles' shadow copies. It looks one word ahead, so a zone change on every word costs no bubble. It is not frozen by the advance.
 - Line-buffer controller. Writes the retired partial sums of tiles 8 to 15 and reads the seeds of tiles 0 to 7, 384 bits a cycle each way.
@@ -103,7 +103,7 @@ Memories
 
 All are single-port and clocked by core_clk. The kernel SRAMs are shared between the loader and AXI accesses. An AXI write of 32 bits is a read-modify-write of the 128-bit word because the macro has no write mask.
 
-Word w of region row i (columns 2w and 2w+1) is stored in bank w mod 2 at address 128*(i mod 2) + w/2. In every cycle one bank is written and the other is read, because the seed read and the retire write of a slot are an odd number of cycles apart and bubbles come in whole slots. The row bit of the address keeps the previous row until it is read.
+Word w of region row i (columns 2w and 2w+1) is stored in bank w mod 2 at address 128*(i mod 2) + w/2. In every cycle one bank is written and the other is read, because the seed read and the retire write of a slot are 7 beats apart and every bubble has an even number of beats, so the two always fall on beats of opposite parity. The row bit of the address keeps the previous row until it is read.
 
 We use our own behavioural models of the macros, because the shipped ones OR new data into old. Read data are valid for one cycle after a read edge and unknown otherwise.
 

@@ -1,0 +1,429 @@
+// Kernel loader and kernel-window arbiter of the four kernel SRAMs.
+module psf_kernel_loader (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  // Issue control
+  input  logic                  load_valid,
+  input  logic [5:0]            load_slot,
+  input  logic                  swap_issue,
+  input  logic                  swap_capture,
+  output logic                  kernel_ready,
+
+  // Kernel window
+  input  logic                  kw_request,
+  input  logic                  kw_write,
+  input  logic [1:0]            kw_sram,
+  input  logic [7:0]            kw_address,
+  input  logic [1:0]            kw_lane,
+  input  logic [31:0]           kw_write_data,
+  input  logic [3:0]            kw_write_strobe,
+  output logic                  kw_accept,
+  output logic                  kw_complete,
+  output logic [31:0]           kw_read_data,
+
+  // Kernel SRAMs
+  output logic [3:0]            sram_enable,
+  output logic [3:0]            sram_write,
+  output logic [3:0][7:0]       sram_address,
+  output logic [3:0][127:0]     sram_write_data,
+  input  logic [127:0]          sram_read_data [4],
+
+  // Tile shadow copies
+  output logic [15:0]           kl_valid,
+  output logic [15:0][1:0]      kl_index,
+  output logic [15:0][63:0]     kl_data
+);
+
+  typedef enum logic [1:0] {
+    WINDOW_IDLE,
+    WINDOW_READ,
+    WINDOW_WAIT,
+    WINDOW_MERGE
+  } window_state_t;
+
+  // Load sequence
+  logic               loading;            // from the start of a load to its last piece
+  logic               reading;            // reads of the load remain
+  logic [2:0]         next_step;
+  logic [7:0]         base;
+  logic               in_flight;          // a swap is between issue and capture
+
+  // Kernel window
+  window_state_t      window_state;
+  logic               window_write;
+  logic [1:0]         window_sram;
+  logic [7:0]         window_address;
+  logic [1:0]         window_lane;
+  logic [31:0]        window_data;
+  logic [3:0]         window_strobe;
+
+  // Read pipeline: SRAM operation, macro output, word register
+  logic               operation_load;
+  logic [2:0]         operation_step;
+  logic               operation_window;
+  logic               output_load;
+  logic [2:0]         output_step;
+  logic               output_window;
+  logic               word_load;
+  logic [2:0]         word_step;
+  logic [127:0]       word [4];
+  logic               hold_load;
+  logic [2:0]         hold_step;
+  logic [63:0]        hold [4];            // upper half of the previous word
+
+  logic               start;
+  logic               read_wanted;
+  logic               window_write_next;
+  logic               load_read_next;
+  logic               accept;
+  logic [2:0]         read_step;
+  logic [7:0]         read_base;
+  logic [2:0]         read_offset;
+  logic [7:0]         load_address;
+  logic               last_piece;
+  logic [3:0]         word_capture;
+  logic [31:0]        strobe_bits;
+  logic [127:0]       merge_mask;
+  logic [127:0]       merge_value;
+
+  logic               control_clk;
+  logic               window_clk;
+  logic               hold_clk;
+  logic               result_clk;
+  logic [3:0]         word_clk;
+
+  // LOAD START
+  // A load writes the shadow copies, so it starts only when no loaded kernel is waiting for its
+  // swap and no swap is on its way to the tiles. It may start in the cycle at whose end the tiles
+  // capture the swap, because its first piece comes three cycles after the start.
+  assign start = !reset & !loading & !kernel_ready & (!in_flight | swap_capture) & load_valid;
+  assign read_wanted = start | reading;
+  assign read_step = start ? 3'd0 : next_step;
+  assign read_base = start ? 8'(load_slot) * 8'd6 : base;
+
+  // Words are read in the order 0, 3, 1, 4, 2, 5. The lower half of a word goes to its tile at
+  // once and the upper half one cycle later from the hold register. In this order the two pieces
+  // of a cycle always go to different tiles, so each tile takes one piece a cycle through a
+  // two-way select.
+  always_comb begin
+    case (read_step)
+      3'd0: read_offset = 3'd0;
+      3'd1: read_offset = 3'd3;
+      3'd2: read_offset = 3'd1;
+      3'd3: read_offset = 3'd4;
+      3'd4: read_offset = 3'd2;
+      default: read_offset = 3'd5;
+    endcase
+  end
+
+  assign load_address = read_base + 8'(read_offset);
+
+  // ARBITRATION
+  // The loader has the SRAMs in every cycle in which it reads. A window access reads in a cycle
+  // in which the loader does not, and writes back two cycles later. A load that has started by
+  // then skips that cycle, so a load waits for at most one cycle per window access.
+  // The SRAM controls of a cycle are registered in the cycle before it.
+  assign window_write_next = window_state == WINDOW_WAIT & window_write;
+  assign load_read_next = read_wanted & !window_write_next;
+  assign accept = !reset & window_state == WINDOW_IDLE & kw_request & !read_wanted;
+
+  // CLOCK GATES
+  psf_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  psf_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  psf_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  psf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (window_state == WINDOW_MERGE),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  psf_clock_gate u_word_gate_0 (
+    .clk         (clk),
+    .enable      (word_capture[0]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk[0])
+  );
+
+  psf_clock_gate u_word_gate_1 (
+    .clk         (clk),
+    .enable      (word_capture[1]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk[1])
+  );
+
+  psf_clock_gate u_word_gate_2 (
+    .clk         (clk),
+    .enable      (word_capture[2]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk[2])
+  );
+
+  psf_clock_gate u_word_gate_3 (
+    .clk         (clk),
+    .enable      (word_capture[3]),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk[3])
+  );
+
+  // LOAD STATE
+  assign last_piece = hold_load & hold_step == 3'd5;
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      loading <= 1'b0;
+      reading <= 1'b0;
+      next_step <= 3'd0;
+      base <= 8'd0;
+      kernel_ready <= 1'b0;
+      in_flight <= 1'b0;
+    end else begin
+      if (start) begin
+        loading <= 1'b1;
+        base <= read_base;
+      end else if (last_piece) begin
+        loading <= 1'b0;
+      end
+
+      if (load_read_next) begin
+        next_step <= read_step + 3'd1;
+        reading <= read_step != 3'd5;
+      end else if (start) begin
+        next_step <= 3'd0;
+        reading <= 1'b1;
+      end
+
+      if (last_piece)
+        kernel_ready <= 1'b1;
+      else if (swap_issue)
+        kernel_ready <= 1'b0;
+
+      if (swap_issue)
+        in_flight <= 1'b1;
+      else if (swap_capture)
+        in_flight <= 1'b0;
+    end
+  end
+
+  // SRAM OPERATION REGISTERS
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      operation_load <= 1'b0;
+      operation_step <= 3'd0;
+      operation_window <= 1'b0;
+      output_load <= 1'b0;
+      output_step <= 3'd0;
+      output_window <= 1'b0;
+      word_load <= 1'b0;
+      word_step <= 3'd0;
+      hold_load <= 1'b0;
+      hold_step <= 3'd0;
+      sram_enable <= '0;
+      sram_write <= '0;
+      sram_address <= '0;
+    end else begin
+      operation_load <= load_read_next;
+      operation_step <= read_step;
+      operation_window <= accept;
+      output_load <= operation_load;
+      output_step <= operation_step;
+      output_window <= operation_window;
+      word_load <= output_load;
+      word_step <= output_step;
+      hold_load <= word_load;
+      hold_step <= word_step;
+      for (int k = 0; k < 4; k++) begin
+        sram_enable[k] <= load_read_next | (accept & kw_sram == 2'(k)) | (window_write_next & window_sram == 2'(k));
+        sram_write[k] <= window_write_next & window_sram == 2'(k);
+        if (window_write_next)
+          sram_address[k] <= window_address;
+        else if (load_read_next)
+          sram_address[k] <= load_address;
+        else
+          sram_address[k] <= kw_address;
+      end
+    end
+  end
+
+  // WINDOW STATE
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      window_state <= WINDOW_IDLE;
+      kw_accept <= 1'b0;
+      kw_complete <= 1'b0;
+    end else begin
+      case (window_state)
+        WINDOW_IDLE: begin
+          if (accept)
+            window_state <= WINDOW_READ;
+        end
+        WINDOW_READ: begin
+          window_state <= WINDOW_WAIT;
+        end
+        WINDOW_WAIT: begin
+          window_state <= WINDOW_MERGE;
+        end
+        default: begin
+          window_state <= WINDOW_IDLE;
+        end
+      endcase
+      kw_accept <= accept;
+      kw_complete <= window_state == WINDOW_MERGE;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    window_write <= kw_write;
+    window_sram <= kw_sram;
+    window_address <= kw_address;
+    window_lane <= kw_lane;
+    window_data <= kw_write_data;
+    window_strobe <= kw_write_strobe;
+  end
+
+  // WORD REGISTERS
+  // Read data are registered beside each macro. A window read lands in the word register of its
+  // own SRAM in a cycle in which no load data arrive.
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    assign word_capture[k] = output_load | (output_window & window_sram == 2'(k));
+
+    logic [127:0] value;
+
+    always_ff @(posedge word_clk[k]) begin
+      value <= sram_read_data[k];
+    end
+
+    assign word[k] = value;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      hold[k] <= word[k][127:64];
+    end
+  end
+
+  // WINDOW READ DATA AND MERGE
+  always_ff @(posedge result_clk) begin
+    kw_read_data <= word[window_sram][32 * window_lane +: 32];
+  end
+
+  assign strobe_bits = {{8{window_strobe[3]}}, {8{window_strobe[2]}}, {8{window_strobe[1]}}, {8{window_strobe[0]}}};
+  assign merge_mask = 128'(strobe_bits) << (32 * window_lane);
+  assign merge_value = 128'(window_data) << (32 * window_lane);
+
+  for (genvar k = 0; k < 4; k++) begin : g_merge
+    assign sram_write_data[k] = (word[k] & ~merge_mask) | (merge_value & merge_mask);
+  end
+
+  // PIECE DELIVERY
+  // Tile q of each SRAM takes kernel row 4k+q. Word b of a slot holds pieces 2b and 2b+1 of the
+  // 768-bit slot image, and piece m belongs to tile m/3 as its piece m mod 3.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        kl_valid[4 * k + q] = 1'b0;
+        kl_index[4 * k + q] = 2'd0;
+        kl_data[4 * k + q] = word[k][63:0];
+      end
+
+      // Lower halves
+      if (word_load) begin
+        case (word_step)
+          3'd0: begin
+            kl_valid[4 * k] = 1'b1;
+            kl_index[4 * k] = 2'd0;
+          end
+          3'd1: begin
+            kl_valid[4 * k + 2] = 1'b1;
+            kl_index[4 * k + 2] = 2'd0;
+          end
+          3'd2: begin
+            kl_valid[4 * k] = 1'b1;
+            kl_index[4 * k] = 2'd2;
+          end
+          3'd3: begin
+            kl_valid[4 * k + 2] = 1'b1;
+            kl_index[4 * k + 2] = 2'd2;
+          end
+          3'd4: begin
+            kl_valid[4 * k + 1] = 1'b1;
+            kl_index[4 * k + 1] = 2'd1;
+          end
+          default: begin
+            kl_valid[4 * k + 3] = 1'b1;
+            kl_index[4 * k + 3] = 2'd1;
+          end
+        endcase
+      end
+
+      // Upper halves, one cycle later
+      if (hold_load) begin
+        case (hold_step)
+          3'd0: begin
+            kl_valid[4 * k] = 1'b1;
+            kl_index[4 * k] = 2'd1;
+            kl_data[4 * k] = hold[k];
+          end
+          3'd1: begin
+            kl_valid[4 * k + 2] = 1'b1;
+            kl_index[4 * k + 2] = 2'd1;
+            kl_data[4 * k + 2] = hold[k];
+          end
+          3'd2: begin
+            kl_valid[4 * k + 1] = 1'b1;
+            kl_index[4 * k + 1] = 2'd0;
+            kl_data[4 * k + 1] = hold[k];
+          end
+          3'd3: begin
+            kl_valid[4 * k + 3] = 1'b1;
+            kl_index[4 * k + 3] = 2'd0;
+            kl_data[4 * k + 3] = hold[k];
+          end
+          3'd4: begin
+            kl_valid[4 * k + 1] = 1'b1;
+            kl_index[4 * k + 1] = 2'd2;
+            kl_data[4 * k + 1] = hold[k];
+          end
+          default: begin
+            kl_valid[4 * k + 3] = 1'b1;
+            kl_index[4 * k + 3] = 2'd2;
+            kl_data[4 * k + 3] = hold[k];
+          end
+        endcase
+      end
+    end
+  end
+
+  // LOAD CHECKS
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!((|kl_valid) & in_flight))
+      else $error("kernel piece written while a swap is on its way to the tiles");
+      assert (!swap_issue | kernel_ready)
+      else $error("swap issued without a loaded kernel");
+      assert (!(accept & load_read_next))
+      else $error("kernel window and loader read in one cycle");
+    end
+  end
+
+endmodule

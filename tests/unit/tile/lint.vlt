@@ -1,0 +1,8 @@
+`verilator_config
+
+// scan_in and test_mode stay on the tile for the stitched chain and the ICG cells
+lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_tile.sv" -match "*'scan_in'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_tile.sv" -match "*'test_mode'*"
+
+// the low five product bits sit below the rounding position
+lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_mul_lane.sv" -match "*'low_product'*"
