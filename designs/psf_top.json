@@ -90,6 +90,10 @@
     {
       "name": "fakeram7_256x256",
       "model": "tb/models/fakeram7_256x256.sv"
+    },
+    {
+      "name": "psf_tile",
+      "model": "rtl/psf_tile.sv"
     }
   ],
   "platform": "asap7",

@@ -62,6 +62,8 @@ module psf_axi_slave (
   logic        write_data_full_next;
   logic        read_address_full_next;
   logic        write_selected;
+  logic        access_held;        // an access waits for its completion
+  logic        access_held_write;
   logic        access_finish;
   logic        write_finish;
   logic        read_finish;
@@ -99,11 +101,13 @@ module psf_axi_slave (
 
   // ACCESS SELECTION
   // A complete write goes ahead of a waiting read, so a read of the same
-  // register returns the new value.
+  // register returns the new value. The choice is held while a kernel window
+  // access is in flight, because a write that completes meanwhile must not
+  // take over the read's completion.
   assign write_selected      = write_address_full & write_data_full;
   assign access_request      = ~bvalid_q & ~rvalid_q & (write_selected | read_address_full);
-  assign access_write        = write_selected;
-  assign access_address      = write_selected ? write_address : read_address;
+  assign access_write        = access_held ? access_held_write : write_selected;
+  assign access_address      = access_write ? write_address : read_address;
   assign access_write_data   = write_data;
   assign access_write_strobe = write_strobe;
 
@@ -131,6 +135,8 @@ module psf_axi_slave (
       arready_q          <= 1'b1;
       bvalid_q           <= 1'b0;
       rvalid_q           <= 1'b0;
+      access_held        <= 1'b0;
+      access_held_write  <= 1'b0;
     end
     else begin
       write_address_full <= write_address_full_next;
@@ -141,6 +147,8 @@ module psf_axi_slave (
       arready_q          <= ~read_address_full_next;
       bvalid_q           <= (bvalid_q & ~b_transfer) | write_finish;
       rvalid_q           <= (rvalid_q & ~r_transfer) | read_finish;
+      access_held        <= access_request & ~access_done;
+      access_held_write  <= access_write;
     end
   end
 

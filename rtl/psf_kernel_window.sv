@@ -189,9 +189,22 @@ module psf_kernel_window (
   // EXACTLY ONCE
   // A start pulse never meets a busy core side, so it cannot be taken twice.
   // A started access stays with the core side until its result is seen, so
-  // it was taken at least once.
+  // it was taken at least once. Both checks wait until each domain has been
+  // reset once, because the flops hold no defined state before that.
+  bit core_reset_applied;
+  bit cfg_reset_applied;
+
+  initial begin
+    core_reset_applied = 1'b0;
+    cfg_reset_applied = 1'b0;
+  end
+
   always @(posedge core_clk) begin
-    if (!core_reset && !cfg_reset) begin
+    if (core_reset)
+      core_reset_applied <= 1'b1;
+    if (cfg_reset)
+      cfg_reset_applied <= 1'b1;
+    if (!core_reset && !cfg_reset && core_reset_applied && cfg_reset_applied) begin
       assert (!(start_pulse && !core_idle));
       assert (!(pending && !start_pulse && core_idle && !result_new));
     end

@@ -126,8 +126,16 @@ module psf_region_input (
   end
 
   // OVERFLOW CHECK
+  // The check starts after the first reset, because the skid count holds no defined value before it
+  bit reset_applied;
+
+  initial
+    reset_applied = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset)
+    if (reset)
+      reset_applied <= 1'b1;
+    if (!reset && reset_applied)
       assert (!(pin_push & !skid_pop & skid_count == 2'd2))
       else $error("region skid buffer overflow");
   end

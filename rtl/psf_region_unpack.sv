@@ -99,6 +99,8 @@ module psf_region_unpack (
   // A plane start over an unfinished plane pads it one word at a time and stays at the head until
   // the plane is complete. A row start pads its row the same way and is then taken, or dropped when
   // the padded row was row 33.
+  // SHORT_ROW belongs to the row that was open when the plane start arrived. Once the word has
+  // padded a whole row (head_short_plane), the partial rows that follow are part of SHORT_PLANE.
   always_comb begin
     take = 1'b0;
     take_plane = 1'b0;
@@ -128,7 +130,7 @@ module psf_region_unpack (
         CODE_PLANE: begin
           pad = word_free;
           pad_next_row = word_free & row_full;
-          raised[SHORT_ROW] = word_free & !row_full;
+          raised[SHORT_ROW] = word_free & !row_full & !head_short_plane;
           raised[SHORT_PLANE] = word_free & row_full;
         end
         CODE_ROW: begin
