@@ -1,0 +1,24 @@
+set core_period 941.18
+set functional 1
+
+# Placement and repair leave scan_en and test_mode free, so that shift paths get hold repair
+# together with the functional ones. ORFS reads a copy of this file from its results folder,
+# so the common part is found through PSF_CONSTRAINTS.
+
+# The resets reach beyond their synchronizers only through the test-mode bypass, which runs
+# at the shift clock, so the flow bounds them as shift mode does.
+set reset_bound 10000
+
+source $::env(PSF_CONSTRAINTS)/psf_top.common.sdc
+
+# test_mode is static: the tester changes it only with the clocks stopped. Paths that start
+# at it exist in neither mode, since each mode holds it by case analysis.
+set_false_path -from [get_ports test_mode]
+
+# scan_en only changes in shift mode, whose clock is ten times slower. Setup from it gets ten
+# core cycles here, and hold stays at the launching edge.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# Clocks on the outputs of clock gates whose enable is tied high, which OpenSTA blocks.
+source $::env(PSF_FLOW)/tied_gate_clocks.tcl

@@ -1,0 +1,53 @@
+export DESIGN_NAME = psf_top
+PSF_HARDENED = psf_tile
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export SDC_FILE = $(PSF_CONSTRAINTS)/psf_top.flow.sdc
+export PSF_SDC_FUNC = $(PSF_CONSTRAINTS)/psf_top.func.sdc
+
+# MACROS
+# The tile is a hardened block, read from its own run's views. The SRAMs have a typical view
+# only, which serves both corners.
+export PSF_TILE_VIEWS ?= $(PSF_ROOT)/build/psf_tile/views
+export PSF_MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PSF_TILE_VIEWS)/psf_tile.lef
+export ADDITIONAL_LIBS = $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_fast.lib
+
+# SYNTHESIS
+export SYNTH_BLACKBOXES = psf_clock_gate psf_clock_mux
+
+# FLOOR PLAN
+# Two rows of eight tiles with plain channels between them, and the spine between the rows.
+export PSF_CHANNEL = 10.0
+export PSF_SPINE = 45.0
+export PSF_MARGIN = 2.16
+# Half a micron more in each direction leaves room for the snapping of the core to rows and sites.
+PSF_DIE_WIDTH = $(shell $(PSF_PYTHON) -c 'print(round(8 * $(PSF_TILE_SIDE) + 7 * $(PSF_CHANNEL) + 2 * $(PSF_MARGIN) + 0.5, 3))')
+PSF_DIE_HEIGHT = $(shell $(PSF_PYTHON) -c 'print(round(2 * $(PSF_TILE_SIDE) + $(PSF_SPINE) + 2 * $(PSF_MARGIN) + 0.5, 3))')
+export DIE_AREA = 0 0 $(PSF_DIE_WIDTH) $(PSF_DIE_HEIGHT)
+export CORE_AREA = $(PSF_MARGIN) $(PSF_MARGIN) $(shell $(PSF_PYTHON) -c 'print(round($(PSF_DIE_WIDTH) - $(PSF_MARGIN), 3), round($(PSF_DIE_HEIGHT) - $(PSF_MARGIN), 3))')
+export MACRO_PLACEMENT_TCL = $(PSF_FLOW)/top_macros.tcl
+export FOOTPRINT_TCL = $(PSF_FLOW)/top_pins.tcl
+export PDN_TCL = $(PSF_FLOW)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+# Row cuts beside the macros stay on the site grid (0.054 um) and the row grid (0.27 um), which
+# the detailed placement optimizer needs.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(PSF_FLOW)/scan_replace.tcl
+
+# PLACEMENT
+# With routability-driven placement the spine's congestion estimate reverted the placer to a
+# snapshot, after which it diverged (runs/top_place_divergence.rst).
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+# The detailed placement optimizer reads the rows cut around the tiles as off the site grid
+# and stops (runs/top_place_divergence.rst). Legalisation alone is clean.
+export ENABLE_DPO = 0
+export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/scan_stitch.tcl

@@ -1,0 +1,32 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SPINE GRID AND MESH
+# The spine cells get the tile's own rails and M5 straps. M8 and M9 form the block mesh, and
+# the M9 straps are the block's supply pins. M8 runs at a 10 um pitch, so that every SRAM of
+# 16.7 um height is crossed by both nets.
+define_pdn_grid -name block_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid block_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid block_grid -layer M8 -width 1.0 -spacing 4.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid block_grid -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid block_grid -layers {M1 M2}
+add_pdn_connect -grid block_grid -layers {M2 M5}
+add_pdn_connect -grid block_grid -layers {M5 M8}
+# pdngen's default cut arrays between M8 and M9 break the cut spacing rule.
+add_pdn_connect -grid block_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# TILES
+# Via stacks from the mesh land on the tiles' M5 straps, which are their supply pins.
+define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells psf_tile -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tile_grid -layers {M5 M8}
+
+# SRAMS
+# Rotated, the SRAMs' M4 supply pins run north and south, so the M8 straps cross them.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram_grid -layers {M4 M8}

@@ -1,0 +1,64 @@
+include = "signoff/psf_top.limits.toml"
+design = "designs/psf_top.json"
+
+[files]
+synth = "build/psf_top/results/asap7/psf_top/base/1_2_yosys.v"
+odb = "build/psf_top/results/asap7/psf_top/base/6_final.odb"
+gds = "build/psf_top/results/asap7/psf_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psf_top.shift.sdc"]
+
+# The divider's clock and the forwarded cfg_clk are clocks of their own in the SDC.
+[[timing.clock]]
+name = "divider_clk"
+modes = ["func"]
+period_ns = 0.94118
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "divider_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk_pin"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[macro]]
+name = "psf_tile"
+lef = "build/psf_tile/views/psf_tile.lef"
+gds = "build/psf_tile/results/asap7/psf_tile/base/6_final.gds"
+lib = { slow = "build/psf_tile/views/psf_tile_slow.lib", typical = "build/psf_tile/views/psf_tile_typ.lib", fast = "build/psf_tile/views/psf_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floor plan and the chains are stitched after global placement; the RTL ties scan_out low and takes scan_in straight to the tiles"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives both resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through three-stage synchronizers"
