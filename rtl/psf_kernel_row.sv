@@ -14,7 +14,7 @@ module psf_kernel_row (
 
   logic                   active;        // copy read by the lanes
   logic                   next_active;
-  logic [7:0]             tap_select;    // one-hot copy and phase of the beat in S1
+  logic [3:0][7:0]        tap_select;    // one-hot copy and phase of the beat in S1, by lane
   logic                   active_clk;
   logic                   select_clk;
   logic [1:0][2:0][63:0]  copy_piece;
@@ -47,8 +47,13 @@ module psf_kernel_row (
 
   assign next_active = active ^ swap;
 
-  always_ff @(posedge select_clk) begin
-    tap_select <= 8'b1 << {next_active, phase};
+  // Each lane has its own copy of the select, so one flop drives only the twelve tap bits of its
+  // lane. The keep stops synthesis from merging the copies back into one.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_select
+    (* keep *)
+    always_ff @(posedge select_clk) begin
+      tap_select[lane] <= 8'b1 << {next_active, phase};
+    end
   end
 
   // SHADOW PIECE WRITES
@@ -81,7 +86,7 @@ module psf_kernel_row (
     logic [11:0]      tap;
 
     for (genvar choice = 0; choice < 8; choice++) begin : g_choice
-      assign candidate[choice] = {12{tap_select[choice]}} & copy_taps[choice / 4][4 * (choice % 4) + lane];
+      assign candidate[choice] = {12{tap_select[lane][choice]}} & copy_taps[choice / 4][4 * (choice % 4) + lane];
     end
 
     always_comb begin

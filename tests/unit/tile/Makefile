@@ -3,14 +3,24 @@ HERE  := $(ROOT)/tests/unit/tile
 BUILD := $(ROOT)/build/unit_tile
 RTL   := $(addprefix $(ROOT)/rtl/,psf_tile.sv psf_acc_rf.sv psf_mul_lane.sv psf_kernel_row.sv psf_clock_gate.sv)
 BENCH := $(HERE)/psf_tile_tb.sv
+MUL_RTL := $(addprefix $(ROOT)/rtl/,psf_mul_lane.sv psf_clock_gate.sv)
+MUL_BENCH := $(HERE)/psf_mul_lane_tb.sv
 SEEDS := 1 2 3 4
 SIZES := 24 32 40 48
 
-.PHONY: test icarus lint synth clean
+.PHONY: test mul-full icarus lint synth clean
 
 # VERILATOR
-test: $(BUILD)/verilator/Vpsf_tile_tb
+# The multiplier check runs first, then the tile with every register-file size for each seed.
+test: $(BUILD)/verilator/Vpsf_tile_tb $(BUILD)/mul/Vpsf_mul_lane_tb
 	@passed=0; failed=0; \
+	log=$(BUILD)/mul.log; \
+	if $(BUILD)/mul/Vpsf_mul_lane_tb > $$log 2>&1 && grep -q '^MUL TEST PASS' $$log && ! grep -q -E 'ERROR|Error' $$log; then \
+	  passed=$$((passed + 1)); \
+	else \
+	  failed=$$((failed + 1)); \
+	fi; \
+	grep -E '^(MUL|ERROR)|Error' $$log | head -n 6; \
 	for seed in $(SEEDS); do \
 	  log=$(BUILD)/seed_$$seed.log; \
 	  if $< +seed=$$seed > $$log 2>&1 && grep -q '^TILE TEST PASS' $$log && ! grep -q -E 'ERROR|Error' $$log; then \
@@ -28,6 +38,18 @@ $(BUILD)/verilator/Vpsf_tile_tb: $(RTL) $(BENCH)
 	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module psf_tile_tb -Mdir $(BUILD)/verilator $(BENCH) $(RTL) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/verilator.log; exit 1; }
+
+$(BUILD)/mul/Vpsf_mul_lane_tb: $(MUL_RTL) $(MUL_BENCH)
+	@mkdir -p $(BUILD)
+	verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module psf_mul_lane_tb -Mdir $(BUILD)/mul $(MUL_BENCH) $(MUL_RTL) > $(BUILD)/mul_verilator.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/mul_verilator.log; exit 1; }
+
+# Every intensity against every tap, about three minutes.
+mul-full: $(BUILD)/mul/Vpsf_mul_lane_tb
+	$< +full > $(BUILD)/mul_full.log 2>&1
+	@grep -E '^(MUL|ERROR)|Error' $(BUILD)/mul_full.log | head -n 6
+	@grep -q '^MUL TEST PASS' $(BUILD)/mul_full.log && ! grep -q -E 'ERROR|Error' $(BUILD)/mul_full.log
 
 # ICARUS
 icarus: $(RTL) $(BENCH)

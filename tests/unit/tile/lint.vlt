@@ -4,5 +4,6 @@
 lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_tile.sv" -match "*'scan_in'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_tile.sv" -match "*'test_mode'*"
 
-// the low five product bits sit below the rounding position
-lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_mul_lane.sv" -match "*'low_product'*"
+// the fraction bits give only their carry, and the rounding sum drops its constant bit
+lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_mul_lane.sv" -match "*'fraction_bits'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/psf_mul_lane.sv" -match "*'rounded_sum'*"
