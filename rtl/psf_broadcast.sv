@@ -32,7 +32,8 @@ module psf_broadcast (
   output logic        s1_read,
   output logic [7:0]  s1_read_address,
   output logic        s1_bank,
-  output logic        s2_seed_valid,
+  output logic        s2_seed_valid_west,       // to columns 0 to 3
+  output logic        s2_seed_valid_east,       // to columns 4 to 7
   output logic        s5_valid,
   output logic        s6_blank,
   output logic        s7_valid,
@@ -54,7 +55,7 @@ module psf_broadcast (
   logic [LAST:0]      write;
   logic [7:0]         write_address [LAST+1];
   logic [7:0]         blank;                    // trunk to S6
-  logic [3:0]         seed_valid;               // trunk to S2
+  logic [2:0]         seed_valid;               // trunk to S1
   logic [2:0]         read;                     // trunk to S1
   logic [7:0]         read_address [3];
   logic [1:0]         swap;                     // trunk and S0
@@ -139,11 +140,24 @@ module psf_broadcast (
       swap <= '0;
     end else begin
       valid <= {valid[LAST-1:0], beat_valid};
-      seed_valid <= {seed_valid[2:0], beat_valid | beat_seed_only};
+      seed_valid <= {seed_valid[1:0], beat_valid | beat_seed_only};
       read <= {read[1:0], beat_read};
       write <= {write[LAST-1:0], beat_valid & beat_row != 6'd33};
       last <= {last[LAST-1:0], beat_valid & beat_row == 6'd33 & beat_column == 6'd59 & beat_phase == 2'd3};
       swap <= {swap[0], beat_swap};
+    end
+  end
+
+  // The seed valid of S2 goes to all eight columns. Like the trunk, it has a copy for each half of
+  // the spine, which synthesis must keep.
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      s2_seed_valid_west <= 1'b0;
+      s2_seed_valid_east <= 1'b0;
+    end else begin
+      s2_seed_valid_west <= seed_valid[2];
+      s2_seed_valid_east <= seed_valid[2];
     end
   end
 
@@ -167,7 +181,6 @@ module psf_broadcast (
   assign s1_read = read[2];
   assign s1_read_address = read_address[2];
   assign s1_bank = bank[2];
-  assign s2_seed_valid = seed_valid[3];
   assign s5_valid = valid[6];
   assign s6_blank = blank[7];
   assign s7_valid = valid[8];
@@ -177,7 +190,7 @@ module psf_broadcast (
   assign s7_bank = bank[8];
   assign swap_capture = adv & swap[1];
 
-  assign empty = !(|valid) & !(|seed_valid);
+  assign empty = !(|valid) & !(|seed_valid) & !s2_seed_valid_west;
   assign busy = |valid;
 
 endmodule

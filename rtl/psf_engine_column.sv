@@ -1,7 +1,7 @@
 // Spine registers of one tile column, placed beside tiles r and r+8.
 module psf_engine_column (
   input  logic        clk,
-  input  logic        reset,
+  input  logic        reset,              // synchronizer output, registered here first
   input  logic        scan_en,
 
   input  logic        advance_in,
@@ -32,7 +32,21 @@ module psf_engine_column (
   input  logic [47:0] retire_upper,
   input  logic        blank,
   output logic [31:0] pixel,
-  output logic [47:0] line_retire
+  output logic [47:0] line_retire,
+
+  // KERNEL PIECES
+  input  logic        piece_valid_lower,
+  input  logic [1:0]  piece_index_lower,
+  input  logic [63:0] piece_data_lower,
+  input  logic        piece_valid_upper,
+  input  logic [1:0]  piece_index_upper,
+  input  logic [63:0] piece_data_upper,
+  output logic        kl_valid_lower,
+  output logic [1:0]  kl_index_lower,
+  output logic [63:0] kl_data_lower,
+  output logic        kl_valid_upper,
+  output logic [1:0]  kl_index_upper,
+  output logic [63:0] kl_data_upper
 );
 
   logic [47:0] output_retire;
@@ -40,13 +54,17 @@ module psf_engine_column (
   logic [1:0][18:0] rounded;
   logic [1:0][15:0] saturated;
 
+  logic column_reset;
+
   logic free_clk;
   logic reset_clk;
   logic column_clk;
+  logic piece_lower_clk;
+  logic piece_upper_clk;
 
   // CLOCK GATES
-  // The advance register loads on every edge. Its gate only keeps it on the same gated tree as
-  // every other register of the column.
+  // The reset, advance and piece-valid registers load on every edge. Their gate only keeps them
+  // on the same gated tree as every other register of the column.
   psf_clock_gate u_free_gate (
     .clk         (clk),
     .enable      (1'b1),
@@ -56,24 +74,46 @@ module psf_engine_column (
 
   psf_clock_gate u_reset_gate (
     .clk         (clk),
-    .enable      (reset | tile_reset_lower | tile_reset_upper),
+    .enable      (column_reset | tile_reset_lower | tile_reset_upper),
     .test_enable (scan_en),
     .gated_clk   (reset_clk)
   );
 
   psf_clock_gate u_column_gate (
     .clk         (clk),
-    .enable      (adv | reset),
+    .enable      (adv | column_reset),
     .test_enable (scan_en),
     .gated_clk   (column_clk)
   );
 
-  // ADVANCE AND TILE RESETS
-  // Every column holds its own copies of the advance, the tile resets and the broadcast. The
-  // copies of all columns have the same inputs, so synthesis must keep them apart.
+  psf_clock_gate u_piece_lower_gate (
+    .clk         (clk),
+    .enable      (piece_valid_lower),
+    .test_enable (scan_en),
+    .gated_clk   (piece_lower_clk)
+  );
+
+  psf_clock_gate u_piece_upper_gate (
+    .clk         (clk),
+    .enable      (piece_valid_upper),
+    .test_enable (scan_en),
+    .gated_clk   (piece_upper_clk)
+  );
+
+  // COLUMN RESET
+  // Every column holds its own copies of the reset, the advance, the tile resets and the
+  // broadcast. The copies of all columns have the same inputs, so synthesis must keep them apart.
+  // The tile resets follow one edge after the column's own, so the tiles leave reset one cycle
+  // after the spine registers.
   (* keep *)
   always_ff @(posedge free_clk) begin
-    if (reset)
+    column_reset <= reset;
+  end
+
+  // ADVANCE AND TILE RESETS
+  (* keep *)
+  always_ff @(posedge free_clk) begin
+    if (column_reset)
       adv <= 1'b1;
     else
       adv <= advance_in;
@@ -81,14 +121,14 @@ module psf_engine_column (
 
   (* keep *)
   always_ff @(posedge reset_clk) begin
-    tile_reset_lower <= reset;
-    tile_reset_upper <= reset;
+    tile_reset_lower <= column_reset;
+    tile_reset_upper <= column_reset;
   end
 
   // BROADCAST REGISTERS
   (* keep *)
   always_ff @(posedge column_clk) begin
-    if (reset) begin
+    if (column_reset) begin
       bc_valid <= 1'b0;
       bc_swap <= 1'b0;
       sd_valid <= 1'b0;
@@ -127,6 +167,30 @@ module psf_engine_column (
 
   always_ff @(posedge column_clk) begin
     pixel <= blank ? 32'd0 : saturated;
+  end
+
+  // KERNEL PIECE REGISTERS
+  // Pieces come from the select beside their kernel SRAM, at most half the die away, and go on
+  // into the tiles in the next cycle. Like the loader, these registers are not frozen by the
+  // advance.
+  always_ff @(posedge free_clk) begin
+    if (column_reset) begin
+      kl_valid_lower <= 1'b0;
+      kl_valid_upper <= 1'b0;
+    end else begin
+      kl_valid_lower <= piece_valid_lower;
+      kl_valid_upper <= piece_valid_upper;
+    end
+  end
+
+  always_ff @(posedge piece_lower_clk) begin
+    kl_index_lower <= piece_index_lower;
+    kl_data_lower <= piece_data_lower;
+  end
+
+  always_ff @(posedge piece_upper_clk) begin
+    kl_index_upper <= piece_index_upper;
+    kl_data_upper <= piece_data_upper;
   end
 
 endmodule

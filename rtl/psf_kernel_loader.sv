@@ -73,6 +73,12 @@ module psf_kernel_loader (
   logic [2:0]         hold_step;
   logic [63:0]        hold [4];            // upper half of the previous word
 
+  // Step copies for the piece select of each SRAM
+  logic [3:0]         delivery_word_load;
+  logic [3:0][2:0]    delivery_word_step;
+  logic [3:0]         delivery_hold_load;
+  logic [3:0][2:0]    delivery_hold_step;
+
   logic               start;
   logic               read_wanted;
   logic               window_write_next;
@@ -97,7 +103,8 @@ module psf_kernel_loader (
   // LOAD START
   // A load writes the shadow copies, so it starts only when no loaded kernel is waiting for its
   // swap and no swap is on its way to the tiles. It may start in the cycle at whose end the tiles
-  // capture the swap, because its first piece comes three cycles after the start.
+  // capture the swap, because its first piece leaves the loader three cycles after the start and
+  // reaches the tiles one cycle later, through the column registers.
   assign start = !reset & !loading & !kernel_ready & (!in_flight | swap_capture) & load_valid;
   assign read_wanted = start | reading;
   assign read_step = start ? 3'd0 : next_step;
@@ -187,6 +194,9 @@ module psf_kernel_loader (
   );
 
   // LOAD STATE
+  // kernel_ready rises while the last piece is still in its column register, and the tiles write
+  // that piece at the end of the cycle. A swap issued in the same cycle is captured by the tiles
+  // three edges later.
   assign last_piece = hold_load & hold_step == 3'd5;
 
   always_ff @(posedge control_clk) begin
@@ -234,10 +244,6 @@ module psf_kernel_loader (
       output_load <= 1'b0;
       output_step <= 3'd0;
       output_window <= 1'b0;
-      word_load <= 1'b0;
-      word_step <= 3'd0;
-      hold_load <= 1'b0;
-      hold_step <= 3'd0;
       sram_enable <= '0;
       sram_write <= '0;
       sram_address <= '0;
@@ -248,10 +254,6 @@ module psf_kernel_loader (
       output_load <= operation_load;
       output_step <= operation_step;
       output_window <= operation_window;
-      word_load <= output_load;
-      word_step <= output_step;
-      hold_load <= word_load;
-      hold_step <= word_step;
       for (int k = 0; k < 4; k++) begin
         sram_enable[k] <= load_read_next | (accept & kw_sram == 2'(k)) | (window_write_next & window_sram == 2'(k));
         sram_write[k] <= window_write_next & window_sram == 2'(k);
@@ -322,6 +324,48 @@ module psf_kernel_loader (
     end
   end
 
+  // WORD AND HOLD STEPS
+  // The load state keeps its own steps, and each SRAM's piece select runs on a copy placed beside
+  // that SRAM's word and hold registers, so that only these registers cross the die. All copies
+  // have the same inputs, so synthesis must keep them apart.
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      word_load <= 1'b0;
+      hold_load <= 1'b0;
+    end else begin
+      word_load <= output_load;
+      hold_load <= word_load;
+    end
+    word_step <= output_step;
+    hold_step <= word_step;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_delivery
+    logic       word_load_copy;
+    logic [2:0] word_step_copy;
+    logic       hold_load_copy;
+    logic [2:0] hold_step_copy;
+
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        word_load_copy <= 1'b0;
+        hold_load_copy <= 1'b0;
+      end else begin
+        word_load_copy <= output_load;
+        hold_load_copy <= word_load_copy;
+      end
+      word_step_copy <= output_step;
+      hold_step_copy <= word_step_copy;
+    end
+
+    assign delivery_word_load[k] = word_load_copy;
+    assign delivery_word_step[k] = word_step_copy;
+    assign delivery_hold_load[k] = hold_load_copy;
+    assign delivery_hold_step[k] = hold_step_copy;
+  end
+
   // WINDOW READ DATA AND MERGE
   always_ff @(posedge result_clk) begin
     kw_read_data <= word[window_sram][32 * window_lane +: 32];
@@ -347,8 +391,8 @@ module psf_kernel_loader (
       end
 
       // Lower halves
-      if (word_load) begin
-        case (word_step)
+      if (delivery_word_load[k]) begin
+        case (delivery_word_step[k])
           3'd0: begin
             kl_valid[4 * k] = 1'b1;
             kl_index[4 * k] = 2'd0;
@@ -377,8 +421,8 @@ module psf_kernel_loader (
       end
 
       // Upper halves, one cycle later
-      if (hold_load) begin
-        case (hold_step)
+      if (delivery_hold_load[k]) begin
+        case (delivery_hold_step[k])
           3'd0: begin
             kl_valid[4 * k] = 1'b1;
             kl_index[4 * k] = 2'd1;
@@ -415,10 +459,16 @@ module psf_kernel_loader (
   end
 
   // LOAD CHECKS
+  // Pieces are written into the tiles one cycle after they leave here.
+  logic pieces_at_tiles;
+
   always @(posedge clk) begin
+    pieces_at_tiles <= !reset & (|kl_valid);
     if (!reset) begin
-      assert (!((|kl_valid) & in_flight))
+      assert (!(pieces_at_tiles & in_flight))
       else $error("kernel piece written while a swap is on its way to the tiles");
+      assert (delivery_word_load == {4{word_load}} & delivery_hold_load == {4{hold_load}})
+      else $error("delivery step copies differ from the load state");
       assert (!swap_issue | kernel_ready)
       else $error("swap issued without a loaded kernel");
       assert (!(accept & load_read_next))

@@ -38,6 +38,7 @@ module psf_output (
   logic         load_direct;
   logic         push_to_skid;
   logic [2:0]   count_next;
+  logic         output_valid_next;
   logic [SKID_DEPTH-1:0] entry_load;
 
   logic         control_clk;
@@ -65,6 +66,7 @@ module psf_output (
       count_next = count - 3'd1;
   end
 
+  assign output_valid_next = output_free ? (count != 3'd0) | push : output_valid;
   assign advance_source = count == 3'd0;
 
   for (genvar n = 0; n < SKID_DEPTH; n++) begin : g_entry
@@ -118,10 +120,20 @@ module psf_output (
       if (load_from_skid)
         read_pointer <= (read_pointer == 3'(SKID_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       count <= count_next;
-      if (output_free)
-        output_valid <= (count != 3'd0) | push;
+      output_valid <= output_valid_next;
       plane_out_event <= transfer & output_last;
     end
+  end
+
+  // BUSY
+  // The busy level goes to the status register at the far end of the die, so it leaves from a
+  // register with no logic behind it, like the plane-end event. The register takes the next state,
+  // so it matches the skid buffer and the pin register in every cycle.
+  always_ff @(posedge control_clk) begin
+    if (reset)
+      busy <= 1'b0;
+    else
+      busy <= output_valid_next | count_next != 3'd0;
   end
 
   // PIN REGISTER
@@ -135,13 +147,14 @@ module psf_output (
     end
   end
 
-  assign busy = output_valid | count != 3'd0;
-
-  // OVERFLOW CHECK
+  // OVERFLOW AND BUSY CHECKS
   always @(posedge clk) begin
-    if (!reset)
+    if (!reset) begin
       assert (!(push_to_skid & count == 3'(SKID_DEPTH) & !load_from_skid))
       else $error("output skid buffer overflow");
+      assert (busy == (output_valid | count != 3'd0))
+      else $error("output busy register differs from the output state");
+    end
   end
 
 endmodule

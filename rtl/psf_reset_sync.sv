@@ -10,6 +10,8 @@ module psf_reset_sync (
 
   // These are the only asynchronous-reset flops in the design. They are
   // plain flops, kept out of the scan chains and clocked without a gate.
+  // Two synchronizers share core_rst_n, so synthesis must keep both.
+  (* keep *)
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in)
       stages <= 3'b000;

@@ -40,6 +40,10 @@ module psf_top (
   // Clocks and resets
   logic               core_reset;
   logic               core_ready_gate;
+  logic               output_ready_gate;
+  logic               reset_west;
+  logic               reset_middle;
+  logic               reset_east;
   logic               cfg_reset;
   logic               cfg_ready_gate;
   logic               cfg_phase;
@@ -111,7 +115,8 @@ module psf_top (
   logic               s1_read;
   logic [7:0]         s1_read_address;
   logic               s1_bank;
-  logic               s2_seed_valid;
+  logic               s2_seed_valid_west;
+  logic               s2_seed_valid_east;
   logic               s5_valid;
   logic               s6_blank;
   logic               s7_valid;
@@ -144,6 +149,9 @@ module psf_top (
   logic [7:0][47:0]   sd_data;
   logic [15:0]        rt_valid;
   logic [15:0][47:0]  rt_data;
+  logic [15:0]        piece_valid;
+  logic [15:0][1:0]   piece_index;
+  logic [15:0][63:0]  piece_data;
   logic [15:0]        kl_valid;
   logic [15:0][1:0]   kl_index;
   logic [15:0][63:0]  kl_data;
@@ -173,19 +181,26 @@ module psf_top (
 
   // CLOCKS, RESETS AND CONTROL
   psf_clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .cfg_rst_n       (cfg_rst_n),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
-    .cfg_clk         (cfg_clk),
-    .core_reset      (core_reset),
-    .core_ready_gate (core_ready_gate),
-    .cfg_reset       (cfg_reset),
-    .cfg_ready_gate  (cfg_ready_gate),
-    .cfg_phase       (cfg_phase)
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .cfg_clk           (cfg_clk),
+    .core_reset        (core_reset),
+    .core_ready_gate   (core_ready_gate),
+    .output_ready_gate (output_ready_gate),
+    .reset_west        (reset_west),
+    .reset_middle      (reset_middle),
+    .reset_east        (reset_east),
+    .cfg_reset         (cfg_reset),
+    .cfg_ready_gate    (cfg_ready_gate),
+    .cfg_phase         (cfg_phase)
   );
 
+  // The control sits beside the synchronizer and keeps its unregistered reset, so that a
+  // kernel-window access in the first cycle after a core reset is answered normally. A request
+  // that it raises in the loader's last reset cycle waits one cycle.
   psf_control u_control (
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
@@ -236,7 +251,7 @@ module psf_top (
   // REGION INPUT
   psf_region_input u_region_input (
     .clk        (core_clk),
-    .reset      (core_reset),
+    .reset      (reset_west),
     .ready_gate (core_ready_gate),
     .scan_en    (scan_en),
     .rgn_valid  (rgn_valid),
@@ -251,7 +266,7 @@ module psf_top (
 
   psf_region_unpack u_region_unpack (
     .clk            (core_clk),
-    .reset          (core_reset),
+    .reset          (reset_west),
     .adv            (adv_west),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
@@ -278,7 +293,7 @@ module psf_top (
   // ISSUE AND BROADCAST
   psf_issue u_issue (
     .clk            (core_clk),
-    .reset          (core_reset),
+    .reset          (reset_west),
     .adv            (adv_west),
     .scan_en        (scan_en),
     .word_valid     (word_valid),
@@ -303,50 +318,51 @@ module psf_top (
   );
 
   psf_broadcast u_broadcast (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .adv              (adv_line),
-    .scan_en          (scan_en),
-    .beat_valid       (beat_valid),
-    .beat_seed_only   (beat_seed_only),
-    .beat_swap        (beat_swap),
-    .beat_phase       (beat_phase),
-    .beat_column      (beat_column),
-    .beat_row         (beat_row),
-    .beat_intensity   (beat_intensity),
-    .west_valid       (west_valid),
-    .west_phase       (west_phase),
-    .west_column      (west_column),
-    .west_intensity   (west_intensity),
-    .west_swap        (west_swap),
-    .east_valid       (east_valid),
-    .east_phase       (east_phase),
-    .east_column      (east_column),
-    .east_intensity   (east_intensity),
-    .east_swap        (east_swap),
-    .s0_read          (s0_read),
-    .s0_read_address  (s0_read_address),
-    .s0_bank          (s0_bank),
-    .s1_read          (s1_read),
-    .s1_read_address  (s1_read_address),
-    .s1_bank          (s1_bank),
-    .s2_seed_valid    (s2_seed_valid),
-    .s5_valid         (s5_valid),
-    .s6_blank         (s6_blank),
-    .s7_valid         (s7_valid),
-    .s7_last          (s7_last),
-    .s7_write         (s7_write),
-    .s7_write_address (s7_write_address),
-    .s7_bank          (s7_bank),
-    .swap_capture     (swap_capture),
-    .empty            (broadcast_empty),
-    .busy             (broadcast_busy)
+    .clk                (core_clk),
+    .reset              (reset_middle),
+    .adv                (adv_line),
+    .scan_en            (scan_en),
+    .beat_valid         (beat_valid),
+    .beat_seed_only     (beat_seed_only),
+    .beat_swap          (beat_swap),
+    .beat_phase         (beat_phase),
+    .beat_column        (beat_column),
+    .beat_row           (beat_row),
+    .beat_intensity     (beat_intensity),
+    .west_valid         (west_valid),
+    .west_phase         (west_phase),
+    .west_column        (west_column),
+    .west_intensity     (west_intensity),
+    .west_swap          (west_swap),
+    .east_valid         (east_valid),
+    .east_phase         (east_phase),
+    .east_column        (east_column),
+    .east_intensity     (east_intensity),
+    .east_swap          (east_swap),
+    .s0_read            (s0_read),
+    .s0_read_address    (s0_read_address),
+    .s0_bank            (s0_bank),
+    .s1_read            (s1_read),
+    .s1_read_address    (s1_read_address),
+    .s1_bank            (s1_bank),
+    .s2_seed_valid_west (s2_seed_valid_west),
+    .s2_seed_valid_east (s2_seed_valid_east),
+    .s5_valid           (s5_valid),
+    .s6_blank           (s6_blank),
+    .s7_valid           (s7_valid),
+    .s7_last            (s7_last),
+    .s7_write           (s7_write),
+    .s7_write_address   (s7_write_address),
+    .s7_bank            (s7_bank),
+    .swap_capture       (swap_capture),
+    .empty              (broadcast_empty),
+    .busy               (broadcast_busy)
   );
 
   // ADVANCE
   psf_advance u_advance (
     .clk            (core_clk),
-    .reset          (core_reset),
+    .reset          (reset_middle),
     .scan_en        (scan_en),
     .advance_source (advance_source),
     .trunk_west     (advance_trunk_west),
@@ -359,32 +375,44 @@ module psf_top (
 
   // COLUMN 0
   psf_engine_column u_column_0 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_west),
-    .adv              (column_adv[0]),
-    .tile_reset_lower (tile_reset[0]),
-    .tile_reset_upper (tile_reset[8]),
-    .trunk_valid      (west_valid),
-    .trunk_phase      (west_phase),
-    .trunk_column     (west_column),
-    .trunk_intensity  (west_intensity),
-    .trunk_swap       (west_swap),
-    .bc_valid         (bc_valid[0]),
-    .bc_phase         (bc_phase[0]),
-    .bc_column        (bc_column[0]),
-    .bc_intensity     (bc_intensity[0]),
-    .bc_swap          (bc_swap[0]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[0]),
-    .sd_valid         (sd_valid[0]),
-    .sd_data          (sd_data[0]),
-    .retire_lower     (rt_data[0]),
-    .retire_upper     (rt_data[8]),
-    .blank            (1'b0),
-    .pixel            (pixel[0]),
-    .line_retire      (line_retire[0])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_west),
+    .adv               (column_adv[0]),
+    .tile_reset_lower  (tile_reset[0]),
+    .tile_reset_upper  (tile_reset[8]),
+    .trunk_valid       (west_valid),
+    .trunk_phase       (west_phase),
+    .trunk_column      (west_column),
+    .trunk_intensity   (west_intensity),
+    .trunk_swap        (west_swap),
+    .bc_valid          (bc_valid[0]),
+    .bc_phase          (bc_phase[0]),
+    .bc_column         (bc_column[0]),
+    .bc_intensity      (bc_intensity[0]),
+    .bc_swap           (bc_swap[0]),
+    .seed_valid_in     (s2_seed_valid_west),
+    .seed_in           (seed[0]),
+    .sd_valid          (sd_valid[0]),
+    .sd_data           (sd_data[0]),
+    .retire_lower      (rt_data[0]),
+    .retire_upper      (rt_data[8]),
+    .blank             (1'b0),
+    .pixel             (pixel[0]),
+    .line_retire       (line_retire[0]),
+    .piece_valid_lower (piece_valid[0]),
+    .piece_index_lower (piece_index[0]),
+    .piece_data_lower  (piece_data[0]),
+    .piece_valid_upper (piece_valid[8]),
+    .piece_index_upper (piece_index[8]),
+    .piece_data_upper  (piece_data[8]),
+    .kl_valid_lower    (kl_valid[0]),
+    .kl_index_lower    (kl_index[0]),
+    .kl_data_lower     (kl_data[0]),
+    .kl_valid_upper    (kl_valid[8]),
+    .kl_index_upper    (kl_index[8]),
+    .kl_data_upper     (kl_data[8])
   );
 
   psf_tile u_tile_0 (
@@ -433,32 +461,44 @@ module psf_top (
 
   // COLUMN 1
   psf_engine_column u_column_1 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_west),
-    .adv              (column_adv[1]),
-    .tile_reset_lower (tile_reset[1]),
-    .tile_reset_upper (tile_reset[9]),
-    .trunk_valid      (west_valid),
-    .trunk_phase      (west_phase),
-    .trunk_column     (west_column),
-    .trunk_intensity  (west_intensity),
-    .trunk_swap       (west_swap),
-    .bc_valid         (bc_valid[1]),
-    .bc_phase         (bc_phase[1]),
-    .bc_column        (bc_column[1]),
-    .bc_intensity     (bc_intensity[1]),
-    .bc_swap          (bc_swap[1]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[1]),
-    .sd_valid         (sd_valid[1]),
-    .sd_data          (sd_data[1]),
-    .retire_lower     (rt_data[1]),
-    .retire_upper     (rt_data[9]),
-    .blank            (1'b0),
-    .pixel            (pixel[1]),
-    .line_retire      (line_retire[1])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_west),
+    .adv               (column_adv[1]),
+    .tile_reset_lower  (tile_reset[1]),
+    .tile_reset_upper  (tile_reset[9]),
+    .trunk_valid       (west_valid),
+    .trunk_phase       (west_phase),
+    .trunk_column      (west_column),
+    .trunk_intensity   (west_intensity),
+    .trunk_swap        (west_swap),
+    .bc_valid          (bc_valid[1]),
+    .bc_phase          (bc_phase[1]),
+    .bc_column         (bc_column[1]),
+    .bc_intensity      (bc_intensity[1]),
+    .bc_swap           (bc_swap[1]),
+    .seed_valid_in     (s2_seed_valid_west),
+    .seed_in           (seed[1]),
+    .sd_valid          (sd_valid[1]),
+    .sd_data           (sd_data[1]),
+    .retire_lower      (rt_data[1]),
+    .retire_upper      (rt_data[9]),
+    .blank             (1'b0),
+    .pixel             (pixel[1]),
+    .line_retire       (line_retire[1]),
+    .piece_valid_lower (piece_valid[1]),
+    .piece_index_lower (piece_index[1]),
+    .piece_data_lower  (piece_data[1]),
+    .piece_valid_upper (piece_valid[9]),
+    .piece_index_upper (piece_index[9]),
+    .piece_data_upper  (piece_data[9]),
+    .kl_valid_lower    (kl_valid[1]),
+    .kl_index_lower    (kl_index[1]),
+    .kl_data_lower     (kl_data[1]),
+    .kl_valid_upper    (kl_valid[9]),
+    .kl_index_upper    (kl_index[9]),
+    .kl_data_upper     (kl_data[9])
   );
 
   psf_tile u_tile_1 (
@@ -507,32 +547,44 @@ module psf_top (
 
   // COLUMN 2
   psf_engine_column u_column_2 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_west),
-    .adv              (column_adv[2]),
-    .tile_reset_lower (tile_reset[2]),
-    .tile_reset_upper (tile_reset[10]),
-    .trunk_valid      (west_valid),
-    .trunk_phase      (west_phase),
-    .trunk_column     (west_column),
-    .trunk_intensity  (west_intensity),
-    .trunk_swap       (west_swap),
-    .bc_valid         (bc_valid[2]),
-    .bc_phase         (bc_phase[2]),
-    .bc_column        (bc_column[2]),
-    .bc_intensity     (bc_intensity[2]),
-    .bc_swap          (bc_swap[2]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[2]),
-    .sd_valid         (sd_valid[2]),
-    .sd_data          (sd_data[2]),
-    .retire_lower     (rt_data[2]),
-    .retire_upper     (rt_data[10]),
-    .blank            (1'b0),
-    .pixel            (pixel[2]),
-    .line_retire      (line_retire[2])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_west),
+    .adv               (column_adv[2]),
+    .tile_reset_lower  (tile_reset[2]),
+    .tile_reset_upper  (tile_reset[10]),
+    .trunk_valid       (west_valid),
+    .trunk_phase       (west_phase),
+    .trunk_column      (west_column),
+    .trunk_intensity   (west_intensity),
+    .trunk_swap        (west_swap),
+    .bc_valid          (bc_valid[2]),
+    .bc_phase          (bc_phase[2]),
+    .bc_column         (bc_column[2]),
+    .bc_intensity      (bc_intensity[2]),
+    .bc_swap           (bc_swap[2]),
+    .seed_valid_in     (s2_seed_valid_west),
+    .seed_in           (seed[2]),
+    .sd_valid          (sd_valid[2]),
+    .sd_data           (sd_data[2]),
+    .retire_lower      (rt_data[2]),
+    .retire_upper      (rt_data[10]),
+    .blank             (1'b0),
+    .pixel             (pixel[2]),
+    .line_retire       (line_retire[2]),
+    .piece_valid_lower (piece_valid[2]),
+    .piece_index_lower (piece_index[2]),
+    .piece_data_lower  (piece_data[2]),
+    .piece_valid_upper (piece_valid[10]),
+    .piece_index_upper (piece_index[10]),
+    .piece_data_upper  (piece_data[10]),
+    .kl_valid_lower    (kl_valid[2]),
+    .kl_index_lower    (kl_index[2]),
+    .kl_data_lower     (kl_data[2]),
+    .kl_valid_upper    (kl_valid[10]),
+    .kl_index_upper    (kl_index[10]),
+    .kl_data_upper     (kl_data[10])
   );
 
   psf_tile u_tile_2 (
@@ -581,32 +633,44 @@ module psf_top (
 
   // COLUMN 3
   psf_engine_column u_column_3 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_west),
-    .adv              (column_adv[3]),
-    .tile_reset_lower (tile_reset[3]),
-    .tile_reset_upper (tile_reset[11]),
-    .trunk_valid      (west_valid),
-    .trunk_phase      (west_phase),
-    .trunk_column     (west_column),
-    .trunk_intensity  (west_intensity),
-    .trunk_swap       (west_swap),
-    .bc_valid         (bc_valid[3]),
-    .bc_phase         (bc_phase[3]),
-    .bc_column        (bc_column[3]),
-    .bc_intensity     (bc_intensity[3]),
-    .bc_swap          (bc_swap[3]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[3]),
-    .sd_valid         (sd_valid[3]),
-    .sd_data          (sd_data[3]),
-    .retire_lower     (rt_data[3]),
-    .retire_upper     (rt_data[11]),
-    .blank            (1'b0),
-    .pixel            (pixel[3]),
-    .line_retire      (line_retire[3])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_west),
+    .adv               (column_adv[3]),
+    .tile_reset_lower  (tile_reset[3]),
+    .tile_reset_upper  (tile_reset[11]),
+    .trunk_valid       (west_valid),
+    .trunk_phase       (west_phase),
+    .trunk_column      (west_column),
+    .trunk_intensity   (west_intensity),
+    .trunk_swap        (west_swap),
+    .bc_valid          (bc_valid[3]),
+    .bc_phase          (bc_phase[3]),
+    .bc_column         (bc_column[3]),
+    .bc_intensity      (bc_intensity[3]),
+    .bc_swap           (bc_swap[3]),
+    .seed_valid_in     (s2_seed_valid_west),
+    .seed_in           (seed[3]),
+    .sd_valid          (sd_valid[3]),
+    .sd_data           (sd_data[3]),
+    .retire_lower      (rt_data[3]),
+    .retire_upper      (rt_data[11]),
+    .blank             (1'b0),
+    .pixel             (pixel[3]),
+    .line_retire       (line_retire[3]),
+    .piece_valid_lower (piece_valid[3]),
+    .piece_index_lower (piece_index[3]),
+    .piece_data_lower  (piece_data[3]),
+    .piece_valid_upper (piece_valid[11]),
+    .piece_index_upper (piece_index[11]),
+    .piece_data_upper  (piece_data[11]),
+    .kl_valid_lower    (kl_valid[3]),
+    .kl_index_lower    (kl_index[3]),
+    .kl_data_lower     (kl_data[3]),
+    .kl_valid_upper    (kl_valid[11]),
+    .kl_index_upper    (kl_index[11]),
+    .kl_data_upper     (kl_data[11])
   );
 
   psf_tile u_tile_3 (
@@ -655,32 +719,44 @@ module psf_top (
 
   // COLUMN 4
   psf_engine_column u_column_4 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_east),
-    .adv              (column_adv[4]),
-    .tile_reset_lower (tile_reset[4]),
-    .tile_reset_upper (tile_reset[12]),
-    .trunk_valid      (east_valid),
-    .trunk_phase      (east_phase),
-    .trunk_column     (east_column),
-    .trunk_intensity  (east_intensity),
-    .trunk_swap       (east_swap),
-    .bc_valid         (bc_valid[4]),
-    .bc_phase         (bc_phase[4]),
-    .bc_column        (bc_column[4]),
-    .bc_intensity     (bc_intensity[4]),
-    .bc_swap          (bc_swap[4]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[4]),
-    .sd_valid         (sd_valid[4]),
-    .sd_data          (sd_data[4]),
-    .retire_lower     (rt_data[4]),
-    .retire_upper     (rt_data[12]),
-    .blank            (1'b0),
-    .pixel            (pixel[4]),
-    .line_retire      (line_retire[4])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_east),
+    .adv               (column_adv[4]),
+    .tile_reset_lower  (tile_reset[4]),
+    .tile_reset_upper  (tile_reset[12]),
+    .trunk_valid       (east_valid),
+    .trunk_phase       (east_phase),
+    .trunk_column      (east_column),
+    .trunk_intensity   (east_intensity),
+    .trunk_swap        (east_swap),
+    .bc_valid          (bc_valid[4]),
+    .bc_phase          (bc_phase[4]),
+    .bc_column         (bc_column[4]),
+    .bc_intensity      (bc_intensity[4]),
+    .bc_swap           (bc_swap[4]),
+    .seed_valid_in     (s2_seed_valid_east),
+    .seed_in           (seed[4]),
+    .sd_valid          (sd_valid[4]),
+    .sd_data           (sd_data[4]),
+    .retire_lower      (rt_data[4]),
+    .retire_upper      (rt_data[12]),
+    .blank             (1'b0),
+    .pixel             (pixel[4]),
+    .line_retire       (line_retire[4]),
+    .piece_valid_lower (piece_valid[4]),
+    .piece_index_lower (piece_index[4]),
+    .piece_data_lower  (piece_data[4]),
+    .piece_valid_upper (piece_valid[12]),
+    .piece_index_upper (piece_index[12]),
+    .piece_data_upper  (piece_data[12]),
+    .kl_valid_lower    (kl_valid[4]),
+    .kl_index_lower    (kl_index[4]),
+    .kl_data_lower     (kl_data[4]),
+    .kl_valid_upper    (kl_valid[12]),
+    .kl_index_upper    (kl_index[12]),
+    .kl_data_upper     (kl_data[12])
   );
 
   psf_tile u_tile_4 (
@@ -729,32 +805,44 @@ module psf_top (
 
   // COLUMN 5
   psf_engine_column u_column_5 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_east),
-    .adv              (column_adv[5]),
-    .tile_reset_lower (tile_reset[5]),
-    .tile_reset_upper (tile_reset[13]),
-    .trunk_valid      (east_valid),
-    .trunk_phase      (east_phase),
-    .trunk_column     (east_column),
-    .trunk_intensity  (east_intensity),
-    .trunk_swap       (east_swap),
-    .bc_valid         (bc_valid[5]),
-    .bc_phase         (bc_phase[5]),
-    .bc_column        (bc_column[5]),
-    .bc_intensity     (bc_intensity[5]),
-    .bc_swap          (bc_swap[5]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[5]),
-    .sd_valid         (sd_valid[5]),
-    .sd_data          (sd_data[5]),
-    .retire_lower     (rt_data[5]),
-    .retire_upper     (rt_data[13]),
-    .blank            (1'b0),
-    .pixel            (pixel[5]),
-    .line_retire      (line_retire[5])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_east),
+    .adv               (column_adv[5]),
+    .tile_reset_lower  (tile_reset[5]),
+    .tile_reset_upper  (tile_reset[13]),
+    .trunk_valid       (east_valid),
+    .trunk_phase       (east_phase),
+    .trunk_column      (east_column),
+    .trunk_intensity   (east_intensity),
+    .trunk_swap        (east_swap),
+    .bc_valid          (bc_valid[5]),
+    .bc_phase          (bc_phase[5]),
+    .bc_column         (bc_column[5]),
+    .bc_intensity      (bc_intensity[5]),
+    .bc_swap           (bc_swap[5]),
+    .seed_valid_in     (s2_seed_valid_east),
+    .seed_in           (seed[5]),
+    .sd_valid          (sd_valid[5]),
+    .sd_data           (sd_data[5]),
+    .retire_lower      (rt_data[5]),
+    .retire_upper      (rt_data[13]),
+    .blank             (1'b0),
+    .pixel             (pixel[5]),
+    .line_retire       (line_retire[5]),
+    .piece_valid_lower (piece_valid[5]),
+    .piece_index_lower (piece_index[5]),
+    .piece_data_lower  (piece_data[5]),
+    .piece_valid_upper (piece_valid[13]),
+    .piece_index_upper (piece_index[13]),
+    .piece_data_upper  (piece_data[13]),
+    .kl_valid_lower    (kl_valid[5]),
+    .kl_index_lower    (kl_index[5]),
+    .kl_data_lower     (kl_data[5]),
+    .kl_valid_upper    (kl_valid[13]),
+    .kl_index_upper    (kl_index[13]),
+    .kl_data_upper     (kl_data[13])
   );
 
   psf_tile u_tile_5 (
@@ -803,32 +891,44 @@ module psf_top (
 
   // COLUMN 6
   psf_engine_column u_column_6 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_east),
-    .adv              (column_adv[6]),
-    .tile_reset_lower (tile_reset[6]),
-    .tile_reset_upper (tile_reset[14]),
-    .trunk_valid      (east_valid),
-    .trunk_phase      (east_phase),
-    .trunk_column     (east_column),
-    .trunk_intensity  (east_intensity),
-    .trunk_swap       (east_swap),
-    .bc_valid         (bc_valid[6]),
-    .bc_phase         (bc_phase[6]),
-    .bc_column        (bc_column[6]),
-    .bc_intensity     (bc_intensity[6]),
-    .bc_swap          (bc_swap[6]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[6]),
-    .sd_valid         (sd_valid[6]),
-    .sd_data          (sd_data[6]),
-    .retire_lower     (rt_data[6]),
-    .retire_upper     (rt_data[14]),
-    .blank            (s6_blank),
-    .pixel            (pixel[6]),
-    .line_retire      (line_retire[6])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_east),
+    .adv               (column_adv[6]),
+    .tile_reset_lower  (tile_reset[6]),
+    .tile_reset_upper  (tile_reset[14]),
+    .trunk_valid       (east_valid),
+    .trunk_phase       (east_phase),
+    .trunk_column      (east_column),
+    .trunk_intensity   (east_intensity),
+    .trunk_swap        (east_swap),
+    .bc_valid          (bc_valid[6]),
+    .bc_phase          (bc_phase[6]),
+    .bc_column         (bc_column[6]),
+    .bc_intensity      (bc_intensity[6]),
+    .bc_swap           (bc_swap[6]),
+    .seed_valid_in     (s2_seed_valid_east),
+    .seed_in           (seed[6]),
+    .sd_valid          (sd_valid[6]),
+    .sd_data           (sd_data[6]),
+    .retire_lower      (rt_data[6]),
+    .retire_upper      (rt_data[14]),
+    .blank             (s6_blank),
+    .pixel             (pixel[6]),
+    .line_retire       (line_retire[6]),
+    .piece_valid_lower (piece_valid[6]),
+    .piece_index_lower (piece_index[6]),
+    .piece_data_lower  (piece_data[6]),
+    .piece_valid_upper (piece_valid[14]),
+    .piece_index_upper (piece_index[14]),
+    .piece_data_upper  (piece_data[14]),
+    .kl_valid_lower    (kl_valid[6]),
+    .kl_index_lower    (kl_index[6]),
+    .kl_data_lower     (kl_data[6]),
+    .kl_valid_upper    (kl_valid[14]),
+    .kl_index_upper    (kl_index[14]),
+    .kl_data_upper     (kl_data[14])
   );
 
   psf_tile u_tile_6 (
@@ -877,32 +977,44 @@ module psf_top (
 
   // COLUMN 7
   psf_engine_column u_column_7 (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .advance_in       (advance_trunk_east),
-    .adv              (column_adv[7]),
-    .tile_reset_lower (tile_reset[7]),
-    .tile_reset_upper (tile_reset[15]),
-    .trunk_valid      (east_valid),
-    .trunk_phase      (east_phase),
-    .trunk_column     (east_column),
-    .trunk_intensity  (east_intensity),
-    .trunk_swap       (east_swap),
-    .bc_valid         (bc_valid[7]),
-    .bc_phase         (bc_phase[7]),
-    .bc_column        (bc_column[7]),
-    .bc_intensity     (bc_intensity[7]),
-    .bc_swap          (bc_swap[7]),
-    .seed_valid_in    (s2_seed_valid),
-    .seed_in          (seed[7]),
-    .sd_valid         (sd_valid[7]),
-    .sd_data          (sd_data[7]),
-    .retire_lower     (rt_data[7]),
-    .retire_upper     (rt_data[15]),
-    .blank            (s6_blank),
-    .pixel            (pixel[7]),
-    .line_retire      (line_retire[7])
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .advance_in        (advance_trunk_east),
+    .adv               (column_adv[7]),
+    .tile_reset_lower  (tile_reset[7]),
+    .tile_reset_upper  (tile_reset[15]),
+    .trunk_valid       (east_valid),
+    .trunk_phase       (east_phase),
+    .trunk_column      (east_column),
+    .trunk_intensity   (east_intensity),
+    .trunk_swap        (east_swap),
+    .bc_valid          (bc_valid[7]),
+    .bc_phase          (bc_phase[7]),
+    .bc_column         (bc_column[7]),
+    .bc_intensity      (bc_intensity[7]),
+    .bc_swap           (bc_swap[7]),
+    .seed_valid_in     (s2_seed_valid_east),
+    .seed_in           (seed[7]),
+    .sd_valid          (sd_valid[7]),
+    .sd_data           (sd_data[7]),
+    .retire_lower      (rt_data[7]),
+    .retire_upper      (rt_data[15]),
+    .blank             (s6_blank),
+    .pixel             (pixel[7]),
+    .line_retire       (line_retire[7]),
+    .piece_valid_lower (piece_valid[7]),
+    .piece_index_lower (piece_index[7]),
+    .piece_data_lower  (piece_data[7]),
+    .piece_valid_upper (piece_valid[15]),
+    .piece_index_upper (piece_index[15]),
+    .piece_data_upper  (piece_data[15]),
+    .kl_valid_lower    (kl_valid[7]),
+    .kl_index_lower    (kl_index[7]),
+    .kl_data_lower     (kl_data[7]),
+    .kl_valid_upper    (kl_valid[15]),
+    .kl_index_upper    (kl_index[15]),
+    .kl_data_upper     (kl_data[15])
   );
 
   psf_tile u_tile_7 (
@@ -950,9 +1062,10 @@ module psf_top (
   );
 
   // KERNEL LOADER AND KERNEL SRAMS
+  // The loader spans the die with the kernel SRAMs, so it takes the middle reset copy.
   psf_kernel_loader u_kernel_loader (
     .clk             (core_clk),
-    .reset           (core_reset),
+    .reset           (reset_middle),
     .scan_en         (scan_en),
     .load_valid      (load_valid),
     .load_slot       (load_slot),
@@ -974,9 +1087,9 @@ module psf_top (
     .sram_address    (kernel_address),
     .sram_write_data (kernel_write_data),
     .sram_read_data  (kernel_read_data),
-    .kl_valid        (kl_valid),
-    .kl_index        (kl_index),
-    .kl_data         (kl_data)
+    .kl_valid        (piece_valid),
+    .kl_index        (piece_index),
+    .kl_data         (piece_data)
   );
 
   psf_sram_256x128 u_kernel_sram_0 (
@@ -1018,7 +1131,7 @@ module psf_top (
   // LINE BUFFER
   psf_line_buffer u_line_buffer (
     .clk              (core_clk),
-    .reset            (core_reset),
+    .reset            (reset_middle),
     .adv              (adv_line),
     .adv_next         (adv_line_next),
     .scan_en          (scan_en),
@@ -1085,9 +1198,9 @@ module psf_top (
 
   psf_output u_output (
     .clk             (core_clk),
-    .reset           (core_reset),
+    .reset           (reset_east),
     .adv             (adv_east),
-    .ready_gate      (core_ready_gate),
+    .ready_gate      (output_ready_gate),
     .scan_en         (scan_en),
     .word_valid      (s7_valid),
     .word_last       (s7_last),
@@ -1104,7 +1217,7 @@ module psf_top (
   // Every tile sees the same broadcast and advance, and retires exactly the beats that the beat
   // control expects.
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!reset_middle) begin
       for (int r = 1; r < 8; r++) begin
         assert (bc_valid[r] == bc_valid[0] & bc_swap[r] == bc_swap[0] & bc_phase[r] == bc_phase[0]
                 & bc_column[r] == bc_column[0] & bc_intensity[r] == bc_intensity[0])
@@ -1129,7 +1242,7 @@ module psf_top (
   logic [3:0] probe_age;
 
   always @(posedge core_clk) begin
-    if (core_reset) begin
+    if (reset_west) begin
       probe_active <= 1'b0;
     end else if (!probe_active) begin
       probe_active <= rgn_valid & rgn_ready & input_empty & !word_valid & !issue_busy & !beat_seed_only

@@ -25,6 +25,10 @@ module tb_psf_control;
   logic cfg_clk;
   logic core_reset;
   logic core_ready_gate;
+  logic output_ready_gate;
+  logic reset_west;
+  logic reset_middle;
+  logic reset_east;
   logic cfg_reset;
   logic cfg_ready_gate;
   logic cfg_phase;
@@ -68,17 +72,21 @@ module tb_psf_control;
   logic [31:0]  kw_read_data = '0;
 
   psf_clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .cfg_rst_n       (cfg_rst_n),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
-    .cfg_clk         (cfg_clk),
-    .core_reset      (core_reset),
-    .core_ready_gate (core_ready_gate),
-    .cfg_reset       (cfg_reset),
-    .cfg_ready_gate  (cfg_ready_gate),
-    .cfg_phase       (cfg_phase)
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .cfg_clk           (cfg_clk),
+    .core_reset        (core_reset),
+    .core_ready_gate   (core_ready_gate),
+    .output_ready_gate (output_ready_gate),
+    .reset_west        (reset_west),
+    .reset_middle      (reset_middle),
+    .reset_east        (reset_east),
+    .cfg_reset         (cfg_reset),
+    .cfg_ready_gate    (cfg_ready_gate),
+    .cfg_phase         (cfg_phase)
   );
 
   psf_control u_control (
@@ -132,6 +140,21 @@ module tb_psf_control;
     failures++;
     $display("FAIL %0t: %s", $time, message);
   endtask
+
+  // CORE RESET COPIES
+  // The engine copies follow the synchronizer output one core_clk edge later. In simulation the
+  // east synchronizer releases in the same cycle as the west one.
+  logic reset_sampled;
+
+  always @(posedge core_clk)
+    reset_sampled <= core_reset;
+
+  always @(negedge core_clk) begin
+    if (!$isunknown(reset_sampled) && {reset_west, reset_middle, reset_east} !== {3{reset_sampled}})
+      fail("engine reset copies differ from the synchronizer output of the last edge");
+    if (!$isunknown(core_ready_gate) && output_ready_gate !== core_ready_gate)
+      fail("east ready gate differs from the west one");
+  end
 
   // KERNEL ARBITER MODEL
   // Random accept and completion delays stand in for the loader taking the
@@ -771,6 +794,9 @@ module tb_psf_control;
     @(posedge core_clk);
     #100;
     core_rst_n = 1'b0;
+    #1;
+    if (core_ready_gate !== 1'b0 || output_ready_gate !== 1'b0)
+      fail("a core ready gate is still high after the core reset asserted");
     wait (transfer_done);
     if (response !== SLVERR)
       fail("kernel write in flight at core reset did not get SLVERR");
@@ -1033,7 +1059,8 @@ module tb_psf_control;
     wait_cfg_ready();
     if ($isunknown({ctrl_enable, zone_table, kw_request, kw_write, kw_sram, kw_address, kw_lane, kw_write_strobe,
                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, s_axi_bresp, s_axi_rresp, s_axi_rdata,
-                    cfg_phase, core_reset, cfg_reset, core_ready_gate, cfg_ready_gate}))
+                    cfg_phase, core_reset, cfg_reset, core_ready_gate, cfg_ready_gate, output_ready_gate,
+                    reset_west, reset_middle, reset_east}))
       fail("control output unknown after reset");
 
     $display("registers");

@@ -276,10 +276,11 @@ module psf_top_tb;
     if (dut.u_kernel_loader.read_wanted & dut.u_kernel_loader.window_write_next)
       window_stalls++;
 
-    // Cycles between a loaded kernel and the slot decision that issues its swap, on words that
-    // follow a region slot without a gap
+    // Cycles between a kernel held by the tiles and the slot decision that issues its swap, on
+    // words that follow a region slot without a gap. The last piece waits one cycle in its column
+    // register and is written at the end of that cycle.
     if (dut.u_kernel_loader.last_piece)
-      token_cycle = cycle + 1;
+      token_cycle = cycle + 2;
     if (dut.swap_issue & dut.u_issue.beat_valid & cycle - token_cycle < swap_slack_min)
       swap_slack_min = cycle - token_cycle;
     if (int'(dut.u_output.count) > skid_max)
@@ -370,14 +371,14 @@ module psf_top_tb;
       fail($sformatf("%0d slots waited for a kernel", kernel_bubbles));
     if (depth_checks == 0)
       fail("the broadcast depth was never checked");
-    if (swap_slack_min < 1)
-      fail("a kernel load finished after its swap was due");
+    if (swap_slack_min < 0)
+      fail("a kernel reached the tiles after its swap was due");
 
     $display("input words %0d, output words %0d, stalled output cycles %0d, output skid fill at most %0d", sent,
              received, stall_cycles, skid_max);
     $display("kernel loads %0d, longest load %0d cycles, loads paused by a window write %0d", loads,
              load_time_max, window_stalls);
-    $display("least margin between a loaded kernel and its swap issue %0d cycles", swap_slack_min);
+    $display("kernel in the tiles at least %0d cycles before its swap issue", swap_slack_min);
     $display("second plane: %0d cycles from its first to its last output word", second_last - second_first + 1);
     $display("broadcast depth checks %0d, last depth %0d edges", depth_checks, depth_last);
     if (failures == 0)
