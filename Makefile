@@ -130,9 +130,9 @@ ci-place: tile-floorplan
 	  ! grep -E "^\[WARNING STA-[0-9]+\] .*'[^']*'.*not found" $(TILE_LOGS)/3_check_$$mode.log || exit 1; \
 	done
 
-ci: ci-place
-	signoff run signoff/psf_top.toml --only lock,design,bench
-	signoff run signoff/psf_tile.toml --early $(TILE_RESULTS)/3_place.odb
+# The landing checks that .ci/run calls.
+ci:
+	bash tests/ci.sh
 
 # SIGN-OFF EARLY CHECKS
 tile-early: tile-place

@@ -18,7 +18,7 @@ set_load 8 [all_outputs]
 # flow/tile_budgets.tcl (functional mode, slow corner, ideal clocks) and rounded up, and at
 # least 30% of the period:
 #   rst 155 ps, adv 250, bc_* 168, sd_* 213, scan_in 162, rt_* 87  -> 30% (282 ps)
-#   kl_* 799 ps (one loader drives all sixteen tiles across the die) -> 800 ps
+#   kl_* 239 ps (registered beside each column) -> 30% (282 ps)
 #   scan_out 492 ps (the top's own scan_out budget of 282 ps plus the wire) -> 500 ps
 # scan_en has no functional path. The tile registers every input on its first edge and drives
 # rt_* and scan_out straight from flops.
@@ -26,11 +26,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget [expr {0.30 * $core_period}]
 
-set tile_inputs [get_ports {rst adv bc_* sd_* scan_en test_mode scan_in}]
+set tile_inputs [get_ports {rst adv bc_* kl_* sd_* scan_en test_mode scan_in}]
 set_input_delay {*}$outside -max $budget $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
-set_input_delay {*}$outside -max [expr {max(800, $budget)}] [get_ports kl_*]
-set_input_delay {*}$outside -min 0 [get_ports kl_*]
 
 set_output_delay {*}$outside -max $budget [get_ports rt_*]
 set_output_delay {*}$outside -min 0 [get_ports rt_*]

@@ -1,8 +1,8 @@
 set core_period 10000
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode with scan_en left free, so that the shift paths and the capture paths (scan_en
+# low between shifts) are both timed, including hold with the cfg domain on core_clk.
 # Shift mode: the tester holds test_mode high.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -3,8 +3,8 @@ set reset_bound $core_period
 set functional 0
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode with scan_en left free, so that the shift paths and the capture paths (scan_en
+# low between shifts) are both timed, including hold with the cfg domain on core_clk.
 # Shift mode: the cfg domain runs on core_clk and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -317,8 +317,8 @@ if {$level == "tile"} {
   if {$chained != $scan_flops} {
     fail "the chains hold $chained of $scan_flops scan flops of the top"
   }
-  if {$synchronizer_flops != 9} {
-    fail "$synchronizer_flops reset synchronizer flops, not 9"
+  if {$synchronizer_flops != 12} {
+    fail "$synchronizer_flops reset synchronizer flops, not 12"
   }
   set summary [format "top %.2f x %.2f um (aspect %.2f), utilization %.1f%%, %d SRAMs, %d scan flops in 16 chains" \
     $die_width $die_height $aspect $utilization $srams $scan_flops]

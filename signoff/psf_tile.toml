@@ -16,13 +16,6 @@ sdc = ["constraints/psf_tile.shift.sdc"]
 
 # Port budgets from the top's placement (constraints/psf_tile.common.sdc).
 [[timing.port]]
-name = "kl_*"
-modes = ["func"]
-input_ns = [0.0, 0.800]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 8
-
-[[timing.port]]
 name = "scan_out"
 modes = ["func"]
 output_ns = [0.0, 0.500]
