@@ -60,7 +60,7 @@ $(TOP_WORK)/floorplan.stamp: flow/common.mk flow/psf_top.mk flow/top_macros.tcl 
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(@D) && touch $@
 
-$(TOP_WORK)/place.stamp: flow/place_repair.tcl flow/scan_stitch.tcl
+$(TOP_WORK)/place.stamp: flow/place_repair.tcl flow/scan_stitch.tcl flow/top_anchor.tcl
 	rm -f $(TOP_RESULTS)/3_3_* $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
 	mkdir -p $(@D) && touch $@
 

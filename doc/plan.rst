@@ -34,10 +34,10 @@ Counting advancing edges from a beat at the tile's broadcast pins in cycle t:
      - broadcast registered inside the tile; a swap beat exchanges the kernel copies
    * - S1
      - t+1
-     - tap select, first multiply stage, register-file read of the four lane entries, bypass from S3
+     - tap select, the 12 partial-product rows reduced to a carry-save pair (the rounding constant rides in a free bit), register-file read of the four lane entries, bypass from S3
    * - S2
      - t+2
-     - second multiply stage and rounding to 22 bits
+     - one 22-bit add that gives the rounded product
    * - S3
      - t+3
      - 24-bit add and write-back (the accumulate loop)
@@ -60,7 +60,7 @@ Accumulation register file
 Kernel row buffer
 ~~~~~~~~~~~~~~~~~
 
-Two 192-bit copies of the tile's kernel row. The kernel loader writes the shadow copy in 64-bit pieces, and the swap flag on the first beat of a slot exchanges the copies as that beat is captured.
+Two 192-bit copies of the tile's kernel row. The kernel loader writes the shadow copy in 64-bit pieces, and the swap flag on the first beat of a slot exchanges the copies as that beat is captured. The copy and phase select is registered at S0 once for each lane, because a single select register fanned out to all 64 tap multiplexers and cost about 140 ps of buffering in S1.
 
 Top
 ---
@@ -69,7 +69,7 @@ Top
 - Unpacker and zone lookup. Applies the input rules of the interface note and looks the slot up in a copy of the zone table taken with every plane-start word.
 - Issue control. Issues whole slots of 4 beats. When no region is ready or its kernel is not loaded, it issues a bubble of 2 beats and looks again. Bubbles of 2 beats keep the wait for the next slot to at most one cycle, which holds the broadcast within 6 stages of the input pin register.
 - Broadcast. Intensity, column, phase and flags travel down the spine through registered stages and reach all 16 tiles in the same cycle, at most 6 register stages after the input pin register.
-- Kernel loader. Loads the kernel of every new slot, and of the first word of every plane, from the four kernel SRAMs in parallel into the tiles' shadow copies. It looks one word ahead, so a zone change on every word costs no bubble. It is not frozen by the advance.
+- Kernel loader. Loads the kernel of every new slot, and of the first word of every plane, from the four kernel SRAMs in parallel into the tiles' shadow copies. The pieces pass a register beside each column on their way to the tiles. A load takes 9 cycles from the first SRAM read to the last piece in the tiles, and a slot lasts 16, so it looks one word ahead and a zone change on every word costs no bubble. It is not frozen by the advance.
 - Line-buffer controller. Writes the retired partial sums of tiles 8 to 15 and reads the seeds of tiles 0 to 7, 384 bits a cycle each way.
 - Output. Rounds and saturates the 16 retired sums of tiles 0 to 7, packs them into a 256-bit word and sends it through a skid buffer to the east pins.
 - Control. AXI4-Lite slave and registers on cfg_clk, status bits and counters in the core domain.
@@ -114,9 +114,11 @@ Clocks, resets and test
 - cfg_clk (531.25 MHz) is divided by two at the clock root and passes the test-mode clock mux, on whose output the SDC defines it as a generated clock. It is forwarded on the west pin cfg_clk, and the AXI4-Lite ports are timed against it there.
 - The clocks are synchronous, so paths between them are one-cycle paths. A core-domain event can last one core cycle and fall between cfg edges, so status bits and counters are core-domain levels that the AXI read path samples. A cfg-domain request is taken exactly once by the core side, in a core cycle that ends on a cfg edge. Kernel-window read data are held in a core-domain register until the cfg side takes them.
 - Each reset is asserted asynchronously and released through a three-stage synchronizer. Every other register is reset synchronously from the synchronizer output, because the scan flops of ASAP7 have no asynchronous reset, and because a reset that acts only at a clock edge cannot disturb an SRAM write inside its setup window. The synchronizer outputs also gate the ready and valid outputs low without a clock.
+- The core reset reaches the engine through one register for each part of the die (west end, middle, east end and each column), so every part leaves reset in the same cycle, and the tiles through one more register each. The control side, which sits beside the synchronizer, takes its output directly. ill_valid is gated by a second core reset synchronizer at the east end, because the gate from the west synchronizer crossed the die inside the output budget.
+- The three stages of each synchronizer are the only flops that are not scan flops, because every stage must clear without a clock and no scan flop of the kit has an asynchronous reset.
 - The divider is reset only while both resets are asserted.
 - Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through tile k and a segment of the top. test_mode selects core_clk for the cfg domain and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
-- Every register is a scan flop behind an integrated clock gate, except the first stages of the reset synchronizers.
+- Every register is a scan flop behind an integrated clock gate, except the reset synchronizers' own stages.
 
 Levels, modes and corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,14 +143,14 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square at 52% utilization. With about 0.12 um2 a cell once repair and clock buffers are in (estimate), a tile of 26,000 cells needs 3,120 um2 of cells and a core of 6,000 um2, which is 77.5 um on a side. All tile pins are on the edge that faces the spine. Tiles route M1 to M5, with M1 and M2 rails and M5 straps as their supply pins.
+The tile is square at 52% utilization. The plan's estimate of 26,000 cells at about 0.12 um2 each gave a core of 6,000 um2, 77.5 um on a side. The placed tile at N = 48 holds about 2,010 um2 of cells and taps (run tile-7 in ``runs/``), which needs a core of 3,870 um2, 62.2 um on a side, so the die is 64.5 um square with the core 1.08 um inside each edge. Its clock tree and repair will add to this, and the side is set again from the routed tile. All tile pins are on the edge that faces the spine. Tiles route M1 to M5, with M1 and M2 rails and M5 straps as their supply pins.
 
 Top
 ~~~
 
 - Two rows of eight tiles. The lower row (tiles 0 to 7, west to east) is placed R0 and the upper row (tiles 8 to 15) MX, so tile r+8 sits above tile r and every tile's pins face the spine. Channels between tiles are at most 10 um.
 - The spine between the rows is about 45 um tall. The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds.
-- With a 78 um tile (estimate), the die is 8 x 78 + 7 x 10 + 8 = 702 um wide and 2 x 78 + 45 + 4 = 205 um tall, an aspect of 3.4 against the target of 7:2.
+- With a 64.5 um tile, 10 um channels, a 45 um spine and a 2.16 um margin, the die is 8 x 64.5 + 7 x 10 + 4.3 = 590.8 um wide and 2 x 64.5 + 45 + 4.3 = 178.8 um tall (each with half a micron for snapping to rows and sites), an aspect of 3.3 against the target of 7:2. The outline cannot reach 3.5 without widening the channels beyond 10 um or shrinking the spine below the rotated SRAMs.
 - The top logic lies in the spine beside the macros: input, AXI and control at the west end, output packing at the east end, and each column's broadcast, seed and retire registers beside that column.
 - Layers: top signals route up to M7 and cross the tiles on M6 and M7. M8 and M9 carry the top's power mesh. West and east pins use M4 and M6, south pins M5 and M7.
 - Power: an M8 and M9 mesh with via stacks to the tiles' M5 straps, to the spine grid and, through M6 straps, to the SRAMs' supply pins. Supply bumps are assumed on a 40 um pitch on M9 and given to sign-off as sources. The static-drop limit of 3% per rail is split 1% to the tile and 2% to the top, since their drops add.
@@ -175,4 +177,4 @@ Timing budgets
 Size
 ----
 
-The tile is planned at about 26,000 cells and the top at about 14,000 of its own (estimates). The register file moves the tile's size most. Trial synthesis counts the cells for N = 24, 32, 40 and 48, and N is set to come nearest the plan. The counts are recorded in the runs.
+The tile was planned at about 26,000 cells and the top at about 14,000 of its own. The register file moves the tile's size most. Trial synthesis counted the cells for N = 24, 32, 40 and 48 (10,560 to 14,374 cells, ``runs/tile_size.rst``), so every accepted depth falls well short of the plan, and N is set to 48, the nearest. No logic is added to reach the planned size. The top came out larger than planned, mostly because of the output skid buffer (5 words of 256 bits) and the registers by column. The placed counts are in the runs.

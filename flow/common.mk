@@ -36,8 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOOR PLAN
-# The tile side gives 52% utilization to the placed scan netlist (runs/tile_size.rst).
-export PSF_TILE_SIDE ?= 66.0
+# The tile side gives 52% utilization to the placed scan netlist: 2,010 um2 of cells and taps
+# in run tile-7 need a core of 3,870 um2, 62.2 um on a side, plus 1.08 um on each side.
+export PSF_TILE_SIDE ?= 64.5
 export TIE_SEPARATION = 2
 
 # PLACEMENT

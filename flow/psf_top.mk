@@ -50,4 +50,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # and stops (runs/top_place_divergence.rst). Legalisation alone is clean.
 export ENABLE_DPO = 0
 export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/scan_stitch.tcl

@@ -74,26 +74,3 @@ place u_line_bank_1_wide.u_macro [lindex $column_x 3] [expr {$middle_y - $wide /
 place u_kernel_sram_1.u_macro [lindex $column_x 4] $lower_y R90
 place u_kernel_sram_3.u_macro [lindex $column_x 4] $upper_stack_y MYR90
 
-# EAST RESET SYNCHRONIZER
-# The output's copy of the core reset synchronizer gates ill_valid without a clock, so it must
-# sit beside the east pins: left to the placer it landed beside the west copy, and the gate
-# then crossed the die inside the 470 ps output budget. A region holds it at the east end of
-# the spine.
-set core_right [ord::dbu_to_microns [$core xMax]]
-set region [odb::dbRegion_create $block east_reset_sync]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu [expr {$core_right - 12.0}]] [ord::microns_to_dbu $spine_y] \
-  [ord::microns_to_dbu $core_right] [ord::microns_to_dbu [expr {$spine_y + $spine}]]
-set group [odb::dbGroup_create $region east_reset_sync]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_clock_reset.u_output_reset_sync.* [$inst getName]]} {
-    $group addInst $inst
-    if {[string match DFF* [[$inst getMaster] getName]]} {
-      incr members
-    }
-  }
-}
-if {$members != 3} {
-  utl::error FLW 943 "Found $members flops of the east reset synchronizer, not 3."
-}

@@ -9,8 +9,10 @@ top reads the tile through views of the placed tile, so its figures leave out ev
 inside the tiles and are estimates until the tile is routed. No run has been routed, so there
 is no DRC count. Cell area leaves out taps and macros.
 
-The N = 32 runs used the RTL as it first landed. The N = 48 runs used one snapshot of the
-RTL, whose file hashes hash to ``e9c2484b4762`` (``sha1sum *.sv | sha1sum``). Top runs up
+The N = 32 runs used the RTL as it first landed. The N = 48 runs up to tile-6 and top-7 used
+one snapshot of the RTL, whose file hashes hash to ``e9c2484b4762`` (``sha1sum *.sv | sha1sum``).
+tile-7 used the carry-save multiply, and tile-8, top-9 and top-10 the RTL of the commit that
+adds this line. Top runs up
 to top-5 did not time the registers behind clock gates with a tied enable
 (``top_tied_gates.rst``), so their figures are optimistic.
 
@@ -101,6 +103,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 2,125
      - 14,799
      - this table
+   * - tile-7
+     - psf_tile, 66.0 um
+     - N = 48, carry-save S1
+     - placed
+     - +1.6
+     - 0
+     - -0.3
+     - 0.10
+     - not routed
+     - 1,987
+     - 13,081
+     - tile_multiply_rebalance.rst
+   * - tile-8
+     - psf_tile, 64.5 um
+     - N = 48, carry-save S1
+     - placed
+     - +129.5
+     - 0
+     - -0.1
+     - 0.10
+     - not routed
+     - 1,985
+     - 13,059
+     - tile_multiply_rebalance.rst
    * - top-1
      - psf_top
      - N = 32
@@ -185,17 +211,51 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 4,043
      - 26,665
      - top_place_timing.rst
+   * - top-8
+     - psf_top
+     - N = 48, reset copies
+     - global placement diverged
+     -
+     -
+     -
+     - 0.85
+     - not routed
+     -
+     -
+     - top_reset_distribution.rst
+   * - top-9
+     - psf_top
+     - N = 48, reset copies
+     - placed
+     - -356.2
+     - -36,894.7
+     - -16.4
+     - 0.20
+     - not routed
+     - 4,537
+     - 29,400
+     - top_reset_distribution.rst
+   * - top-10
+     - psf_top
+     - N = 48, reset copies
+     - placed
+     - +30.1
+     - 0
+     - -17.0
+     - 0.21
+     - not routed
+     - 4,518
+     - 29,316
+     - top_reset_distribution.rst
 
 Current state
 -------------
 
-- Tile (tile-6): 66.0 x 66.0 um, 52.8% utilization with taps, 14,799 cells, 2,139 scan
-  flops in one chain, 66 clock gates, 3.0% SLVT. The worst paths run from the kernel row's
-  tap selects through the tap multiplexers into the first multiply stage (-6.4 ps).
-- Top (top-7): 602.82 x 181.82 um, 16 tiles with 9.98 um channels and a 45.4 um spine, 26,665
-  cells, 6,191 scan flops in 16 chains, 0.1% SLVT. Two endpoints fail, both fed by the core
-  reset synchronizer across the die (``top_place_timing.rst``).
-- Sign-off's early checks pass on both placed databases (lock, placement taps, sdc,
-  constrained, exceptions), and both pass ``flow/check_floorplan.tcl``.
+- Tile (tile-8): 64.5 x 64.5 um, 51.8% utilization with taps, 13,059 cells, 2,183 scan flops
+  in one chain, 0.0% SLVT, setup WNS +129.5 ps at placement.
+- Top (top-10): 590.82 x 178.82 um (aspect 3.30), 16 tiles with channels of at most 10 um and
+  a 45 um spine, 29,316 cells, 7,310 scan flops in 16 chains, setup WNS +30.1 ps at placement.
+- Sign-off's early checks pass on the placed tile, and both databases pass
+  ``flow/check_floorplan.tcl``.
 
 Pictures of the placed levels: ``psf_tile_placed.png`` and ``psf_top_placed.png``.
