@@ -1,0 +1,81 @@
+#!/bin/bash
+# Landing checks: model, unit tests, sign-off's function checks, the tile flow through
+# placement with its constraint, floor-plan and early checks, and the top's early checks on
+# its synthesized netlist. Prints one line a check and a closing count.
+cd "$(dirname "$0")/.."
+OUT=build/ci
+mkdir -p $OUT
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > $OUT/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name ($((SECONDS - start)) s), log in $OUT/$name.log"
+    tail -n 15 $OUT/$name.log
+  fi
+}
+
+signoff_verdict() {
+  signoff run "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+}
+
+# FUNCTION
+# The sign-off function checks run beside the flow, four cores each.
+signoff_verdict signoff/psf_top.toml --only lock,design,bench,mutants --out $OUT/signoff_top -j 4 \
+  > $OUT/function_top.log 2>&1 &
+top_job=$!
+signoff_verdict signoff/psf_tile.toml --only lock,design,bench,mutants --out $OUT/signoff_tile -j 4 \
+  > $OUT/function_tile.log 2>&1 &
+tile_job=$!
+
+step model python3 tests/test_model.py
+step unit_tile make -C tests/unit/tile test BUILD=$PWD/$OUT/unit_tile
+step unit_control bash tests/unit/control/run.sh 1
+step unit_top make -C tests/unit/top test BUILD=$PWD/$OUT/unit_top
+
+# TILE FLOW
+step tile_place make ci-place NUM_CORES=4
+step tile_floorplan env PSF_CHECK_LEVEL=tile PSF_CHECK_ODB=build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
+  openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl
+
+# The check must reject a tile with a pin on the wrong edge and a cut chain.
+floorplan_fault() {
+  PSF_FAULT_IN=build/psf_tile/results/asap7/psf_tile/base/3_place.odb PSF_FAULT_OUT=$OUT/tile_fault.odb \
+    openroad -exit -no_splash -threads 1 tests/cases/tile_floorplan_fault.tcl || return 1
+  if PSF_CHECK_LEVEL=tile PSF_CHECK_ODB=$OUT/tile_fault.odb \
+      openroad -exit -no_splash -threads 1 flow/check_floorplan.tcl > $OUT/tile_fault_check.log 2>&1; then
+    echo "the floor-plan check passed a damaged tile"
+    return 1
+  fi
+  cat $OUT/tile_fault_check.log
+  grep -q "tile pin bc_valid is on the east edge" $OUT/tile_fault_check.log &&
+    grep -q "tile chain from scan_in reaches broken" $OUT/tile_fault_check.log
+}
+step tile_floorplan_fault floorplan_fault
+step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
+  --out $OUT/early_tile -j 4
+
+# TOP
+step top_synth make top-synth NUM_CORES=4
+step top_early signoff_verdict signoff/psf_top.toml --early build/psf_top/results/asap7/psf_top/base/1_2_yosys.v \
+  --out $OUT/early_top -j 4
+
+# The function checks wrote their own logs; each step here only waits for its verdict.
+step verdict_top wait $top_job
+grep -a -E "^(PASS|FAIL|SIGNOFF)|survivor" $OUT/function_top.log
+step verdict_tile wait $tile_job
+grep -a -E "^(PASS|FAIL|SIGNOFF)|survivor" $OUT/function_tile.log
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
