@@ -706,6 +706,20 @@ module psf_tb;
       push_rows(0, 3);
       wait_drain();
       check_counters(1, 1);
+
+      // Output stalled just before the last words of a row leave, so the engine empties behind the
+      // output skid buffer, and the next row start arrives during the stall
+      source_idle_percent = 0;
+      ready_mode = READY_ALWAYS;
+      push_rows(3, 1);
+      while (source.size() > 0 || model.expected.size() > 4) @(posedge core_clk);
+      ready_mode = READY_OFF;
+      wait_cycles(200);
+      push_rows(4, 1, 1);
+      wait_cycles(200);
+      ready_mode = READY_ALWAYS;
+      wait_drain();
+      check_counters(1, 1);
     endtask
 
     // TEST: SINGLE DROPS
@@ -1275,6 +1289,7 @@ module psf_tb;
       // The plane in flight finishes with the table taken at its start, then the engine stops
       wait_drain();
       check_counters(0, 0);
+      enable_reset_phases();
 
       use_choices('{0, 0, 0}, '{1, 2, 3});
       push_rows(0, 2);
@@ -1283,6 +1298,40 @@ module psf_tb;
       write_ctrl(1);
       wait_drain();
       check_counters(1, 1);
+    endtask
+
+    // Between planes the block takes words only while ENABLE is set, and a cfg reset clears ENABLE
+    // as it asserts. The reset is asserted under a steady stream of reserved-code words, once just
+    // before a cfg_clk rising edge and once just after one. The engine runs on core_clk alone and
+    // the reset does not wait for a cfg_clk edge, so both must let the same number of words in.
+    task enable_reset_phases();
+      int taken [2];
+      int count;
+
+      for (int phase = 0; phase < 2; phase++) begin
+        write_ctrl(1);
+        wait_cycles(16);
+        for (int index = 0; index < 12; index++) push_word(region_word(CODE_RESERVED, 0, 0, 64'h0));
+        wait_accepted(accepted_words + 4);
+
+        // pulse_resets asserts on the next falling edge, with cfg_clk low on one pass and high on the other
+        @(negedge core_clk);
+        if (cfg_clk == phase[0]) @(negedge core_clk);
+        count = accepted_words;
+        pulse_resets(0, 1, 32);
+        taken[phase] = accepted_words - count;
+        if (taken[phase] < 1 || taken[phase] > 4) fail($sformatf("%0d words were taken after a cfg reset between planes", taken[phase]));
+
+        // The words left over wait for ENABLE
+        read_expect(ADDR_CTRL, 32'h0, 32'h1);
+        write_ctrl(1);
+        wait_source_empty();
+        wait_cycles(16);
+        check_counters(0, 1);
+      end
+      $display("words taken from the edge before a cfg reset between planes: %0d with cfg_clk low, %0d with it high", taken[0], taken[1]);
+      if (taken[0] != taken[1]) fail("the words taken after a cfg reset depend on the phase of cfg_clk");
+      write_ctrl(0);
     endtask
 
     // TEST: BOTH RESETS

@@ -1,0 +1,1 @@
+/output_valid <= 1'b0;/d
