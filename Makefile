@@ -1,74 +1,92 @@
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
 
-# DONT-USE LISTS
-# The platform's list is replaced on the command line. Synthesis must not pick DFFHQx4,
-# which has no scan twin, nor scan flops and clock gates of its own. After synthesis the
-# resizer may size the scan flops and gates like any other cell.
-PLATFORM_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
-SYNTH_DONT_USE = $(PLATFORM_DONT_USE) SDF* ICG* DFFHQx4*
-PLACE_DONT_USE = $(PLATFORM_DONT_USE) DFFHQx4* DFFHQN* DFFLQ*
+include flow/dont_use.mk
 
 TILE_WORK ?= $(BUILD)/psf_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/psf_tile/base
 TILE_LOGS = $(TILE_WORK)/logs/asap7/psf_tile/base
+TILE_VIEWS = $(TILE_WORK)/views
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_tile.mk WORK_HOME=$(TILE_WORK) $(TILE_ARGS)
 
 TOP_WORK ?= $(BUILD)/psf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/psf_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/psf_top/base
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
-  PSF_TILE_VIEWS=$(TILE_WORK)/views $(TOP_ARGS)
+  PSF_TILE_VIEWS=$(TILE_VIEWS) $(TOP_ARGS)
 
-.PHONY: all tile-synth tile-floorplan tile-place tile-views tile-size top-synth top-floorplan top-place \
-  ci ci-place tile-early top-early pictures clean-tile clean-top
+.PHONY: all signoff handoff tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
+  tile-views tile-size top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+  ci ci-place tile-early top-early pictures clean-tile clean-top inputs
 
-all: tile-views top-place
+all: top-final
 
-# STAGE INVALIDATION
-# ORFS tracks its own inputs only. A change to one of our hooks or constraint files removes the
-# databases from the first stage that reads it, so the next run restarts there.
-$(TILE_WORK)/synth.stamp: flow/synth.tcl flow/psf_cells_map.v
-	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
-	mkdir -p $(@D) && touch $@
+# STAGE KEYS
+# A stage is redone when the content of its inputs changes, not their dates. Each stage's key
+# hashes its own input files and the key of the stage before it. A new key clears that stage's
+# results and all later ones (flow/stage_key.sh). The flow's own date checks are neutralized
+# by dating every input file of ours to one fixed time before each run.
+chain = $(shell { echo $(1); cat /dev/null $(sort $(2)); } | sha1sum | cut -c1-16)
+OLD_DATE = @946684800
 
-$(TILE_WORK)/constraints.stamp: $(wildcard constraints/psf_tile.*.sdc)
-	rm -f $(TILE_RESULTS)/1_synth.* $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
-	if [ -f $(TILE_RESULTS)/1_2_yosys.sdc ]; then cp constraints/psf_tile.flow.sdc $(TILE_RESULTS)/1_2_yosys.sdc; fi
-	mkdir -p $(@D) && touch $@
+TILE_RTL := $(shell $(PYTHON) flow/design_files.py designs/psf_tile.json)
+TOP_RTL := $(shell $(PYTHON) flow/design_files.py designs/psf_top.json)
+COMMON_FLOW = flow/common.mk flow/dont_use.mk flow/synth.tcl flow/psf_cells_map.v flow/design_files.py
 
-$(TILE_WORK)/floorplan.stamp: flow/common.mk flow/psf_tile.mk flow/tile_pins.tcl flow/tile_pdn.tcl flow/scan_replace.tcl
-	rm -f $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
-	mkdir -p $(@D) && touch $@
+TILE_KEY_synth := $(call chain,tile,$(TILE_RTL) $(COMMON_FLOW) flow/psf_tile.mk designs/psf_tile.json)
+TILE_KEY_constraints := $(call chain,$(TILE_KEY_synth),$(wildcard constraints/psf_tile.*.sdc))
+TILE_KEY_floorplan := $(call chain,$(TILE_KEY_constraints),flow/tile_pins.tcl flow/tile_pdn.tcl flow/scan_replace.tcl)
+TILE_KEY_place := $(call chain,$(TILE_KEY_floorplan),flow/scan_stitch.tcl flow/place_repair.tcl)
+TILE_KEY_cts := $(call chain,$(TILE_KEY_place),flow/layout.mk flow/tile_clock.tcl flow/cts_repair.tcl)
+TILE_KEY_grt := $(call chain,$(TILE_KEY_cts),)
+TILE_KEY_route := $(call chain,$(TILE_KEY_grt),)
+TILE_KEY_finish := $(call chain,$(TILE_KEY_route),flow/final_prepare.tcl)
+TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/tile_views.tcl)
 
-$(TILE_WORK)/place.stamp: flow/scan_stitch.tcl flow/place_repair.tcl
-	rm -f $(TILE_RESULTS)/3_3_* $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.*
-	mkdir -p $(@D) && touch $@
+# The top reads the tile through its views and its GDS, so their content joins the top's keys
+# at the first stage that reads them.
+TILE_VIEW_FILES = $(wildcard $(TILE_VIEWS)/psf_tile.lef $(TILE_VIEWS)/psf_tile_*.lib)
+TOP_KEY_synth := $(call chain,top,$(TOP_RTL) $(COMMON_FLOW) flow/psf_top.mk designs/psf_top.json)
+TOP_KEY_constraints := $(call chain,$(TOP_KEY_synth),$(wildcard constraints/psf_top.*.sdc) flow/tied_gate_clocks.tcl)
+TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),$(TILE_VIEW_FILES) flow/top_macros.tcl flow/top_pins.tcl \
+  flow/top_pdn.tcl flow/scan_replace.tcl)
+TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/place_repair.tcl flow/top_anchor.tcl)
+TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl flow/cts_repair.tcl)
+TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),)
+TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
+TOP_KEY_finish := $(call chain,$(TOP_KEY_route),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
 
-$(TOP_WORK)/synth.stamp: flow/synth.tcl flow/psf_cells_map.v
-	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	mkdir -p $(@D) && touch $@
+STAGES = synth constraints floorplan place cts grt route finish
 
-$(TOP_WORK)/constraints.stamp: $(wildcard constraints/psf_top.*.sdc) flow/tied_gate_clocks.tcl
-	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	if [ -f $(TOP_RESULTS)/1_2_yosys.sdc ]; then cp constraints/psf_top.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc; fi
-	mkdir -p $(@D) && touch $@
+$(TILE_WORK)/keys/%:
+	flow/stage_key.sh $(TILE_RESULTS) $(TILE_WORK)/keys $(firstword $(subst -, ,$*)) \
+	  $(lastword $(subst -, ,$*)) $(CURDIR)/constraints/psf_tile.flow.sdc
 
-$(TOP_WORK)/floorplan.stamp: flow/common.mk flow/psf_top.mk flow/top_macros.tcl flow/top_pins.tcl flow/top_pdn.tcl flow/scan_replace.tcl
-	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
-	mkdir -p $(@D) && touch $@
+$(TOP_WORK)/keys/%:
+	flow/stage_key.sh $(TOP_RESULTS) $(TOP_WORK)/keys $(firstword $(subst -, ,$*)) \
+	  $(lastword $(subst -, ,$*)) $(CURDIR)/constraints/psf_top.flow.sdc
 
-$(TOP_WORK)/place.stamp: flow/place_repair.tcl flow/scan_stitch.tcl flow/top_anchor.tcl
-	rm -f $(TOP_RESULTS)/3_3_* $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
-	mkdir -p $(@D) && touch $@
+TILE_KEYS = $(foreach stage,$(STAGES),$(TILE_WORK)/keys/$(stage)-$(TILE_KEY_$(stage)))
+TOP_KEYS = $(foreach stage,$(STAGES),$(TOP_WORK)/keys/$(stage)-$(TOP_KEY_$(stage)))
 
-TILE_STAMPS = $(TILE_WORK)/synth.stamp $(TILE_WORK)/constraints.stamp $(TILE_WORK)/floorplan.stamp $(TILE_WORK)/place.stamp
-TOP_STAMPS = $(TOP_WORK)/synth.stamp $(TOP_WORK)/constraints.stamp $(TOP_WORK)/floorplan.stamp $(TOP_WORK)/place.stamp
+# Keys are checked in stage order, so an earlier stage's clearing comes first.
+tile-keys: inputs
+	$(foreach key,$(TILE_KEYS),$(MAKE) --no-print-directory $(key) &&) true
+
+top-keys: inputs
+	$(foreach key,$(TOP_KEYS),$(MAKE) --no-print-directory $(key) &&) true
+
+inputs:
+	find rtl flow constraints designs -type f -exec touch -d $(OLD_DATE) {} +
+	if [ -d $(TILE_VIEWS) ]; then touch -d $(OLD_DATE) $(TILE_VIEWS)/*; fi
+	if [ -f $(TILE_RESULTS)/6_final.gds ]; then touch -d $(OLD_DATE) $(TILE_RESULTS)/6_final.gds; fi
 
 # TILE
-tile-synth: $(TILE_STAMPS)
+tile-synth: tile-keys
 	$(TILE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 tile-floorplan: tile-synth
@@ -78,39 +96,85 @@ tile-place: tile-floorplan
 	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
 	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
-# The top reads the placed tile through these views until the tile is routed.
-tile-views: tile-place
-	$(MAKE) $(TILE_WORK)/views/psf_tile.lef
+tile-cts: tile-place
+	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" cts
 
-$(TILE_WORK)/views/psf_tile.lef: $(TILE_RESULTS)/3_place.odb
-	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=slow PSF_VIEWS=$(TILE_WORK)/views \
-	  run RUN_SCRIPT=$(CURDIR)/flow/tile_views.tcl RUN_LOG_NAME_STEM=3_views_slow
-	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=fast PSF_VIEWS=$(TILE_WORK)/views \
-	  run RUN_SCRIPT=$(CURDIR)/flow/tile_views.tcl RUN_LOG_NAME_STEM=3_views_fast
-	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=typ PSF_VIEWS=$(TILE_WORK)/views \
-	  run RUN_SCRIPT=$(CURDIR)/flow/tile_views.tcl RUN_LOG_NAME_STEM=3_views_typ
+tile-grt: tile-cts
+	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" grt
+
+tile-route: tile-grt
+	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
+
+tile-final: tile-route
+	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" finish
+
+# Views of the routed tile for the top, one corner to a session, because with several corners
+# loaded the fast view takes the slow clock-to-output.
+VIEW_CORNERS = slow fast typ
+
+tile-views: tile-final
+	if [ ! -f $(TILE_WORK)/keys/views-$(TILE_KEY_views) ]; then \
+	  rm -rf $(TILE_VIEWS) $(TILE_WORK)/keys/views-* && \
+	  $(foreach corner,$(VIEW_CORNERS),$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=$(corner) \
+	    PSF_VIEWS=$(TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/tile_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) &&) \
+	  touch $(TILE_WORK)/keys/views-$(TILE_KEY_views); fi
 
 # Synthesis alone for each allowed register-file depth, with N set from the flow. The counts
 # go to runs/tile_size.rst.
 SIZE_DEPTHS = 24 32 40 48
 tile-size: $(foreach depth,$(SIZE_DEPTHS),tile-size-$(depth))
 
-tile-size-%: $(TILE_WORK)/synth.stamp
+tile-size-%: inputs
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_tile.mk WORK_HOME=$(BUILD)/psf_tile_size/n$* $(TILE_ARGS) \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_TOP_PARAMS="N $*" \
 	  $(BUILD)/psf_tile_size/n$*/results/asap7/psf_tile/base/1_2_yosys.v
 	python3 flow/synth_count.py N=$* $(BUILD)/psf_tile_size/n$*/reports/asap7/psf_tile/base/synth_stat.txt
 
 # TOP
-top-synth: $(TILE_WORK)/views/psf_tile.lef $(TOP_STAMPS)
+# Each top stage first brings the tile's views up to date, in a make of its own, so that the
+# top's keys are taken over the views that the stage will read.
+TOP_STAGES = synth floorplan place cts grt route final
+
+$(foreach stage,$(TOP_STAGES),top-$(stage)): top-%:
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-stage-$*
+
+top-stage-synth: top-keys
 	$(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
-top-floorplan: top-synth
+top-stage-floorplan: top-stage-synth
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" floorplan
 
-top-place: top-floorplan
+top-stage-place: top-stage-floorplan
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+top-stage-cts: top-stage-place
+	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" cts
+
+top-stage-grt: top-stage-cts
+	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" grt
+
+top-stage-route: top-stage-grt
+	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
+
+top-stage-final: top-stage-route
+	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" ADDITIONAL_GDS=$(TILE_RESULTS)/6_final.gds finish
+
+# SIGN-OFF
+# Both levels from their committed inputs to GDS, then the sign-off command on each level and
+# the project's own checks. The tile goes first, because the top's check of levels reads the
+# tile's verdict.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+
+signoff:
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/psf_tile.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_tile.log 2>&1; \
+	  tail -n 3 $(BUILD)/signoff_psf_tile.log
+	signoff run signoff/psf_top.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_top.log 2>&1; \
+	  tail -n 3 $(BUILD)/signoff_psf_top.log
+	$(MAKE) --no-print-directory own-checks
+	grep -h "^SIGNOFF" $(BUILD)/signoff_psf_tile.log $(BUILD)/signoff_psf_top.log
 
 # CI
 # The tile through placement, then one session for each of its constraint files. A session
@@ -142,11 +206,13 @@ top-early: top-place
 	signoff run signoff/psf_top.toml --early $(TOP_RESULTS)/3_place.odb
 
 # PICTURES
-# Placed layout of each level for the run records, small enough to keep with them.
+# Layout of each level for the run records, small enough to keep with them.
+PICTURE_STAGE ?= 6_final
+
 pictures:
-	QT_QPA_PLATFORM=offscreen PSF_IMAGE_ODB=$(TILE_RESULTS)/3_place.odb PSF_IMAGE_PNG=runs/psf_tile_placed.png \
+	QT_QPA_PLATFORM=offscreen PSF_IMAGE_ODB=$(TILE_RESULTS)/$(PICTURE_STAGE).odb PSF_IMAGE_PNG=runs/psf_tile_$(PICTURE_STAGE).png \
 	  PSF_IMAGE_WIDTH=420 openroad -no_init -threads $(NUM_CORES) -exit flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PSF_IMAGE_ODB=$(TOP_RESULTS)/3_place.odb PSF_IMAGE_PNG=runs/psf_top_placed.png \
+	QT_QPA_PLATFORM=offscreen PSF_IMAGE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PSF_IMAGE_PNG=runs/psf_top_$(PICTURE_STAGE).png \
 	  PSF_IMAGE_WIDTH=1000 openroad -no_init -threads $(NUM_CORES) -exit flow/layout_image.tcl
 
 clean-tile:
@@ -154,3 +220,9 @@ clean-tile:
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+-include flow/scan.mk flow/four_state.mk flow/checks.mk
+
+# Prints the key files of the current inputs, for a build folder made before the keys.
+print-keys:
+	@echo $(TILE_KEYS) $(TOP_KEYS)

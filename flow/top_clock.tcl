@@ -1,0 +1,205 @@
+# CLOCK WIRE ESTIMATE
+# The trunk runs on M6 and the leaves on M4 and M5, all near 12 to 20 ohm/um, not the
+# platform's 51.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set core_net [[$block findBTerm core_clk] getNet]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The tree builder moves the drivers of the nets that it builds towards their sinks, and the
+# trunk and divider cells must stay where they are drawn. They are put on the site grid of
+# the row at y and made FIRM, and the legaliser moves other cells out of their way.
+proc place_firm {inst x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax]} {
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      $inst setLocation $x [$box yMin]
+      $inst setOrient [$row getOrient]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  utl::error FLW 952 "No row at y = [ord::dbu_to_microns $y] for [$inst getName]."
+}
+
+proc new_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  place_firm $buffer [expr {$x - [$master getWidth] / 2}] $y
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# COLUMN TAPS
+# Column k holds tiles k and k+8 and the spine logic between them. Its tap sits at the
+# column's centre in the row just above the lower tile, and the trunk buffers share that row,
+# so that the H-tree's branches are equal by construction.
+set column_x {}
+for {set column 0} {$column < 8} {incr column} {
+  lappend column_x [lindex [inst_centre [$block findInst u_tile_$column]] 0]
+}
+set trunk_y [expr {[[[$block findInst u_tile_0] getBBox] yMax] + [ord::microns_to_dbu 1.08]}]
+set centre_x [expr {([lindex $column_x 3] + [lindex $column_x 4]) / 2}]
+
+# TRUNK
+# The root stands above core_clk's pin, in the channel between tiles 3 and 4.
+set root_net [new_clock_buffer clock_root $trunk_master $centre_x $trunk_y $core_net]
+set taps {}
+foreach half {0 1} {
+  set half_x [expr {([lindex $column_x [expr {4 * $half + 1}]] + [lindex $column_x [expr {4 * $half + 2}]]) / 2}]
+  set half_net [new_clock_buffer clock_trunk_$half $trunk_master $half_x $trunk_y $root_net]
+  foreach quarter {0 1} {
+    set first [expr {4 * $half + 2 * $quarter}]
+    set quarter_x [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
+    set quarter_net [new_clock_buffer clock_trunk_${half}_$quarter $trunk_master $quarter_x $trunk_y $half_net]
+    foreach column [list $first [expr {$first + 1}]] {
+      lappend taps [new_clock_buffer clock_tap_$column $trunk_master [lindex $column_x $column] $trunk_y $quarter_net]
+    }
+  }
+}
+set taps [lsort -dictionary $taps]
+
+# TRUNK ROUTING RULE
+# Double width and spacing on the trunk's own nets, as on the tree's root nets.
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+foreach name {clock_root_out clock_trunk_0_out clock_trunk_1_out clock_trunk_0_0_out clock_trunk_0_1_out \
+    clock_trunk_1_0_out clock_trunk_1_1_out} {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# DIVIDER AT THE ROOT
+# cfg_clk is divided at the root, so its tree starts as early as the trunk. The divider's gate,
+# its register and the test-mode mux move beside the root buffer.
+set divider_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset.u_clock_divider.* [$inst getName]] ||
+      [string match u_clock_reset.divided_clk* [$inst getName]]} {
+    lappend divider_cells $inst
+  }
+  if {[$inst getName] == "u_clock_reset.u_clock_mux"} {
+    set mux $inst
+  }
+}
+lappend divider_cells $mux
+set mux_output [[$mux findITerm Y] getNet]
+
+# The scan flop of the divider has only an inverted output, so an inverter, and the select's
+# inverter, sit between it and the mux. They move too.
+foreach input {A1 A2 B1 B2} {
+  set net [[$mux findITerm $input] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match INV* [[$driver getMaster] getName]]} {
+      lappend divider_cells $driver
+    }
+  }
+}
+set offset [ord::microns_to_dbu 3.0]
+foreach inst $divider_cells {
+  place_firm $inst [expr {$centre_x + $offset}] $trunk_y
+  set offset [expr {$offset + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 0.5]}]
+}
+
+# FORWARDED CLOCK
+# The buffer of the cfg_clk pin leaves the cfg net during the tree build, because the tree
+# builder skips a net that already has a buffer. top_clock_after.tcl hangs it on the cfg
+# tree's nearest leaf. Meanwhile it waits on the root net, which the tree builder does not
+# touch, since a buffer with an open input is deleted.
+set ::cfg_pin_buffer {}
+foreach iterm [$mux_output getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      lappend ::cfg_pin_buffer [$inst getName]
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+}
+if {[llength $::cfg_pin_buffer] != 1} {
+  utl::error FLW 953 "Found [llength $::cfg_pin_buffer] buffers from the cfg clock to the cfg_clk pin, not 1."
+}
+
+# SINKS TO TAPS
+# Every other sink of core_clk moves to the tap of the column that it lies in. The divider's
+# gate and the mux's test input stay on the root.
+set boundaries {}
+for {set column 0} {$column < 7} {incr column} {
+  lappend boundaries [expr {([lindex $column_x $column] + [lindex $column_x [expr {$column + 1}]]) / 2}]
+}
+set moved 0
+set ::parked_srams {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst getName] == "clock_root"} {
+    continue
+  }
+  if {[lsearch -exact $divider_cells $inst] >= 0} {
+    $iterm disconnect
+    $iterm connect $root_net
+    continue
+  }
+  set x [lindex [inst_centre $inst] 0]
+  set column 0
+  foreach boundary $boundaries {
+    if {$x > $boundary} {
+      incr column
+    }
+  }
+  if {[string match u_tile_* [$inst getName]]} {
+    set column [expr {[string range [$inst getName] 7 end] % 8}]
+  }
+  $iterm disconnect
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    # The tree builder would put the SRAMs on the tiles' macro tree, far ahead of the
+    # registers that they exchange data with. They wait on the root net during the build,
+    # and top_clock_after.tcl hangs each on its column's register tree.
+    lappend ::parked_srams [list [$inst getName] $column]
+    $iterm connect $root_net
+    continue
+  }
+  $iterm connect [$block findNet clock_tap_${column}_out]
+  incr moved
+}
+utl::info FLW 950 "Moved $moved sinks of core_clk to the eight column taps."
+
+# NETS FOR THE TREE BUILDER
+# The tree builder gets the tap nets, the cfg_clk net and every net behind a clock gate, so
+# that it builds below the taps and leaves the trunk as drawn.
+set tree_nets {}
+set pending [lmap name [lsort -dictionary [lmap net $taps {$net getName}]] {$block findNet $name}]
+lappend pending $mux_output
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $tree_nets [$net getName]] >= 0} {
+    continue
+  }
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] && [$iterm getMTerm] == [$master findMTerm CLK]} {
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated != "NULL"} {
+        lappend pending $gated
+      }
+    }
+  }
+}
+utl::info FLW 951 "The tree builder gets [llength $tree_nets] clock nets."
+# The tree builder splits its net list at spaces, so the names go as one plain string.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets " "]]

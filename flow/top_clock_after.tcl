@@ -1,0 +1,82 @@
+# Nets reached from a clock net through buffers alone, so never behind a clock gate.
+proc buffered_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net == "NULL" || [lsearch -exact $found $net] >= 0} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc drives_register {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match SDF* $master] || [string match DFF* $master] ||
+        [string match ICG* $master])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves a clock pin to the candidate net whose driver is nearest to it.
+proc hang_on_nearest {iterm candidates} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance -1
+  foreach net $candidates {
+    set output [$net getFirstOutput]
+    if {$output == "NULL"} {
+      continue
+    }
+    lassign [[$output getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  utl::info FLW 954 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
+    [ord::dbu_to_microns $best_distance] um from its driver."
+}
+
+set block [ord::get_db_block]
+
+# FORWARDED CLOCK
+# The cfg_clk pin's buffer goes back on the cfg tree, at the leaf nearest to it, so that the
+# pin sees the clock as the cfg registers do.
+set pin_buffer [$block findInst [lindex $::cfg_pin_buffer 0]]
+set mux [$block findInst u_clock_reset.u_clock_mux]
+hang_on_nearest [$pin_buffer findITerm A] [buffered_nets [[$mux findITerm Y] getNet]]
+
+# SRAM CLOCKS
+# Each SRAM goes on the nearest net of its column's register tree, which feeds the column's
+# clock gates and its free-running registers.
+foreach parked $::parked_srams {
+  lassign $parked name column
+  set candidates {}
+  foreach net [buffered_nets [$block findNet clock_tap_${column}_out]] {
+    if {[drives_register $net]} {
+      lappend candidates $net
+    }
+  }
+  if {![llength $candidates]} {
+    utl::error FLW 955 "Column $column has no register tree for $name."
+  }
+  hang_on_nearest [[$block findInst $name] findITerm clk] $candidates
+}
