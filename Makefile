@@ -173,7 +173,7 @@ signoff:
 	  tail -n 3 $(BUILD)/signoff_psf_tile.log
 	signoff run signoff/psf_top.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_top.log 2>&1; \
 	  tail -n 3 $(BUILD)/signoff_psf_top.log
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks scan-shift four-state
 	grep -h "^SIGNOFF" $(BUILD)/signoff_psf_tile.log $(BUILD)/signoff_psf_top.log
 
 # CI

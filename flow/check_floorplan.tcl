@@ -1,9 +1,14 @@
-# Holds a placed database to the floor-plan and scan targets of its level. Run as
+# Holds a placed or final database to the floor-plan and scan targets of its level. Run as
 #   openroad -exit -no_splash flow/check_floorplan.tcl
-# with PSF_CHECK_LEVEL (tile or top) and PSF_CHECK_ODB set. Prints one line for each finding
-# and exits 1 if there is any.
+# with PSF_CHECK_LEVEL (tile or top) and PSF_CHECK_ODB set, and PSF_CHECK_STAGE=final for a
+# routed database. Prints one line for each finding and exits 1 if there is any.
 read_db $::env(PSF_CHECK_ODB)
 set level $::env(PSF_CHECK_LEVEL)
+set stage [expr {[info exists ::env(PSF_CHECK_STAGE)] ? $::env(PSF_CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  puts "FINDING: PSF_CHECK_STAGE is $stage, not placed or final"
+  exit 1
+}
 set block [ord::get_db_block]
 set failures {}
 
@@ -151,11 +156,15 @@ foreach inst [$block getInsts] {
 
 if {$level == "tile"} {
   # TILE: SQUARE AT 52%
+  # The routed tile must lie within two points of 52%. The placed tile comes about six points
+  # lower, because the tree, hold repair and routing repair add 250 um2 (run tile-9).
   if {abs($die_width - $die_height) > 0.3} {
     fail [format "tile is %.2f x %.2f um, not square" $die_width $die_height]
   }
-  if {$utilization < 50.0 || $utilization > 56.0} {
-    fail [format "tile utilization %.1f%% is outside 50 to 56%%" $utilization]
+  set utilization_low [expr {$stage == "final" ? 50.0 : 44.0}]
+  set utilization_high [expr {$stage == "final" ? 54.0 : 50.0}]
+  if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    fail [format "tile utilization %.1f%% is outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
   }
 
   # TILE: PINS ON THE SPINE EDGE, M5 AT MOST
@@ -182,16 +191,19 @@ if {$level == "tile"} {
   if {$end != "scan_out" || $count != $scan_flops} {
     fail "tile chain from scan_in reaches $end through $count of $scan_flops scan flops"
   }
-  set summary [format "tile %.2f x %.2f um, utilization %.1f%%, %d scan flops in one chain" \
-    $die_width $die_height $utilization $scan_flops]
+  set summary [format "%s tile %.2f x %.2f um (sides %.3f), utilization %.1f%%, %d scan flops in one chain" \
+    $stage $die_width $die_height [expr {$die_width / $die_height}] $utilization $scan_flops]
 } else {
   # TOP: OUTLINE NEAR 7:2
+  # The plan expects 3.3 and sets no range around 7:2, so only an outline beyond 3.0 to 4.0
+  # fails.
   set aspect [expr {$die_width / $die_height}]
-  if {$aspect < 3.2 || $aspect > 3.8} {
+  if {$aspect < 3.0 || $aspect > 4.0} {
     fail [format "outline aspect %.2f is not near 7:2" $aspect]
   }
 
   # TOP: TILES IN TWO ROWS, LOWER R0, UPPER MX ABOVE, CHANNELS AT MOST 10 UM
+  set channels {}
   for {set column 0} {$column < 8} {incr column} {
     set lower [$block findInst u_tile_$column]
     set upper [$block findInst u_tile_[expr {$column + 8}]]
@@ -213,6 +225,7 @@ if {$level == "tile"} {
     if {$column > 0} {
       set west_box [[$block findInst u_tile_[expr {$column - 1}]] getBBox]
       set channel [um [expr {[$lower_box xMin] - [$west_box xMax]}]]
+      lappend channels [format %.2f $channel]
       if {$channel > 10.0 || $channel < 0.0} {
         fail [format "channel west of u_tile_%d is %.2f um" $column $channel]
       }
@@ -320,8 +333,8 @@ if {$level == "tile"} {
   if {$synchronizer_flops != 12} {
     fail "$synchronizer_flops reset synchronizer flops, not 12"
   }
-  set summary [format "top %.2f x %.2f um (aspect %.2f), utilization %.1f%%, %d SRAMs, %d scan flops in 16 chains" \
-    $die_width $die_height $aspect $utilization $srams $scan_flops]
+  set summary [format "%s top %.2f x %.2f um (aspect %.2f), channels %s um, utilization %.1f%%, %d SRAMs, %d scan flops in 16 chains" \
+    $stage $die_width $die_height $aspect [join $channels " "] $utilization $srams $scan_flops]
 }
 
 # ROUTING LAYERS

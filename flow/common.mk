@@ -36,9 +36,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOOR PLAN
-# The tile side gives 52% utilization to the placed scan netlist: 2,010 um2 of cells and taps
-# in run tile-7 need a core of 3,870 um2, 62.2 um on a side, plus 1.08 um on each side.
-export PSF_TILE_SIDE ?= 64.5
+# The tile side gives 52% utilization to the routed tile. The clock tree, hold repair and
+# routing repair took the tile of run tile-9 from 2,010 to 2,260 um2 of cells and taps, which
+# needs a core of 4,345 um2, 65.9 um on a side, plus 1.08 um on each side.
+export PSF_TILE_SIDE ?= 68.0
 export TIE_SEPARATION = 2
 
 # PLACEMENT

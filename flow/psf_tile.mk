@@ -16,5 +16,8 @@ export POST_FLOORPLAN_TCL = $(PSF_FLOW)/scan_replace.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Routed hold slack came out 5 ps under the flow's margin in run tile-9, and the top's flat
+# timing reads hold inside a tile some 5 ps worse again, so the tile keeps a wider margin.
+export HOLD_SLACK_MARGIN = 15
 export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/scan_stitch.tcl

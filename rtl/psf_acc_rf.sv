@@ -18,7 +18,8 @@ module psf_acc_rf #(
   input  logic [3:0][23:0]              lane_write_base,     // value the sum was built on, checked only
   input  logic [1:0]                    seed_write_enable,
   input  logic [1:0][ADDRESS_WIDTH-1:0] seed_write_address,
-  input  logic [1:0][23:0]              seed_write_data
+  input  logic [1:0][23:0]              seed_write_data,
+  input  logic                          checks_on           // enables the checks, used by nothing else
 );
 
   logic [N-1:0][23:0] entry;
@@ -76,7 +77,7 @@ module psf_acc_rf #(
 
   // PORT COLLISION CHECKS
   always @(posedge clk) begin
-    if (adv) begin
+    if (adv && checks_on) begin
       for (int port = 0; port < 4; port++) begin
         for (int other = port + 1; other < 4; other++) begin
           if (lane_write_enable[port] && lane_write_enable[other])
@@ -99,7 +100,7 @@ module psf_acc_rf #(
   // A lane write must modify the value that the entry still holds at write-back, otherwise an
   // update that landed between the read and the write was lost.
   always @(posedge clk) begin
-    if (adv) begin
+    if (adv && checks_on) begin
       for (int port = 0; port < 4; port++) begin
         if (lane_write_enable[port])
           assert (lane_write_base[port] == entry[lane_write_address[port]])

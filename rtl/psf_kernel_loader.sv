@@ -462,9 +462,16 @@ module psf_kernel_loader (
   // Pieces are written into the tiles one cycle after they leave here.
   logic pieces_at_tiles;
 
+  // The checks start after the first reset, because registers hold no defined value before it.
+  bit reset_applied;
+  initial
+    reset_applied = 1'b0;
+
   always @(posedge clk) begin
     pieces_at_tiles <= !reset & (|kl_valid);
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+    if (!reset && reset_applied) begin
       assert (!(pieces_at_tiles & in_flight))
       else $error("kernel piece written while a swap is on its way to the tiles");
       assert (delivery_word_load == {4{word_load}} & delivery_hold_load == {4{hold_load}})

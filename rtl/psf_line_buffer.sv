@@ -105,8 +105,15 @@ module psf_line_buffer (
   end
 
   // BANK CHECKS
+  // The checks start after the first reset, because registers hold no defined value before it.
+  bit reset_applied;
+  initial
+    reset_applied = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+    if (!reset && reset_applied) begin
       assert (!(read_enable[0] & write_enable[0]) & !(read_enable[1] & write_enable[1]))
       else $error("line buffer bank read and written in one cycle");
       assert (!read_pending | adv)

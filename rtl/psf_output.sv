@@ -148,8 +148,15 @@ module psf_output (
   end
 
   // OVERFLOW AND BUSY CHECKS
+  // The checks start after the first reset, because registers hold no defined value before it.
+  bit reset_applied;
+  initial
+    reset_applied = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_applied <= 1'b1;
+    if (!reset && reset_applied) begin
       assert (!(push_to_skid & count == 3'(SKID_DEPTH) & !load_from_skid))
       else $error("output skid buffer overflow");
       assert (busy == (output_valid | count != 3'd0))

@@ -235,6 +235,12 @@ module psf_tile #(
   end
 
   // REGISTER FILE
+  // CHECKS AFTER RESET
+  // The checks start after the first reset, because registers hold no defined value before it.
+  bit reset_applied;
+  initial
+    reset_applied = 1'b0;
+
   psf_acc_rf #(
     .N (N)
   ) u_acc_rf (
@@ -251,7 +257,8 @@ module psf_tile #(
     .lane_write_base     (s3_read_data),
     .seed_write_enable   ({2{s4_seed_valid}}),
     .seed_write_address  (seed_write_address),
-    .seed_write_data     (s4_seed_data)
+    .seed_write_data     (s4_seed_data),
+    .checks_on           (reset_applied & !rst)
   );
 
   // RETIRE OUTPUT
@@ -264,7 +271,9 @@ module psf_tile #(
   // write may land on it. The register file checks at write-back that the carried read data is still
   // the entry's value, which catches a stale read that this check cannot see.
   always @(posedge core_clk) begin
-    if (adv && !rst && s1_lane_write) begin
+    if (rst)
+      reset_applied <= 1'b1;
+    if (adv && !rst && reset_applied && s1_lane_write) begin
       for (int lane = 0; lane < 4; lane++) begin
         for (int writer = 0; writer < 4; writer++) begin
           if (s3_lane_write && lane_write_address[writer] == lane_read_address[lane])

@@ -1215,9 +1215,16 @@ module psf_top (
 
   // SPINE CHECKS
   // Every tile sees the same broadcast and advance, and retires exactly the beats that the beat
-  // control expects.
+  // control expects. The checks start after the first reset, because registers hold no defined
+  // value before it.
+  bit reset_applied;
+  initial
+    reset_applied = 1'b0;
+
   always @(posedge core_clk) begin
-    if (!reset_middle) begin
+    if (reset_middle)
+      reset_applied <= 1'b1;
+    if (!reset_middle && reset_applied) begin
       for (int r = 1; r < 8; r++) begin
         assert (bc_valid[r] == bc_valid[0] & bc_swap[r] == bc_swap[0] & bc_phase[r] == bc_phase[0]
                 & bc_column[r] == bc_column[0] & bc_intensity[r] == bc_intensity[0])
@@ -1257,7 +1264,7 @@ module psf_top (
       if (probe_filled & probe_age == 4'd1 & word_load)
         probe_active <= 1'b0;
     end
-    if (probe_active & bc_valid[0]) begin
+    if (probe_active & bc_valid[0] & reset_applied) begin
       assert (probe_age == 4'd5 | probe_age == 4'd6)
       else $error("broadcast reached the tiles %0d edges after the pin register", probe_age);
       probe_active <= 1'b0;
