@@ -15,10 +15,15 @@ source $::env(PSF_CONSTRAINTS)/psf_top.common.sdc
 # at it exist in neither mode, since each mode holds it by case analysis.
 set_false_path -from [get_ports test_mode]
 
-# scan_en only changes in shift mode, whose clock is ten times slower. Setup from it gets ten
-# core cycles here, and hold stays at the launching edge.
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+# scan_en and scan_in only matter in shift mode, whose clock is ten times slower. Setup from
+# them gets ten core cycles here, and hold stays at the launching edge. The cfg registers,
+# clocked at half rate in this file, get the same time as five of their cycles. A hold
+# multiplier counts cycles of the launching clock, core_clk, so it is 8 there.
+set shift_inputs [get_ports {scan_en scan_in*}]
+set_multicycle_path -setup 10 -from $shift_inputs
+set_multicycle_path -hold 9 -from $shift_inputs
+set_multicycle_path -setup 5 -from $shift_inputs -to [get_clocks cfg_clk]
+set_multicycle_path -hold 8 -from $shift_inputs -to [get_clocks cfg_clk]
 
 # Clocks on the outputs of clock gates whose enable is tied high, which OpenSTA blocks.
 source $::env(PSF_FLOW)/tied_gate_clocks.tcl

@@ -67,6 +67,11 @@ foreach half {0 1} {
     set quarter_net [new_clock_buffer clock_trunk_${half}_$quarter $trunk_master $quarter_x $trunk_y $half_net]
     foreach column [list $first [expr {$first + 1}]] {
       lappend taps [new_clock_buffer clock_tap_$column $trunk_master [lindex $column_x $column] $trunk_y $quarter_net]
+      # The column's two tiles get a branch of their own beside the tap, left out of the tree
+      # builder, so that they clock at the tap time and their own tree brings their flops level
+      # with the spine registers below the tap.
+      new_clock_buffer clock_tiles_$column $trunk_master [expr {[lindex $column_x $column] + [ord::microns_to_dbu 4.0]}] \
+        $trunk_y $quarter_net
     }
   }
 }
@@ -107,11 +112,39 @@ foreach input {A1 A2 B1 B2} {
     }
   }
 }
+# The inverter that drives the mux is sized up, because the tree builder sizes nothing ahead
+# of the mux.
+foreach inst $divider_cells {
+  if {[string match INVx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster [string map {INVx1_ INVx4_} [[$inst getMaster] getName]]]
+  }
+}
 set offset [ord::microns_to_dbu 3.0]
 foreach inst $divider_cells {
   place_firm $inst [expr {$centre_x + $offset}] $trunk_y
   set offset [expr {$offset + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 0.5]}]
 }
+
+# CFG TRUNK
+# The mux drives two buffers that carry cfg_clk west to the cfg registers, the second at the
+# middle of the way, and the tree builder starts from the second.
+set cfg_sinks {}
+set sum_x 0
+foreach iterm [$mux_output getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend cfg_sinks $iterm
+    incr sum_x [lindex [inst_centre [$iterm getInst]] 0]
+  }
+}
+set cfg_x [expr {$sum_x / [llength $cfg_sinks]}]
+set cfg_first [new_clock_buffer clock_cfg_0 $trunk_master [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}] \
+  $trunk_y $mux_output]
+set cfg_net [new_clock_buffer clock_cfg_1 $trunk_master [expr {($centre_x + $cfg_x) / 2}] $trunk_y $cfg_first]
+foreach iterm $cfg_sinks {
+  $iterm disconnect
+  $iterm connect $cfg_net
+}
+assign_ndr -ndr clock_trunk -net [$cfg_first getName]
 
 # FORWARDED CLOCK
 # The buffer of the cfg_clk pin leaves the cfg net during the tree build, because the tree
@@ -119,7 +152,7 @@ foreach inst $divider_cells {
 # tree's nearest leaf. Meanwhile it waits on the root net, which the tree builder does not
 # touch, since a buffer with an open input is deleted.
 set ::cfg_pin_buffer {}
-foreach iterm [$mux_output getITerms] {
+foreach iterm [$cfg_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
     set output_net [[$inst findITerm Y] getNet]
@@ -134,13 +167,85 @@ if {[llength $::cfg_pin_buffer] != 1} {
   utl::error FLW 953 "Found [llength $::cfg_pin_buffer] buffers from the cfg clock to the cfg_clk pin, not 1."
 }
 
-# SINKS TO TAPS
-# Every other sink of core_clk moves to the tap of the column that it lies in. The divider's
-# gate and the mux's test input stay on the root.
+# COLUMN BOUNDARIES
 set boundaries {}
 for {set column 0} {$column < 7} {incr column} {
   lappend boundaries [expr {([lindex $column_x $column] + [lindex $column_x [expr {$column + 1}]]) / 2}]
 }
+
+proc column_of {x} {
+  set column 0
+  foreach boundary $::column_boundaries {
+    if {$x > $boundary} {
+      incr column
+    }
+  }
+  return $column
+}
+set ::column_boundaries $boundaries
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# CLOCK GATES BY COLUMN
+# A gate whose registers lie in several columns would hang one deep tree across the spine,
+# far later than its neighbours. Such a gate is copied into each further column that it
+# serves. A copy has the same enable and test enable, so every register keeps its function.
+# Every gate then stands in the middle of its registers and takes the tap of that column.
+set copies 0
+foreach iterm [$core_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate isFixed]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach sink [$gated getITerms] {
+    if {[$sink isInputSignal]} {
+      dict lappend groups [column_of [lindex [inst_centre [$sink getInst]] 0]] $sink
+    }
+  }
+  if {![dict size $groups]} {
+    continue
+  }
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 0 \
+    [concat {*}[dict values [dict map {column sinks} $groups {list [llength $sinks] $column}]]]] 1]
+  dict for {column sinks} $groups {
+    if {$column == $largest} {
+      # The gate itself serves its largest group and moves to the middle of it.
+      $gate setLocation {*}[centroid $sinks]
+      $gate setPlacementStatus PLACED
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column_$column"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_column_$column"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    $copy setLocation {*}[centroid $sinks]
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+utl::info FLW 956 "Copied clock gates into $copies further columns."
+
+# SINKS TO TAPS
+# Every other sink of core_clk moves to the tap of the column that it lies in. The divider's
+# gate and the mux's test input stay on the root.
 set moved 0
 set ::parked_srams {}
 foreach iterm [$core_net getITerms] {
@@ -153,17 +258,14 @@ foreach iterm [$core_net getITerms] {
     $iterm connect $root_net
     continue
   }
-  set x [lindex [inst_centre $inst] 0]
-  set column 0
-  foreach boundary $boundaries {
-    if {$x > $boundary} {
-      incr column
-    }
-  }
+  set column [column_of [lindex [inst_centre $inst] 0]]
+  $iterm disconnect
   if {[string match u_tile_* [$inst getName]]} {
     set column [expr {[string range [$inst getName] 7 end] % 8}]
+    $iterm connect [$block findNet clock_tiles_${column}_out]
+    incr moved
+    continue
   }
-  $iterm disconnect
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     # The tree builder would put the SRAMs on the tiles' macro tree, far ahead of the
     # registers that they exchange data with. They wait on the root net during the build,
@@ -175,14 +277,14 @@ foreach iterm [$core_net getITerms] {
   $iterm connect [$block findNet clock_tap_${column}_out]
   incr moved
 }
-utl::info FLW 950 "Moved $moved sinks of core_clk to the eight column taps."
+utl::info FLW 950 "Moved $moved sinks of core_clk to the column taps and tile branches."
 
 # NETS FOR THE TREE BUILDER
 # The tree builder gets the tap nets, the cfg_clk net and every net behind a clock gate, so
 # that it builds below the taps and leaves the trunk as drawn.
 set tree_nets {}
 set pending [lmap name [lsort -dictionary [lmap net $taps {$net getName}]] {$block findNet $name}]
-lappend pending $mux_output
+lappend pending $cfg_net
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
