@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -21,7 +21,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
 
 .PHONY: all signoff handoff tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
   tile-views tile-size top-synth top-floorplan top-place top-cts top-grt top-route top-final \
-  ci ci-place tile-early top-early pictures clean-tile clean-top inputs
+  ci ci-place ci-tile-views ci-top-synth tile-early top-early pictures clean-tile clean-top inputs
 
 all: top-final
 
@@ -45,7 +45,7 @@ TILE_KEY_cts := $(call chain,$(TILE_KEY_place),flow/layout.mk flow/tile_clock.tc
 TILE_KEY_grt := $(call chain,$(TILE_KEY_cts),)
 TILE_KEY_route := $(call chain,$(TILE_KEY_grt),)
 TILE_KEY_finish := $(call chain,$(TILE_KEY_route),flow/final_prepare.tcl)
-TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/tile_views.tcl)
+TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/level_views.tcl)
 
 # The top reads the tile through its views and its GDS, so their content joins the top's keys
 # at the first stage that reads them.
@@ -116,7 +116,7 @@ tile-views: tile-final
 	if [ ! -f $(TILE_WORK)/keys/views-$(TILE_KEY_views) ]; then \
 	  rm -rf $(TILE_VIEWS) $(TILE_WORK)/keys/views-* && \
 	  $(foreach corner,$(VIEW_CORNERS),$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=$(corner) \
-	    PSF_VIEWS=$(TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/tile_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) &&) \
+	    PSF_VIEWS=$(TILE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/level_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) &&) \
 	  touch $(TILE_WORK)/keys/views-$(TILE_KEY_views); fi
 
 # Synthesis alone for each allowed register-file depth, with N set from the flow. The counts
@@ -161,6 +161,24 @@ top-stage-route: top-stage-grt
 top-stage-final: top-stage-route
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" ADDITIONAL_GDS=$(TILE_RESULTS)/6_final.gds finish
 
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty for each corner, netlist, parasitics and the constraints of each mode,
+# for each level, in build/handoff. The top's Liberty is written like the tile's, one corner a
+# session.
+HANDOFF = $(BUILD)/handoff
+TOP_VIEWS = $(TOP_WORK)/views
+
+handoff: top-final
+	rm -rf $(TOP_VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=$(corner) \
+	  PSF_VIEWS=$(TOP_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/level_views.tcl RUN_LOG_NAME_STEM=6_views_$(corner) &&) true
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/psf_tile $(HANDOFF)/psf_top
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/* \
+	  constraints/psf_tile.*.sdc $(HANDOFF)/psf_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/* \
+	  constraints/psf_top.*.sdc $(HANDOFF)/psf_top/
+	ls -l $(HANDOFF)/*
+
 # SIGN-OFF
 # Both levels from their committed inputs to GDS, then the sign-off command on each level and
 # the project's own checks. The tile goes first, because the top's check of levels reads the
@@ -168,7 +186,7 @@ top-stage-final: top-stage-route
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
 signoff:
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory handoff
 	signoff run signoff/psf_tile.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_tile.log 2>&1; \
 	  tail -n 3 $(BUILD)/signoff_psf_tile.log
 	signoff run signoff/psf_top.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_top.log 2>&1; \
@@ -193,6 +211,14 @@ ci-place: tile-floorplan
 	  grep -q "^CHECK PASSED" $(TILE_LOGS)/3_check_$$mode.log || exit 1; \
 	  ! grep -E "^\[WARNING STA-[0-9]+\] .*'[^']*'.*not found" $(TILE_LOGS)/3_check_$$mode.log || exit 1; \
 	done
+
+# Views of the placed tile, for the top's synthesis and early checks in the landing checks.
+ci-tile-views: ci-place
+	$(foreach corner,$(VIEW_CORNERS),$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=$(corner) PSF_VIEWS=$(TILE_VIEWS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/placed_views.tcl RUN_LOG_NAME_STEM=3_views_$(corner) &&) true
+
+ci-top-synth: ci-tile-views
+	$(MAKE) --no-print-directory top-stage-synth
 
 # The landing checks that .ci/run calls.
 ci:

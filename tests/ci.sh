@@ -1,7 +1,4 @@
 #!/bin/bash
-# Landing checks: model, unit tests, sign-off's function checks, the tile flow through
-# placement with its constraint, floor-plan and early checks, and the top's early checks on
-# its synthesized netlist. Prints one line a check and a closing count.
 cd "$(dirname "$0")/.."
 OUT=build/ci
 mkdir -p $OUT
@@ -32,10 +29,10 @@ signoff_verdict() {
 
 # FUNCTION
 # The sign-off function checks run beside the flow, four cores each.
-signoff_verdict signoff/psf_top.toml --only lock,design,bench,mutants --out $OUT/signoff_top -j 4 \
+signoff_verdict signoff/psf_top.toml --only lock,design,bench,mutants,coverage --out $OUT/signoff_top -j 4 \
   > $OUT/function_top.log 2>&1 &
 top_job=$!
-signoff_verdict signoff/psf_tile.toml --only lock,design,bench,mutants --out $OUT/signoff_tile -j 4 \
+signoff_verdict signoff/psf_tile.toml --only lock,design,bench,mutants,coverage --out $OUT/signoff_tile -j 4 \
   > $OUT/function_tile.log 2>&1 &
 tile_job=$!
 
@@ -43,6 +40,8 @@ step model python3 tests/test_model.py
 step unit_tile make -C tests/unit/tile test BUILD=$PWD/$OUT/unit_tile
 step unit_control bash tests/unit/control/run.sh 1
 step unit_top make -C tests/unit/top test BUILD=$PWD/$OUT/unit_top
+step four_state make four-state
+step four_state_fault make four-state-fault
 
 # TILE FLOW
 step tile_place make ci-place NUM_CORES=4
@@ -67,7 +66,7 @@ step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/res
   --out $OUT/early_tile -j 4
 
 # TOP
-step top_synth make top-synth NUM_CORES=4
+step top_synth make ci-top-synth NUM_CORES=4
 step top_early signoff_verdict signoff/psf_top.toml --early build/psf_top/results/asap7/psf_top/base/1_2_yosys.v \
   --out $OUT/early_top -j 4
 

@@ -13,13 +13,14 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_drive 0 [all_inputs]
 
 # TIMING VIEW
-# The view keeps the tree's insertion delay (min and max clock-tree path), which the top's
+# A tile's view keeps the tree's insertion delay (min and max clock-tree path), which the top's
 # tree builder balances its own registers against.
 set corner [lindex $::env(CORNERS) 0]
+set design $::env(DESIGN_NAME)
 file mkdir $::env(PSF_VIEWS)
-write_timing_model -library_name psf_tile_$corner $::env(PSF_VIEWS)/psf_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(PSF_VIEWS)/${design}_$corner.lib
 
 # ABSTRACT
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(PSF_VIEWS)/psf_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(PSF_VIEWS)/$design.lef
 }
