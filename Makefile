@@ -185,8 +185,13 @@ handoff: top-final
 # tile's verdict.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
+# The top's supply bumps, as sign-off's feed points, from its power grid.
+signoff/psf_top.sources.toml: top-final
+	PSF_BUMP_ODB=$(TOP_RESULTS)/6_final.odb PSF_BUMP_TOML=$@ openroad -no_init -no_splash -exit -threads 1 \
+	  flow/bump_sources.tcl
+
 signoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff signoff/psf_top.sources.toml
 	signoff run signoff/psf_tile.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_tile.log 2>&1; \
 	  tail -n 3 $(BUILD)/signoff_psf_tile.log
 	signoff run signoff/psf_top.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_psf_top.log 2>&1; \

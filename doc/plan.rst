@@ -143,14 +143,14 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square at 52% utilization. The plan's estimate of 26,000 cells at about 0.12 um2 each gave a core of 6,000 um2, 77.5 um on a side. The placed tile at N = 48 holds about 2,010 um2 of cells and taps (run tile-7 in ``runs/``), which needs a core of 3,870 um2, 62.2 um on a side, so the die is 64.5 um square with the core 1.08 um inside each edge. Its clock tree and repair will add to this, and the side is set again from the routed tile. All tile pins are on the edge that faces the spine. Tiles route M1 to M5, with M1 and M2 rails and M5 straps as their supply pins.
+The tile is square at 52% utilization. The plan's estimate of 26,000 cells at about 0.12 um2 each gave a core of 6,000 um2, 77.5 um on a side. The placed tile at N = 48 holds about 2,010 um2 of cells and taps (run tile-7 in ``runs/``). Its clock tree, about 1,900 hold buffers (mostly on the scan links of the register file) and routing repair took the first routed tile to 2,260 um2 (run tile-9), which needs a core of 4,345 um2, 65.9 um on a side. The die is therefore 68.0 um square with the core 1.08 um inside each edge, and the placed tile sits about six points below 52% before the tree. All tile pins are on the edge that faces the spine. Tiles route M1 to M5, with M1 and M2 rails and M5 straps as their supply pins.
 
 Top
 ~~~
 
 - Two rows of eight tiles. The lower row (tiles 0 to 7, west to east) is placed R0 and the upper row (tiles 8 to 15) MX, so tile r+8 sits above tile r and every tile's pins face the spine. Channels between tiles are at most 10 um.
 - The spine between the rows is about 45 um tall. The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds.
-- With a 64.5 um tile, 10 um channels, a 45 um spine and a 2.16 um margin, the die is 8 x 64.5 + 7 x 10 + 4.3 = 590.8 um wide and 2 x 64.5 + 45 + 4.3 = 178.8 um tall (each with half a micron for snapping to rows and sites), an aspect of 3.3 against the target of 7:2. The outline cannot reach 3.5 without widening the channels beyond 10 um or shrinking the spine below the rotated SRAMs.
+- With a 68.0 um tile, 10 um channels, a 45 um spine and a 2.16 um margin, the die is 8 x 68.0 + 7 x 10 + 4.3 = 618.8 um wide and 2 x 68.0 + 45 + 4.3 = 185.8 um tall (each with half a micron for snapping to rows and sites), an aspect of 3.33 against the target of 7:2. The outline cannot reach 3.5 without widening the channels beyond 10 um or shrinking the spine below the rotated SRAMs.
 - The top logic lies in the spine beside the macros: input, AXI and control at the west end, output packing at the east end, and each column's broadcast, seed and retire registers beside that column.
 - Layers: top signals route up to M7 and cross the tiles on M6 and M7. M8 and M9 carry the top's power mesh. West and east pins use M4 and M6, south pins M5 and M7.
 - Power: an M8 and M9 mesh with via stacks to the tiles' M5 straps, to the spine grid and, through M6 straps, to the SRAMs' supply pins. Supply bumps are assumed on a 40 um pitch on M9 and given to sign-off as sources. The static-drop limit of 3% per rail is split 1% to the tile and 2% to the top, since their drops add.
@@ -158,10 +158,12 @@ Top
 Clock tree
 ~~~~~~~~~~
 
-- At the top, a built H-tree runs from the root at the centre of the spine to eight column taps, each feeding its two tile clock pins and the spine registers and SRAMs of that column. The trunk runs east and west on M6 with double width and spacing, with risers on M7. Inside the tile, horizontal clock wires use M4 and vertical ones M5.
-- core_clk budget: 595 ps from the block pin to any flop, made of at most 350 ps from the top pin to a tile pin and at most 180 ps inside the tile, with 100 ps of skew over both levels.
-- The tile's insertion delay is held to a window of about 150 plus or minus 15 ps, taken from its routed abstract. Each column's spine registers and SRAM clock pins are built to the tap time plus that window, because otherwise they clock 100 ps or more ahead of the tile flops and every tile input needs hold buffers.
-- cfg_clk: about 100 ps to the root, 100 ps through the divider and the test mux, 110 ps of wire to the west end and 75 ps for one buffer level and the clock gates, which is about 385 ps against 420 ps, with 80 ps of skew.
+- At the top, a built H-tree of BUFx16f cells runs from the root, which stands in the spine above core_clk's pin, through two levels to eight column taps in the row just above the lower tiles (``flow/top_clock.tcl``). Its branches are equal by construction, and the taps arrive within 2 ps of each other. The trunk nets have double width and spacing.
+- Beside each tap a second buffer drives the column's two tile clock pins alone, so the tiles clock at the tap time and their own tree brings their flops to the tap time plus the tile's insertion delay.
+- The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest, which puts the spine registers near the tile flops without delay cells. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
+- The tile's tree is a plain tree from its pin, on M4 and M5. Its insertion delay at the slow corner is about 200 ps (tile-9), more than the 150 ps first assumed.
+- core_clk budget: 595 ps from the block pin to any flop. The taps are at about 260 ps, the tile pins at about 270 ps and the tile flops at about 470 ps, and the spine registers are built to at most about 530 ps (estimates from the trials in ``runs/top_clock_tree.rst``, to be replaced by the routed report).
+- cfg_clk: the divider's gate, register and the test-mode mux stand FIRM beside the root, and two buffers carry the mux output west to the cfg tree. The trials put the cfg registers at 570 to 690 ps against the 420 ps limit. The root is at about 90 ps, the divider and mux add about 220 ps, and the 280 um to the west end and the cfg tree add the rest. The earlier estimate of 385 ps counted 100 ps less for the divider and the wire, and this limit is not met.
 
 Timing budgets
 --------------
