@@ -63,3 +63,55 @@ Changes that followed
   tile some 4 to 6 ps worse again, so the tile's hold margin goes to 15 ps.
 - The tile's timing views are now written from the routed tile and keep the tree's insertion
   delay (194 to 200 ps at the slow corner), which the top's tree builder reads.
+
+Tile at 68 um (tile-10)
+-----------------------
+
+Run tile-10 rebuilt the tile from synthesis at 68.0 um with the 15 ps hold margin and the RTL
+whose checks wait for the first reset, at 8 threads, and passed a full sign-off run::
+
+    SIGNOFF PASS psf_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-9
+     - tile-10
+   * - die
+     - 64.5 um
+     - 68.0 um
+   * - utilization
+     - 58.4%
+     - 53.1%
+   * - placed cells, cell area
+     - 15,461, 2,239 um2
+     - 15,831, 2,272 um2
+   * - setup slack, func SS
+     - +77.7 ps
+     - +69.5 ps
+   * - hold slack, func FF
+     - +5.5 ps
+     - +11.2 ps
+   * - shift setup, SS
+     - +6,263 ps
+     - +6,066 ps
+   * - clock latency, skew
+     - 172 ps, 31 ps
+     - 177 ps, 39 ps
+   * - clock-pin slew (TT)
+     - 29 ps
+     - 36 ps
+   * - IR drop
+     - 0.30%
+     - 0.45%
+   * - power (workload, TT)
+     - 6.31 mW
+     - 6.38 mW
+   * - gatesim
+     - 0 of 24
+     - 24 of 24
+
+Detailed routing took four optimization passes (4,265, 654, 492, 34 and 0 violations). The
+figures are in ``runs/signoff.csv``, written by this run with ``--record``. The routed tile is
+``psf_tile_6_final.png``.

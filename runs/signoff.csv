@@ -1,0 +1,16 @@
+name,figure,value
+psf_tile,bench_plane_cycles,8220
+psf_tile,bench_workload_end_ns,21875.6
+psf_tile,bench_workload_start_ns,6481.4
+psf_tile,cell_area_um2,2271.62
+psf_tile,core_area_um2,4318.84
+psf_tile,die_area_um2,4624
+psf_tile,excepted_endpoints,0
+psf_tile,exceptions,3
+psf_tile,hold_slack_ns,0.011205
+psf_tile,period_ns,0.94118
+psf_tile,power_mw,6.38341
+psf_tile,setup_slack_ns,0.069509
+psf_tile,synth_cells,13696
+psf_tile,timed_endpoints,11213
+psf_tile,wire_length_um,73143.5
