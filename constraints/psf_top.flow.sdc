@@ -25,5 +25,3 @@ set_multicycle_path -hold 9 -from $shift_inputs
 set_multicycle_path -setup 5 -from $shift_inputs -to [get_clocks cfg_clk]
 set_multicycle_path -hold 8 -from $shift_inputs -to [get_clocks cfg_clk]
 
-# Clocks on the outputs of clock gates whose enable is tied high, which OpenSTA blocks.
-source $::env(PSF_FLOW)/tied_gate_clocks.tcl

@@ -54,12 +54,12 @@ First review
      - Spine registers clocked 100 to 145 ps ahead of the tile flops, which needs thousands of hold buffers on tile inputs.
      - major
      - The tile's insertion delay is held to a window, and each column's spine registers and SRAM clock pins are built to the tap time plus that window.
-     - flat timing across both levels at FF with the count of hold buffers in the top (first routed pass, not yet run)
+     - flat timing across both levels at FF with the count of hold buffers in the top (``flow/checks/flat_timing.tcl``). Not run yet: the top is not routed (``runs/top_clock_tree.rst``). After the top's tree, hold repair added 1,176 buffers in run top-12, most of them against false misses (see CR-5).
    * - DR-9
      - cfg_clk from the west tap reached 535 ps against 420 ps.
      - major
      - The divider sits at the clock root, the generated clock is on the test mux after it, and the cfg tree has one buffer level plus its gates.
-     - routed insertion-delay and skew report for both clocks (first routed pass, not yet run)
+     - routed insertion-delay and skew report for both clocks (``flow/checks/clock_report.py``). Not run yet: the top is not routed. Trial estimates at placement put cfg_clk at 572 to 689 ps, which misses 420 ps (CR-1).
    * - DR-10
      - The output skid buffer was two words short, because ill_ready is seen one cycle late and the advance takes K more.
      - minor
@@ -69,7 +69,7 @@ First review
      - The clock trunk was planned on M7, which is vertical.
      - minor
      - The trunk runs on M6 with double width and spacing, with risers on M7. Horizontal tile clock wires use M4.
-     - routed clock report and spine congestion map (first routed pass, not yet run)
+     - routed clock report and spine congestion map. Not run yet: global routing of the top stops at pin access of the SRAMs (``runs/top_clock_tree.rst``).
 
 Second review
 -------------
@@ -97,7 +97,7 @@ Second review
      - Scan capture (test_mode 1, scan_en 0) was timed in no mode, while the cfg flops clock earlier than in func by the divider's delay.
      - major
      - The shift mode keeps test_mode at 1 and sets no case value on scan_en, so capture paths are timed and hold-repaired too.
-     - shift-mode timing at SS and FF (constraints in place; first routed pass not yet run)
+     - shift-mode timing at SS and FF. The tile passes it at sign-off (run tile-10). The top is not routed yet.
    * - SR-4
      - A cfg reset in mid-plane returned the zone table to its defaults at once, and the rest of the plane used the wrong kernels with no error bit.
      - major
@@ -113,5 +113,45 @@ Second review
      - major
      - The loader and the window are not frozen by the advance, and the loader has priority only in cycles in which it issues a read.
      - ``test=rewrite`` (window read during a stall of thousands of cycles)
+
+Clock structure review
+----------------------
+
+The top's clock structure changed from the plan during the first layout pass: a tile branch beside each column tap, clock gates copied into each column that they serve, SRAM clock pins hung on their column's tree after the build, and the divider and mux FIRM beside the root with two buffers carrying cfg_clk west. It was reviewed against the requirements and the changed plan in one round, from the trial figures of ``runs/top_clock_tree.rst``, and a fifth finding came from the first tree build of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - CR-1
+     - cfg registers clock at 572 to 689 ps (trial E): 152 to 269 ps over the 420 ps limit, and 117 ps of skew against 80 ps. The divider path alone takes the mux output to 310 ps.
+     - critical
+     - None yet. A divider built as a clock gate whose enable is the toggle register would take the register out of the clock path (about 150 ps), and the cfg branches need balancing. Listed in ``signoff/pending``.
+     - routed insertion-delay and skew report (``flow/checks``)
+   * - CR-2
+     - In test mode the mux takes the root directly, so cfg registers clock about 185 ps earlier than in functional mode, and cfg-to-core paths need hold padding in shift mode only. The flow repairs hold with the functional clocks.
+     - major
+     - Hold repair with the shift constraints as a scripted stage on the routed database.
+     - sign-off shift-mode hold at SS and FF
+   * - CR-3
+     - The AXI ports are timed against the forwarded cfg_clk pin, which hangs on an ungated leaf ahead of the gated cfg registers, while the specification's budgets count from the registers' mean arrival.
+     - major
+     - If sign-off's sdc check finds the budget easier than 847 ps, constrain the AXI ports from the cfg registers' mean arrival and state the pin's offset in the integration notes.
+     - sign-off sdc and clocks items of ``s_axi_*``
+   * - CR-4
+     - Sinks on the tap trees without a gate (the core reset synchronizers and the SRAMs) clock at the gates' input level, 363 to 414 ps, while gated spine registers reach 526 ps: more than 100 ps of skew across the levels, which sign-off does not measure.
+     - major
+     - Pad the early leaves after the build, one leaf net at a time, and measure the skew over both levels with the project's own clock check.
+     - ``flow/checks/clock_report.py`` on the routed top
+   * - CR-5
+     - After the top's tree, the generated clocks on clock gates with a tied enable lost the latency ahead of their gate. Hold repair saw false misses of about 600 ps inside the cfg domain, inserted 1,176 hold buffers in chains of up to 40 and left setup at -280 ps (run top-12).
+     - major
+     - The top's layout stages read copies of the sequential libraries without the gate's arc condition (``flow/mend_liberty.py``), as sign-off does, and the flow constraints define no clocks on gates.
+     - the top's tree stage (run top-13)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

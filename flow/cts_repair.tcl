@@ -13,7 +13,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # SETUP AND HOLD REPAIR
-repair_timing_helper
+# Every scan link between two clock-gate branches needs a hold buffer or two, which at the top
+# comes to more than the resizer's default of 20% new buffers (RSZ-0060 at 8,144 in run top-11).
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

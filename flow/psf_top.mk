@@ -13,8 +13,18 @@ export PSF_MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x2
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PSF_TILE_VIEWS)/psf_tile.lef
 export ADDITIONAL_LIBS = $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_fast.lib
+
+# CLOCK GATES WITH A TIED ENABLE
+# OpenSTA passes no rising edge through a clock gate whose enable is held high. Generated
+# clocks on such gates lost the latency ahead of the gate once the tree was built, and hold
+# repair then chased false misses of 600 ps inside the cfg domain (run top-12). The top's
+# layout stages read copies of the sequential libraries without that arc condition, written by
+# flow/mend_liberty.py under build/liberty.
+PSF_MENDED_LIBS = $(PSF_ROOT)/build/liberty
+psf_mended = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(PSF_MENDED_LIBS)/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call psf_mended,$(WC_NLDM_LIB_FILES)) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
+export FAST_LIB_FILES = $(call psf_mended,$(BC_NLDM_LIB_FILES)) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_fast.lib
+export TYP_LIB_FILES = $(call psf_mended,$(TC_NLDM_LIB_FILES)) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_typ.lib
 
 # SYNTHESIS
 export SYNTH_BLACKBOXES = psf_clock_gate psf_clock_mux

@@ -26,7 +26,9 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
   if {![llength $masters]} {
     continue
   }
-  create_generated_clock -name tied_gate_[incr tied_gates] -combinational \
-    -source [get_pins $name/CLK] -master_clock [lindex $masters 0] $output
+  # The name starts with the master's, so that constraints can name a clock's family.
+  set master [get_name [lindex $masters 0]]
+  create_generated_clock -name ${master}_tied_[incr tied_gates] -combinational \
+    -source [get_pins $name/CLK] -master_clock $master $output
 }
 puts "Defined $tied_gates clocks on clock gates with a tied enable."

@@ -5,6 +5,7 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set ::firm_cells {}
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set core_net [[$block findBTerm core_clk] getNet]
 
@@ -26,6 +27,7 @@ proc place_firm {inst x y} {
       $inst setLocation $x [$box yMin]
       $inst setOrient [$row getOrient]
       $inst setPlacementStatus FIRM
+      lappend ::firm_cells [$inst getName]
       return
     }
   }

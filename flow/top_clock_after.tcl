@@ -80,3 +80,10 @@ foreach parked $::parked_srams {
   }
   hang_on_nearest [[$block findInst $name] findITerm clk] $candidates
 }
+
+# RELEASE
+# The trunk and divider cells were FIRM only for the tree build. Repair may resize them, so
+# the legaliser must be free to move them again.
+foreach name $::firm_cells {
+  [$block findInst $name] setPlacementStatus PLACED
+}

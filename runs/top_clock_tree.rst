@@ -78,3 +78,112 @@ Open after trial E
   spine registers that feed them.
 - Hold between the two clocks: with cfg registers 100 to 300 ps behind core registers, the
   paths from core to cfg need hold repair.
+
+First tree builds in the flow (top-11 to top-13)
+------------------------------------------------
+
+The script went into the flow's tree stage on the top placed against the routed tile's views
+(tile-9, then tile-10).
+
+- top-11 stopped in hold repair after the tree::
+
+      [INFO RSZ-0032] Inserted 8144 hold buffers.
+      [ERROR RSZ-0060] Max buffer count reached.
+
+  The worst endpoints were scan enables of cfg registers, with misses near 7.7 ns. The flow
+  constraints gave scan_en ten core cycles of setup and nine of hold, but the hold multiplier
+  counts cycles of the launching clock, so cfg registers got a hold check eight core cycles
+  late. scan_in, which feeds only shift paths too, had no multicycle at all. Both now have it,
+  with a hold multiplier of 8 towards cfg_clk, and repair may add up to 40% new buffers.
+- top-12 built the tree with the tile at 68 um. Before repair, setup was -350.6 ps and hold
+  -552.8 ps with 5,955 failing hold endpoints. Repair left setup at -241.0 ps
+  (``u_output.read_pointer[2]``) and, after 1,176 hold buffers, hold at -479.9 ps on scan
+  inputs. The hold buffers stood in chains of up to 40 ``BUFx2`` on paths inside the cfg
+  domain, such as ``access_held`` to ``s_axi_rdata[24]``, launched by a generated clock on a
+  gate with a tied enable. Such a clock starts with no latency at its gate, so after the tree
+  it ran some 600 ps ahead of the cfg registers it feeds. The legaliser then failed
+  (``DPL-0033``), because repair had resized the FIRM divider cells into each other; the
+  trunk and divider cells now return to PLACED once the tree is built.
+- top-13 reads copies of the sequential libraries whose clock gate passes a clock with its
+  enable tied (``flow/mend_liberty.py``), as sign-off does, and defines no clocks on gates.
+
+Global routing stops at the SRAM pins
+-------------------------------------
+
+Global routing of top-12 stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_kernel_sram_1.u_macro/rd_out[0] (fakeram_256x128).
+    [ERROR DRT-0073] No access point for u_line_bank_0_wide.u_macro/rd_out[0] (fakeram7_256x256).
+
+Only ``rd_out[0]`` fails, on all eight SRAMs. Its 24 nm M4 pin is the one nearest a corner of
+the macro, beside the end of the first VSS strap. Trials in scratch sessions on the top's tree
+database, each running pin access alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - via in pin allowed on M4 and M5
+     - fails
+   * - macro at MXR90 or R270 in place of R90
+     - fails
+   * - macro at R0 (unrotated)
+     - pin accessible
+   * - pin shape extended 96 nm into the macro (database only)
+     - fails
+   * - all SRAMs moved by 12 nm, pins centred on M5 tracks
+     - fails
+   * - M4 blockage cleared 100 nm from the pin edge (database only)
+     - fails
+   * - first VSS strap shortened by 96 or 144 nm, with the blockage cleared (database only)
+     - fails
+
+The rotated floorplan therefore cannot be routed as it stands, and the top has no routed
+database, GDS or sign-off run in this pass. The next step is to read the router's own account
+of the pin (``detailed_route_debug`` on that pin), and failing a fix, to revisit the SRAM
+orientation in the floorplan.
+
+Tree with the mended libraries (top-13)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree stage
+     - top-12
+     - top-13
+   * - setup WNS before repair
+     - -350.6 ps
+     - -141.9 ps
+   * - hold WNS before repair
+     - -552.8 ps
+     - -405.0 ps
+   * - hold endpoints failing
+     - 5,955
+     - 4,102
+   * - hold buffers added
+     - 1,176
+     - 1,276
+   * - setup WNS, hold WNS after repair
+     - -280.4 ps, -375.4 ps
+     - -64.1 ps, -218.0 ps
+
+Estimated latencies of top-13 at the slow corner (placement wires): taps 268 to 270 ps, tile
+pins 274 to 285 ps, spine registers up to 526 ps, SRAM clock pins 360 to 432 ps, cfg_clk mux
+output 282 ps and cfg registers 548 to 664 ps.
+
+Setup repair first reached +0.5 ps. Hold repair then worked mostly on scan inputs of links
+between a cfg register and a core register (worst ``zone_table[213]`` at -367 ps), which the
+flow times with the functional clocks although such a link shifts only in test mode, where
+both registers take core_clk. Those hold buffers cost the setup slack back. The flow needs
+its hold repair on scan links done with the shift-mode constraints (CR-2 in
+``doc/design_review.rst``).
+
+The scan shift check passed on the netlist of top-12's tree stage with the routed tile
+(``make scan-shift``)::
+
+    chain  0  u_tile_0   length  2836  top  653  inversion 0  PASS
+    chain  7  u_tile_7   length  3289  top 1106  inversion 1  PASS
+    chain  8  u_tile_8   length  3266  top 1083  inversion 0  PASS
+    SCAN SHIFT PASS: 16 of 16 chains pass, 0 structure problems
