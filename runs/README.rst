@@ -5,9 +5,9 @@ Every run below is at full size from the real RTL, at 941.18 ps. Figures at plac
 functional mode with ideal clocks: setup at the slow corner and hold at the fast corner, with
 the 5% derates and the 30 ps and 8 ps uncertainties of the constraints
 (``flow/report_place.tcl``). Hold before the clock tree only screens for gross errors. The
-top reads the tile through views of the placed tile, so its figures leave out every path
-inside the tiles and are estimates until the tile is routed. No run has been routed, so there
-is no DRC count. Cell area leaves out taps and macros.
+top reads the tile through views of the tile (placed up to top-10, routed from top-11), so its
+figures leave out every path inside the tiles. The DRC column is the router's count of the
+routed runs. Cell area leaves out taps and macros.
 
 The N = 32 runs used the RTL as it first landed. The N = 48 runs up to tile-6 and top-7 used
 one snapshot of the RTL, whose file hashes hash to ``e9c2484b4762`` (``sha1sum *.sv | sha1sum``).
@@ -248,14 +248,77 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 29,316
      - top_reset_distribution.rst
 
+   * - tile-9
+     - psf_tile, 64.5 um
+     - N = 48, reset copies
+     - routed, GDS, sign-off
+     - +77.7 (SS, extracted)
+     - 0
+     - +5.5 (FF)
+     - 0 (global route)
+     - 0
+     - 2,239
+     - 15,461
+     - tile_routed.rst
+   * - tile-10
+     - psf_tile, 68.0 um
+     - frozen RTL
+     - routed, GDS, SIGNOFF PASS
+     - +69.5 (SS, extracted)
+     - 0
+     - +11.2 (FF)
+     - 0 (global route)
+     - 0
+     - 2,272
+     - 15,831
+     - tile_routed.rst
+   * - top-11
+     - psf_top, 618.8 um
+     - frozen RTL
+     - tree stage, stopped (RSZ-0060)
+     - n/a
+     - n/a
+     - -7,692
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - top_clock_tree.rst
+   * - top-12
+     - psf_top, 618.8 um
+     - frozen RTL
+     - tree built; global route stopped (DRT-0073)
+     - -280.4
+     - n/a
+     - -375.4
+     - n/a
+     - not routed
+     - n/a
+     - 39,939
+     - top_clock_tree.rst
+   * - top-13
+     - psf_top, 618.8 um
+     - frozen RTL
+     - tree built
+     - -64.1
+     - n/a
+     - -218.0
+     - n/a
+     - not routed
+     - n/a
+     - 37,525
+     - top_clock_tree.rst
+
 Current state
 -------------
 
-- Tile (tile-8): 64.5 x 64.5 um, 51.8% utilization with taps, 13,059 cells, 2,183 scan flops
-  in one chain, 0.0% SLVT, setup WNS +129.5 ps at placement.
-- Top (top-10): 590.82 x 178.82 um (aspect 3.30), 16 tiles with channels of at most 10 um and
-  a 45 um spine, 29,316 cells, 7,310 scan flops in 16 chains, setup WNS +30.1 ps at placement.
-- Sign-off's early checks pass on the placed tile, and both databases pass
-  ``flow/check_floorplan.tcl``.
+- Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
+  violation, ``SIGNOFF PASS`` in both modes. Its figures are recorded in ``signoff.csv``.
+- Top (top-13): 618.82 x 185.82 um (aspect 3.33), built through its clock tree, with setup
+  -64.1 ps and hold -218.0 ps after the tree's repair (placement wires). Global routing stops
+  at pin access of the rotated SRAMs (``top_clock_tree.rst``).
 
-Pictures of the placed levels: ``psf_tile_placed.png`` and ``psf_top_placed.png``.
+Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
+hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10) and ``psf_top_4_cts.png``
+(top-13); the placed pictures of tile-8 and top-10 are kept for their records.

@@ -115,3 +115,28 @@ whose checks wait for the first reset, at 8 threads, and passed a full sign-off 
 Detailed routing took four optimization passes (4,265, 654, 492, 34 and 0 violations). The
 figures are in ``runs/signoff.csv``, written by this run with ``--record``. The routed tile is
 ``psf_tile_6_final.png``.
+
+Register-file ports of tile-10
+------------------------------
+
+Worst setup slack of each port at SS in functional mode, from ``make checks-rf-ports`` on
+sign-off's netlist and parasitics of tile-10. Each port is timed on its data path and on its
+address or enable path, and the worst of the two is the port's figure::
+
+    port              data ps address ps   worst ps
+    lane read 0         566.4       99.0       99.0
+    lane read 1         555.5       69.5       69.5
+    lane read 2         557.8      100.9      100.9
+    lane read 3         547.8       72.2       72.2
+    retire read 0       570.7      239.0      239.0
+    retire read 1       581.1      277.4      277.4
+    lane write 0        232.6      285.8      232.6
+    lane write 1        248.6      284.0      248.6
+    lane write 2        220.5      291.5      220.5
+    lane write 3        177.1      291.3      177.1
+    seed write 0        562.6      124.5      124.5
+    seed write 1        580.4      126.1      126.1
+    REGISTER FILE PORT CHECK PASSED
+
+The lane reads' address path is the column register through the bypass compare into the S2
+read register, which is also the tile's worst path (+69.5 ps).
