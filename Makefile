@@ -50,7 +50,8 @@ TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/level_views.tcl)
 # The top reads the tile through its views and its GDS, so their content joins the top's keys
 # at the first stage that reads them.
 TILE_VIEW_FILES = $(wildcard $(TILE_VIEWS)/psf_tile.lef $(TILE_VIEWS)/psf_tile_*.lib)
-TOP_KEY_synth := $(call chain,top,$(TOP_RTL) $(COMMON_FLOW) flow/psf_top.mk flow/mend_liberty.py designs/psf_top.json)
+TOP_KEY_synth := $(call chain,top,$(TOP_RTL) $(COMMON_FLOW) flow/psf_top.mk flow/mend_liberty.py flow/mend_sram_lef.py \
+  designs/psf_top.json)
 TOP_KEY_constraints := $(call chain,$(TOP_KEY_synth),$(wildcard constraints/psf_top.*.sdc) flow/tied_gate_clocks.tcl)
 TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),$(TILE_VIEW_FILES) flow/top_macros.tcl flow/top_pins.tcl \
   flow/top_pdn.tcl flow/scan_replace.tcl)
@@ -79,6 +80,7 @@ tile-keys: inputs
 
 top-keys: inputs
 	$(PYTHON) flow/mend_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(BUILD)/liberty
+	$(PYTHON) flow/mend_sram_lef.py $(FLOW_HOME)/platforms/asap7/lef $(BUILD)/lef
 	$(foreach key,$(TOP_KEYS),$(MAKE) --no-print-directory $(key) &&) true
 
 inputs:

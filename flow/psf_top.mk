@@ -10,7 +10,10 @@ export PSF_SDC_FUNC = $(PSF_CONSTRAINTS)/psf_top.func.sdc
 # only, which serves both corners.
 export PSF_TILE_VIEWS ?= $(PSF_ROOT)/build/psf_tile/views
 export PSF_MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+# The SRAM abstracts are copies written by flow/mend_sram_lef.py under build/lef, with a free
+# band along the pin edge, because the rotated macros' pins have no legal access otherwise
+# (runs/top_clock_tree.rst).
+export ADDITIONAL_LEFS = $(PSF_ROOT)/build/lef/fakeram_256x128.lef $(PSF_ROOT)/build/lef/fakeram7_256x256.lef \
   $(PSF_TILE_VIEWS)/psf_tile.lef
 export ADDITIONAL_LIBS = $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
 

@@ -39,11 +39,15 @@ lef = "build/psf_tile/views/psf_tile.lef"
 gds = "build/psf_tile/results/asap7/psf_tile/base/6_final.gds"
 lib = { slow = "build/psf_tile/views/psf_tile_slow.lib", typical = "build/psf_tile/views/psf_tile_typ.lib", fast = "build/psf_tile/views/psf_tile_fast.lib" }
 
+# The SRAMs' abstracts are the flow's copies with a free band along the pin edge
+# (flow/mend_sram_lef.py).
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/lef/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_256x256"
+lef = "build/lef/fakeram7_256x256.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
