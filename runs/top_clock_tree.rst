@@ -187,3 +187,38 @@ The scan shift check passed on the netlist of top-12's tree stage with the route
     chain  7  u_tile_7   length  3289  top 1106  inversion 1  PASS
     chain  8  u_tile_8   length  3266  top 1083  inversion 0  PASS
     SCAN SHIFT PASS: 16 of 16 chains pass, 0 structure problems
+
+Cause of the missing access points
+----------------------------------
+
+A small design holding one ``fakeram_256x128`` in an empty core reproduced the error in a few
+seconds: unrotated, every pin is accessible, and at R90 or MYR90 ``rd_out[0]`` has no access
+point. Copies of the abstract then showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - at R90
+   * - as shipped
+     - ``rd_out[0]`` fails
+   * - first VSS strap starting 0.144 um from the pin edge
+     - ``rd_out[0]`` fails
+   * - M4 blockage starting 0.1 um from the pin edge
+     - ``rd_out[0]`` fails
+   * - both
+     - ``rd_out[4]`` fails
+   * - every supply strap at 0.144 um and the M4 blockage at 0.1 um
+     - every pin accessible
+
+The abstract starts its M4 supply straps 24 nm from the signal pins, at a 0.384 um pitch
+against the pins' 0.288 um, and blocks M4 over the whole macro. Unrotated, a pin is reached by
+an M4 wire leaving the edge. Rotated, it can only be reached by a via from M5, and every
+pin beside the end of a strap (one in four) has no legal via. The router reports the first
+such pin of each macro. The trials on the whole top above changed one strap or the blockage
+alone, which is why none of them cleared it.
+
+The top now reads copies of both SRAM abstracts written by ``flow/mend_sram_lef.py`` under
+``build/lef``, with the straps and the M4 blockage pulled back from the pin edge, and
+sign-off reads the same copies. This assumes that the memories keep that band free of M4,
+which the shipped abstracts do not state. Run top-14 rebuilds the top with these copies.
