@@ -309,14 +309,28 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 37,525
      - top_clock_tree.rst
 
+   * - top-14
+     - psf_top, 618.8 um
+     - frozen RTL
+     - global route, stopped in overflow removal
+     - -64.1 (tree stage)
+     - n/a
+     - -218.0 (tree stage)
+     - overflow, not yet located
+     - not routed
+     - n/a
+     - 37,525
+     - top_clock_tree.rst
+
 Current state
 -------------
 
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
   violation, ``SIGNOFF PASS`` in both modes. Its figures are recorded in ``signoff.csv``.
-- Top (top-13): 618.82 x 185.82 um (aspect 3.33), built through its clock tree, with setup
-  -64.1 ps and hold -218.0 ps after the tree's repair (placement wires). Global routing stops
-  at pin access of the rotated SRAMs (``top_clock_tree.rst``).
+- Top (top-14): 618.82 x 185.82 um (aspect 3.33), built through its clock tree, with setup
+  -64.1 ps and hold -218.0 ps after the tree's repair (placement wires). With the SRAM abstract
+  copies, pin access passes; global routing was still removing overflow when it was stopped
+  (``top_clock_tree.rst``).
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of

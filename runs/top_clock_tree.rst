@@ -222,3 +222,22 @@ The top now reads copies of both SRAM abstracts written by ``flow/mend_sram_lef.
 ``build/lef``, with the straps and the M4 blockage pulled back from the pin edge, and
 sign-off reads the same copies. This assumes that the memories keep that band free of M4,
 which the shipped abstracts do not state. Run top-14 rebuilds the top with these copies.
+
+Run top-14
+----------
+
+Run top-14 rebuilt the top from synthesis with the SRAM abstract copies. Its synthesis,
+placement and tree stage gave the same figures as top-13 (setup -64.1 ps and hold -218.0 ps
+after the tree's repair), and pin access passed on every SRAM pin. Global routing then
+started with the resources below in use and needed extra iterations to remove overflow::
+
+    M2         Horizontal    1158102        833201          28.05%
+    M5         Vertical      1274072        926570          27.27%
+    M6         Horizontal    1976351       1397072          29.31%
+    M7         Vertical      3122640       2109921          32.43%
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+
+After 90 minutes it had reached extra iteration 22 of 30, each slower than the last, and the
+run was stopped there at the end of this pass. Where the overflow lies is not known yet: the
+congestion report is written only when global routing ends. The spine over the SRAMs, where
+M6 is the only horizontal signal layer, is the first place to read.
