@@ -237,7 +237,7 @@ started with the resources below in use and needed extra iterations to remove ov
     M7         Vertical      3122640       2109921          32.43%
     [INFO GRT-0101] Running extra iterations to remove overflow.
 
-After 90 minutes it had reached extra iteration 22 of 30, each slower than the last, and the
+After about 70 minutes it had reached extra iteration 22 of 30, each slower than the last, and the
 run was stopped there at the end of this pass. Where the overflow lies is not known yet: the
 congestion report is written only when global routing ends. The spine over the SRAMs, where
 M6 is the only horizontal signal layer, is the first place to read.
