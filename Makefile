@@ -53,9 +53,10 @@ TILE_VIEW_FILES = $(wildcard $(TILE_VIEWS)/psf_tile.lef $(TILE_VIEWS)/psf_tile_*
 TOP_KEY_synth := $(call chain,top,$(TOP_RTL) $(COMMON_FLOW) flow/psf_top.mk flow/mend_liberty.py flow/mend_sram_lef.py \
   designs/psf_top.json)
 TOP_KEY_constraints := $(call chain,$(TOP_KEY_synth),$(wildcard constraints/psf_top.*.sdc) flow/tied_gate_clocks.tcl)
-TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),$(TILE_VIEW_FILES) flow/top_macros.tcl flow/top_pins.tcl \
+TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),$(TILE_VIEW_FILES) flow/top_macros.tcl flow/top_pins.tcl flow/top_fastroute.tcl \
   flow/top_pdn.tcl flow/scan_replace.tcl)
-TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/place_repair.tcl flow/top_anchor.tcl)
+TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top_scan_stitch.tcl flow/place_repair.tcl \
+  flow/top_anchor.tcl)
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl flow/cts_repair.tcl)
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)

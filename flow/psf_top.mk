@@ -35,7 +35,9 @@ export SYNTH_BLACKBOXES = psf_clock_gate psf_clock_mux
 # FLOOR PLAN
 # Two rows of eight tiles with plain channels between them, and the spine between the rows.
 export PSF_CHANNEL = 10.0
-export PSF_SPINE = 45.0
+# The spine is 60 um tall, not the plan's 45 um, because the horizontal tracks of a 45 um spine
+# and M6 over the tiles overflowed in global routing (top-15, runs/top_routing.rst).
+export PSF_SPINE = 60.0
 export PSF_MARGIN = 2.16
 # Half a micron more in each direction leaves room for the snapping of the core to rows and sites.
 PSF_DIE_WIDTH = $(shell $(PSF_PYTHON) -c 'print(round(8 * $(PSF_TILE_SIDE) + 7 * $(PSF_CHANNEL) + 2 * $(PSF_MARGIN) + 0.5, 3))')
@@ -48,6 +50,7 @@ export PDN_TCL = $(PSF_FLOW)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(PSF_FLOW)/top_fastroute.tcl
 # Row cuts beside the macros stay on the site grid (0.054 um) and the row grid (0.27 um), which
 # the detailed placement optimizer needs.
 export MACRO_ROWS_HALO_X = 1.08
@@ -64,4 +67,4 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export ENABLE_DPO = 0
 export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_anchor.tcl
-export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_scan_stitch.tcl

@@ -14,6 +14,17 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # The tree builder moves the drivers of the nets that it builds towards their sinks, and the
 # trunk and divider cells must stay where they are drawn. They are put on the site grid of
 # the row at y and made FIRM, and the legaliser moves other cells out of their way.
@@ -121,6 +132,33 @@ foreach inst $divider_cells {
     $inst swapMaster [$db findMaster [string map {INVx1_ INVx4_} [[$inst getMaster] getName]]]
   }
 }
+# The divider register's output also feeds the cfg phase logic, whose wire loaded it with
+# 55 fF and cost about 60 ps on the cfg clock path (top-15 trial). Those loads move behind a
+# buffer of their own, so that the register drives only the inverter before the mux.
+foreach inst $divider_cells {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set divider_output [[$inst findITerm QN] getNet]
+  }
+}
+set phase_loads {}
+foreach iterm [$divider_output getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $divider_cells [$iterm getInst]] < 0} {
+    lappend phase_loads $iterm
+  }
+}
+if {[llength $phase_loads]} {
+  set phase_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] divider_phase_buffer]
+  $phase_buffer setLocation {*}[centroid $phase_loads]
+  $phase_buffer setPlacementStatus PLACED
+  [$phase_buffer findITerm A] connect $divider_output
+  set phase_net [odb::dbNet_create $block divider_phase]
+  [$phase_buffer findITerm Y] connect $phase_net
+  foreach iterm $phase_loads {
+    $iterm disconnect
+    $iterm connect $phase_net
+  }
+}
+
 set offset [ord::microns_to_dbu 3.0]
 foreach inst $divider_cells {
   place_firm $inst [expr {$centre_x + $offset}] $trunk_y
@@ -128,25 +166,32 @@ foreach inst $divider_cells {
 }
 
 # CFG TRUNK
-# The mux drives two buffers that carry cfg_clk west to the cfg registers, the second at the
-# middle of the way, and the tree builder starts from the second.
+# The mux drives a chain of buffers at most 70 um apart, straight to the middle of the cfg
+# registers, and the tree builder starts from the last. A single long branch from the root
+# took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial).
 set cfg_sinks {}
-set sum_x 0
 foreach iterm [$mux_output getITerms] {
   if {[$iterm isInputSignal]} {
     lappend cfg_sinks $iterm
-    incr sum_x [lindex [inst_centre [$iterm getInst]] 0]
   }
 }
-set cfg_x [expr {$sum_x / [llength $cfg_sinks]}]
-set cfg_first [new_clock_buffer clock_cfg_0 $trunk_master [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}] \
-  $trunk_y $mux_output]
-set cfg_net [new_clock_buffer clock_cfg_1 $trunk_master [expr {($centre_x + $cfg_x) / 2}] $trunk_y $cfg_first]
+lassign [centroid $cfg_sinks] cfg_x cfg_y
+set start_x [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}]
+set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 70.0])}]
+set cfg_net $mux_output
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set x [expr {$start_x + ($cfg_x - $start_x) * $stage / ($stages - 1)}]
+  set y [expr {$stage == $stages - 1 ? $cfg_y : $trunk_y}]
+  if {$stage > 0} {
+    assign_ndr -ndr clock_trunk -net [$cfg_net getName]
+  }
+  set cfg_net [new_clock_buffer clock_cfg_$stage $trunk_master $x $y $cfg_net]
+}
 foreach iterm $cfg_sinks {
   $iterm disconnect
   $iterm connect $cfg_net
 }
-assign_ndr -ndr clock_trunk -net [$cfg_first getName]
+utl::info FLW 957 "cfg_clk trunk of $stages buffers to ([ord::dbu_to_microns $cfg_x], [ord::dbu_to_microns $cfg_y])."
 
 # FORWARDED CLOCK
 # The buffer of the cfg_clk pin leaves the cfg net during the tree build, because the tree
@@ -185,17 +230,6 @@ proc column_of {x} {
   return $column
 }
 set ::column_boundaries $boundaries
-
-proc centroid {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [inst_centre [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
 
 # CLOCK GATES BY COLUMN
 # A gate whose registers lie in several columns would hang one deep tree across the spine,
