@@ -48,17 +48,18 @@ TILE_KEY_finish := $(call chain,$(TILE_KEY_route),flow/final_prepare.tcl)
 TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/level_views.tcl)
 
 # The top reads the tile through its views and its GDS, so their content joins the top's keys
-# at the first stage that reads them.
+# at the first stage that reads them. Synthesis writes the abstracts into the top's first
+# database, so the views join its key.
 TILE_VIEW_FILES = $(wildcard $(TILE_VIEWS)/psf_tile.lef $(TILE_VIEWS)/psf_tile_*.lib)
 TOP_KEY_synth := $(call chain,top,$(TOP_RTL) $(COMMON_FLOW) flow/psf_top.mk flow/mend_liberty.py flow/mend_sram_lef.py \
-  designs/psf_top.json)
+  flow/mend_tile_lef.py designs/psf_top.json $(TILE_VIEW_FILES))
 TOP_KEY_constraints := $(call chain,$(TOP_KEY_synth),$(wildcard constraints/psf_top.*.sdc) flow/tied_gate_clocks.tcl)
-TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),$(TILE_VIEW_FILES) flow/top_macros.tcl flow/top_pins.tcl flow/top_fastroute.tcl \
+TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),flow/top_macros.tcl flow/top_pins.tcl flow/top_fastroute.tcl \
   flow/top_pdn.tcl flow/scan_replace.tcl)
 TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top_scan_stitch.tcl flow/place_repair.tcl \
   flow/top_anchor.tcl)
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl flow/cts_repair.tcl)
-TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),)
+TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_route),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
 
@@ -82,6 +83,7 @@ tile-keys: inputs
 top-keys: inputs
 	$(PYTHON) flow/mend_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM $(BUILD)/liberty
 	$(PYTHON) flow/mend_sram_lef.py $(FLOW_HOME)/platforms/asap7/lef $(BUILD)/lef
+	$(PYTHON) flow/mend_tile_lef.py $(TILE_VIEWS)/psf_tile.lef $(BUILD)/lef/psf_tile.lef
 	$(foreach key,$(TOP_KEYS),$(MAKE) --no-print-directory $(key) &&) true
 
 inputs:

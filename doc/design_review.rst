@@ -136,7 +136,7 @@ The top's clock structure changed from the plan during the first layout pass: a 
    * - CR-2
      - In test mode the mux takes the root directly, so cfg registers clock about 185 ps earlier than in functional mode, and cfg-to-core paths need hold padding in shift mode only. The flow repairs hold with the functional clocks.
      - major
-     - Hold repair with the shift constraints as a scripted stage on the routed database.
+     - Each chain takes its cfg flops ahead of its core flops (``flow/top_scan_stitch.tcl``), so only chains 0 and 8 cross between the domains, once each, from cfg to core. Hold repair with the shift constraints, as a scripted stage on the routed database, is left for what sign-off still finds there.
      - sign-off shift-mode hold at SS and FF
    * - CR-3
      - The AXI ports are timed against the forwarded cfg_clk pin, which hangs on an ungated leaf ahead of the gated cfg registers, while the specification's budgets count from the registers' mean arrival.
@@ -153,5 +153,26 @@ The top's clock structure changed from the plan during the first layout pass: a 
      - major
      - The top's layout stages read copies of the sequential libraries without the gate's arc condition (``flow/mend_liberty.py``), as sign-off does, and the flow constraints define no clocks on gates.
      - the top's tree stage (run top-13)
+
+Floorplan review after the first global routing
+-----------------------------------------------
+
+The top's first global routing overflowed. The finding below changed the floorplan, and it
+was worked from the routing reports of ``runs/top_routing.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - CR-6
+     - About 1,800 nets cross the middle of the block from east to west. Over the tiles M6 is the top's only horizontal layer, and a 45 um spine leaves M2 and M4 only in two bands of about 5.5 um beside the SRAMs. Global routing of run top-15 ended with 182,913 overflow, all on horizontal layers across the middle 350 um.
+     - critical
+     - The spine is 60 um tall, and the top keeps M6 and M7 at a layer adjustment of 0.05. Overflow fell to 35,863 at the tree stage of top-16, still over the upper tiles and the middle of the spine, so global routing stops after ten extra iterations and the detailed router takes the rest. The horizontal demand itself (the line-buffer and retire buses) is not yet reduced.
+     - global and detailed routing of the top (runs top-15 and top-16)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

@@ -12,9 +12,11 @@ export PSF_TILE_VIEWS ?= $(PSF_ROOT)/build/psf_tile/views
 export PSF_MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
 # The SRAM abstracts are copies written by flow/mend_sram_lef.py under build/lef, with a free
 # band along the pin edge, because the rotated macros' pins have no legal access otherwise
-# (runs/top_clock_tree.rst).
+# (runs/top_clock_tree.rst). The tile's abstract is a copy without its M5 blockage, written
+# by flow/mend_tile_lef.py, and flow/top_macros.tcl blocks M5 over the tiles in its place
+# (runs/top_routing.rst).
 export ADDITIONAL_LEFS = $(PSF_ROOT)/build/lef/fakeram_256x128.lef $(PSF_ROOT)/build/lef/fakeram7_256x256.lef \
-  $(PSF_TILE_VIEWS)/psf_tile.lef
+  $(PSF_ROOT)/build/lef/psf_tile.lef
 export ADDITIONAL_LIBS = $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_slow.lib
 
 # CLOCK GATES WITH A TIED ENABLE
@@ -68,3 +70,6 @@ export ENABLE_DPO = 0
 export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_scan_stitch.tcl
+
+# ROUTING
+include $(PSF_FLOW)/top_route.mk

@@ -74,3 +74,66 @@ place u_line_bank_1_wide.u_macro [lindex $column_x 3] [expr {$middle_y - $wide /
 place u_kernel_sram_1.u_macro [lindex $column_x 4] $lower_y R90
 place u_kernel_sram_3.u_macro [lindex $column_x 4] $upper_stack_y MYR90
 
+
+# TILE M5 BLOCKAGE
+# The top reads a copy of the tile abstract without its M5 blockage (flow/mend_tile_lef.py),
+# because the global router counts that blockage against M6 too. The same area is blocked
+# here by routing blockages of the top. Along the pin edge only the gaps between pins are
+# blocked, one M5 track clear of each pin, so each pin keeps its lane from the spine.
+set tile_master [[ord::get_db] findMaster psf_tile]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set area {}
+foreach box [$tile_master getObstructions] {
+  if {[[$box getTechLayer] getName] == "M4"} {
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {![llength $area]} {
+  utl::error FLW 946 "The tile abstract has no M4 blockage to take the tile's area from."
+}
+lassign $area area_x0 area_y0 area_x1 area_y1
+set pin_low $area_y1
+set lanes {}
+foreach mterm [$tile_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] == $m5} {
+        lappend lanes [list [$box xMin] [$box xMax]]
+        set pin_low [expr {min($pin_low, [$box yMin])}]
+      }
+    }
+  }
+}
+set clearance [ord::microns_to_dbu 0.048]
+set pieces [list [list $area_x0 $area_y0 $area_x1 $pin_low]]
+set gap_start $area_x0
+foreach lane [lsort -integer -index 0 $lanes] {
+  lassign $lane lane_x0 lane_x1
+  if {$lane_x0 - $clearance > $gap_start} {
+    lappend pieces [list $gap_start $pin_low [expr {$lane_x0 - $clearance}] $area_y1]
+  }
+  set gap_start [expr {$lane_x1 + $clearance}]
+}
+if {$area_x1 > $gap_start} {
+  lappend pieces [list $gap_start $pin_low $area_x1 $area_y1]
+}
+
+# A lower tile (R0) keeps the master's y, and an upper tile (MX) counts y down from its top.
+set blockages 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] != $tile_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    if {[$inst getOrient] == "MX"} {
+      lassign [list [expr {[$box yMax] - $y1}] [expr {[$box yMax] - $y0}]] y0 y1
+    } else {
+      lassign [list [expr {[$box yMin] + $y0}] [expr {[$box yMin] + $y1}]] y0 y1
+    }
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $x0}] $y0 [expr {[$box xMin] + $x1}] $y1
+    incr blockages
+  }
+}
+utl::info FLW 947 "Blocked M5 over the tiles with $blockages routing blockages, [llength $lanes] pin lanes a tile."

@@ -93,3 +93,45 @@ Fix
   (``flow/top_fastroute.tcl``). These layers carry long straight wires and no cell pins.
 
 Run top-16 rebuilds the top with both changes against the routed tile.
+
+Run top-16 at the tree stage
+----------------------------
+
+With the 60 um spine, a scratch session on the tree database of top-16 (M6 and M7 at 0.05,
+clock rules removed, two extra iterations) ended with 35,863 overflow (M6 26,236, M4 5,245,
+M2 4,315). It now lies over the middle of the spine and of the upper tiles only, and nearly
+all of the overflow over the upper tiles is in gcells that the router gives a capacity of 3
+tracks or fewer, where M6 has 8.9 tracks to a gcell of 0.57 um.
+
+The router's own resource table already shows it. M6 starts with 2,229,692 track segments,
+about two thirds of what its track grid gives, while M7 starts with its whole grid
+(3,373,463). Scratch sessions on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - M6 resources at the start
+   * - as built
+     - 2,229,692
+   * - supply vias from M5 to M8 over the tiles removed
+     - 2,254,488
+   * - tiles removed
+     - 3,284,936
+   * - tile abstract without its M5 blockage (the rest as built)
+     - 3,284,936
+   * - tile abstract without its M5 blockage, and M5 blocked over the tiles by routing
+       blockages of the top
+     - 3,284,936 (M5 1,475,425)
+
+The global router counts the tile's M5 blockage against M6 as well, which takes about half of
+M6 over the tiles, although the tile has nothing on M6. With the tile's M5 blockage moved to
+routing blockages of the top, the same two-iteration session ended with 12,668 overflow
+(M6 8,371, M2 2,186, M4 2,036).
+
+The top therefore reads a copy of the tile abstract without its M5 blockage
+(``flow/mend_tile_lef.py``), and the floor plan blocks M5 over each tile with routing
+blockages of its own (``flow/top_macros.tcl``). Along the pin edge only the gaps between the
+pins are blocked, one M5 track clear of each pin, so every pin keeps its lane from the spine
+as it had through the tile's own blockage. Sign-off still reads the tile's own abstract.
+Run top-17 takes this change.
