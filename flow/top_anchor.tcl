@@ -71,29 +71,3 @@ foreach flop $flops {
   set x [expr {$x - $width}]
 }
 
-# OUTPUT AT THE EAST END
-# ill_ready has 471 ps inside the block to reach the output register's enable and the skid
-# buffer's pop. Left free, the placer spread the output's registers over four columns, and the
-# clock gates copied into those columns missed setup by up to 146 ps after the tree (top-16).
-# The output's registers and gates are held to the spine east of the last SRAMs.
-set east_x [$core xMin]
-foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set east_x [expr {max($east_x, [[$inst getBBox] xMax])}]
-  }
-}
-set east_x [expr {$east_x + [ord::microns_to_dbu 2.0]}]
-set spine_low [[[$block findInst u_tile_0] getBBox] yMax]
-set spine_high [[[$block findInst u_tile_8] getBBox] yMin]
-set region [odb::dbRegion_create $block output_east]
-odb::dbBox_create $region $east_x $spine_low [$core xMax] $spine_high
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region output_east]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_output.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-utl::info FLW 948 [format "%d cells of the output held east of x = %.1f um." $members [ord::dbu_to_microns $east_x]]

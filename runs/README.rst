@@ -6,8 +6,9 @@ functional mode with ideal clocks: setup at the slow corner and hold at the fast
 the 5% derates and the 30 ps and 8 ps uncertainties of the constraints
 (``flow/report_place.tcl``). Hold before the clock tree only screens for gross errors. The
 top reads the tile through views of the tile (placed up to top-10, routed from top-11), so its
-figures leave out every path inside the tiles. The DRC column is the router's count of the
-routed runs. Cell area leaves out taps and macros.
+figures leave out every path inside the tiles. The overflow column is global placement's final
+overflow, and for the top from top-14 on the global router's total overflow. The DRC column is
+the router's count of the routed runs. Cell area leaves out taps and macros.
 
 The N = 32 runs used the RTL as it first landed. The N = 48 runs up to tile-6 and top-7 used
 one snapshot of the RTL, whose file hashes hash to ``e9c2484b4762`` (``sha1sum *.sv | sha1sum``).
@@ -321,6 +322,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - n/a
      - 37,525
      - top_clock_tree.rst
+   * - top-15
+     - psf_top, 618.8 x 185.8 um, placed-tile views
+     - frozen RTL
+     - tree built; global route in scratch sessions only
+     - -62.9 (tree stage)
+     - n/a
+     - -160.9 (tree stage)
+     - 182,913 (clock rules off, 2 extra iterations)
+     - not routed
+     - 5,902
+     - 42,680
+     - top_routing.rst
+   * - top-16
+     - psf_top, 618.8 x 200.8 um
+     - frozen RTL
+     - tree built; global route stopped in overflow removal
+     - -194.0 (tree stage)
+     - n/a
+     - -195.2 (tree stage)
+     - 35,863 (scratch session as for top-15)
+     - not routed
+     - 5,721
+     - 39,134
+     - top_routing.rst
 
 Current state
 -------------

@@ -135,3 +135,23 @@ blockages of its own (``flow/top_macros.tcl``). Along the pin edge only the gaps
 pins are blocked, one M5 track clear of each pin, so every pin keeps its lane from the spine
 as it had through the tile's own blockage. Sign-off still reads the tile's own abstract.
 Run top-17 takes this change.
+
+Output held east (top-17, first attempt)
+----------------------------------------
+
+After the tree of top-16, setup missed by up to 146 ps from ill_ready to the output's clock
+gates, whose copies stood in columns 4 to 6 because the placer had spread the output's
+registers over four columns. The first attempt of top-17 held the output's 1,304 registers
+and gates in a region of the spine east of the last SRAMs (about 83 x 60 um). Global
+placement finished, and legalisation then failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 290 instances:
+    [INFO DPL-0035]  output_word\[252\]$_SDFF_PP0_
+    [INFO DPL-0035]  ill_data\[252\]$_DFF_P_
+    [INFO DPL-0035]  u_column_7.output_retire\[39\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+The cells that failed lay around the east end, most of them outside the region (the output
+pin registers and column 7's retire registers), so the region left the cells around it no
+room within the legaliser's reach. The region was taken out again and top-17 was restarted
+from placement with the other changes. The ill_ready paths stay open.
