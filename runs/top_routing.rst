@@ -155,3 +155,44 @@ The cells that failed lay around the east end, most of them outside the region (
 pin registers and column 7's retire registers), so the region left the cells around it no
 room within the legaliser's reach. The region was taken out again and top-17 was restarted
 from placement with the other changes. The ill_ready paths stay open.
+
+Run top-17
+----------
+
+Top-17 is top-16 with the tile abstract copy and the top's own M5 blockages, and with the
+clock rules removed before global routing. Its placement and tree stage came out as those of
+top-16 (placed setup -7.3 ps; after the tree's repair setup -194.0 ps and hold -195.2 ps), and
+the router now starts with all of M6::
+
+    M5         Vertical      1584853       1174460          25.89%
+    M6         Horizontal    3284516       2911205          11.37%
+    M7         Vertical      3373371       2992536          11.29%
+
+Global routing ended in ten minutes with no overflow on any layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - usage (%)
+     - overflow
+   * - M2
+     - 27.1
+     - 0
+   * - M3
+     - 13.1
+     - 0
+   * - M4
+     - 30.7
+     - 0
+   * - M5
+     - 20.0
+     - 0
+   * - M6
+     - 19.0
+     - 0
+   * - M7
+     - 6.3
+     - 0
+
+Total wire length 1,111,885 um over 40,747 nets.
