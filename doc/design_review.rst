@@ -69,7 +69,7 @@ First review
      - The clock trunk was planned on M7, which is vertical.
      - minor
      - The trunk runs on M6 with double width and spacing, with risers on M7. Horizontal tile clock wires use M4.
-     - routed clock report and spine congestion map. Not run yet: global routing of the top stops at pin access of the SRAMs (``runs/top_clock_tree.rst``).
+     - routed clock report and spine congestion map. Global routing of top-17 has no overflow anywhere, so the spine's map is empty (``runs/top_routing.rst``). The trunk's double-width rule is removed before global routing (CR-6 in ``runs/top_routing.rst``), and the routed clock report has not run yet.
 
 Second review
 -------------
@@ -172,7 +172,7 @@ was worked from the routing reports of ``runs/top_routing.rst``.
    * - CR-6
      - About 1,800 nets cross the middle of the block from east to west. Over the tiles M6 is the top's only horizontal layer, and a 45 um spine leaves M2 and M4 only in two bands of about 5.5 um beside the SRAMs. Global routing of run top-15 ended with 182,913 overflow, all on horizontal layers across the middle 350 um.
      - critical
-     - The spine is 60 um tall, and the top keeps M6 and M7 at a layer adjustment of 0.05. Overflow fell to 35,863 at the tree stage of top-16, still over the upper tiles and the middle of the spine, so global routing stops after ten extra iterations and the detailed router takes the rest. The horizontal demand itself (the line-buffer and retire buses) is not yet reduced.
-     - global and detailed routing of the top (runs top-15 and top-16)
+     - The spine is 60 um tall, and the top keeps M6 and M7 at a layer adjustment of 0.05. Overflow fell to 35,863 (top-16). The rest came from the global router counting the tile's M5 blockage against M6 as well: the top reads a copy of the tile abstract without it and blocks M5 over the tiles with its own routing blockages, with a lane at each pin. Global routing of top-17 ended with no overflow. The horizontal demand itself (the line-buffer and retire buses) is unchanged.
+     - global routing of runs top-15 to top-17 (``runs/top_routing.rst``)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.
