@@ -346,18 +346,31 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,721
      - 39,134
      - top_routing.rst
+   * - top-17
+     - psf_top, 618.8 x 200.8 um
+     - frozen RTL
+     - global route with no overflow; timing repair after it running at the end of the pass
+     - -194.0 (tree stage)
+     - n/a
+     - -195.2 (tree stage)
+     - 0
+     - not routed
+     - 5,721
+     - 39,134
+     - top_routing.rst
 
 Current state
 -------------
 
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
-  violation, ``SIGNOFF PASS`` in both modes. Its figures are recorded in ``signoff.csv``.
-- Top (top-14): 618.82 x 185.82 um (aspect 3.33), built through its clock tree, with setup
-  -64.1 ps and hold -218.0 ps after the tree's repair (placement wires). With the SRAM abstract
-  copies, pin access passes; global routing was still removing overflow when it was stopped
-  (``top_clock_tree.rst``).
+  violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
+  machine with the same figures. Its figures are recorded in ``signoff.csv``.
+- Top (top-17): 618.82 x 200.82 um (aspect 3.08), built through its clock tree, with setup
+  -194.0 ps and hold -195.2 ps after the tree's repair (placement wires). Global routing ends
+  with no overflow (``top_routing.rst``); the run was in its timing repair at global routing at
+  the end of this pass.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
 commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10) and ``psf_top_4_cts.png``
-(top-13); the placed pictures of tile-8 and top-10 are kept for their records.
+(top-17); the placed pictures of tile-8 and top-10 are kept for their records.
