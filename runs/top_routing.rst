@@ -196,3 +196,10 @@ Global routing ended in ten minutes with no overflow on any layer:
      - 0
 
 Total wire length 1,111,885 um over 40,747 nets.
+
+The flow's timing repair on global-route wires then ran for about 25 minutes without
+progress: after about 2,000 iterations the worst setup slack still stood at -209 ps on the
+same endpoint, ``u_output.g_entry[3].u_entry_gate/ENA``, reached from ill_ready. It was
+stopped, and global routing of top-17 was rerun without that repair (``SKIP_INCREMENTAL_REPAIR``
+in ``flow/top_route.mk``), so that detailed routing can start. Hold after the tree (-195 ps)
+is therefore also left unrepaired at this stage.
