@@ -154,7 +154,10 @@ placement finished, and legalisation then failed::
 The cells that failed lay around the east end, most of them outside the region (the output
 pin registers and column 7's retire registers), so the region left the cells around it no
 room within the legaliser's reach. The region was taken out again and top-17 was restarted
-from placement with the other changes. The ill_ready paths stay open.
+from placement with the other changes. A scratch run with the region widened to start at the
+line buffer's east bank (x = 443.4 um, about 170 x 60 um) failed the same way on 793 cells.
+Global placement packs the region's members without leaving room for the cells around them, so
+a region is not the way to hold the output. The ill_ready paths stay open.
 
 Run top-17
 ----------
