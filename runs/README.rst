@@ -349,7 +349,7 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-17
      - psf_top, 618.8 x 200.8 um
      - frozen RTL
-     - global route with no overflow; repair on its wires stopped without progress; rerun without it
+     - global route with no overflow; detailed route stopped in its first pass (DRT-0255 at R90 SRAM pins)
      - -194.0 (tree stage)
      - n/a
      - -195.2 (tree stage)
@@ -367,8 +367,8 @@ Current state
   machine with the same figures. Its figures are recorded in ``signoff.csv``.
 - Top (top-17): 618.82 x 200.82 um (aspect 3.08), built through its clock tree, with setup
   -194.0 ps and hold -195.2 ps after the tree's repair (placement wires). Global routing ends
-  with no overflow (``top_routing.rst``). Timing repair on global-route wires made no progress
-  and the run goes on to detailed routing without it.
+  with no overflow (``top_routing.rst``). Detailed routing stopped in its first pass on 28 nets
+  at the pin edge of the SRAMs placed R90 (DRT-0255).
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of

@@ -206,3 +206,22 @@ same endpoint, ``u_output.g_entry[3].u_entry_gate/ENA``, reached from ill_ready.
 stopped, and global routing of top-17 was rerun without that repair (``SKIP_INCREMENTAL_REPAIR``
 in ``flow/top_route.mk``), so that detailed routing can start. Hold after the tree (-195 ps)
 is therefore also left unrepaired at this stage.
+
+Detailed routing of top-17 stops at the SRAM pins
+-------------------------------------------------
+
+Detailed routing started from the overflow-free global routes and stopped in its first pass,
+after about ten minutes, on 28 nets that it could not connect::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net net11821 in worker of routeBox
+      ( 95760 79800 ) ( 99750 83790 ).
+    Failed to find a path between pin u_kernel_sram_0.u_macro/wd_in[98] and source aps:
+
+Every failure lies in the band of route boxes from y = 79.8 to 83.8 um, at the pin edge of the
+SRAMs placed R90 (pins facing the lower tiles): 10 pins of ``u_kernel_sram_0``, 11 of
+``u_line_bank_0_wide`` and 5 of ``u_line_bank_0_narrow``. Pin access had found access points
+on every pin, so the router reaches the pins but finds no way out of the band beside them.
+The MYR90 SRAMs, whose pins face the upper tiles, had not been reached when the run stopped.
+Reading the router's account of one such pin, and the blockages along that edge (the spine's
+M5 straps, the rows' halo and the abstract copy's free band), is the next step. The top has
+no routed database yet.
