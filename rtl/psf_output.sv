@@ -34,9 +34,7 @@ module psf_output (
   logic         transfer;
   logic         output_free;
   logic         push;
-  logic         load_from_skid;
-  logic         load_direct;
-  logic         push_to_skid;
+  logic         consume;
   logic [2:0]   count_next;
   logic         output_valid_next;
   logic [SKID_DEPTH-1:0] entry_load;
@@ -51,18 +49,18 @@ module psf_output (
   assign output_free = !output_valid | transfer;
 
   // SKID BUFFER
-  // A word from the engine goes straight to the pin register when that is free and the skid
-  // buffer is empty, so the buffer stays empty while ill_ready is high.
+  // Every word from the engine is written into the entry under the write pointer, and the pin
+  // register takes it from there or, with the buffer empty, straight from the engine in the
+  // same cycle. The entry clock gates therefore never wait on ill_ready, which arrives late
+  // and would otherwise have to reach all five entries across the east end of the spine.
   assign push = adv & word_valid;
-  assign load_from_skid = output_free & count != 3'd0;
-  assign load_direct = output_free & count == 3'd0 & push;
-  assign push_to_skid = push & !load_direct;
+  assign consume = output_free & (count != 3'd0 | push);
 
   always_comb begin
     count_next = count;
-    if (push_to_skid & !load_from_skid)
+    if (push & !consume)
       count_next = count + 3'd1;
-    else if (!push_to_skid & load_from_skid)
+    else if (!push & consume)
       count_next = count - 3'd1;
   end
 
@@ -70,7 +68,7 @@ module psf_output (
   assign advance_source = count == 3'd0;
 
   for (genvar n = 0; n < SKID_DEPTH; n++) begin : g_entry
-    assign entry_load[n] = push_to_skid & write_pointer == 3'(n);
+    assign entry_load[n] = push & write_pointer == 3'(n);
 
     psf_clock_gate u_entry_gate (
       .clk         (clk),
@@ -101,7 +99,7 @@ module psf_output (
 
   psf_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load_from_skid | load_direct),
+    .enable      (consume),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -115,9 +113,9 @@ module psf_output (
       output_valid <= 1'b0;
       plane_out_event <= 1'b0;
     end else begin
-      if (push_to_skid)
+      if (push)
         write_pointer <= (write_pointer == 3'(SKID_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-      if (load_from_skid)
+      if (consume)
         read_pointer <= (read_pointer == 3'(SKID_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       count <= count_next;
       output_valid <= output_valid_next;
@@ -138,7 +136,7 @@ module psf_output (
 
   // PIN REGISTER
   always_ff @(posedge output_clk) begin
-    if (load_from_skid) begin
+    if (count != 3'd0) begin
       ill_data <= skid_data[read_pointer];
       output_last <= skid_last[read_pointer];
     end else begin
@@ -157,7 +155,7 @@ module psf_output (
     if (reset)
       reset_applied <= 1'b1;
     if (!reset && reset_applied) begin
-      assert (!(push_to_skid & count == 3'(SKID_DEPTH) & !load_from_skid))
+      assert (!(push & count == 3'(SKID_DEPTH) & !consume))
       else $error("output skid buffer overflow");
       assert (busy == (output_valid | count != 3'd0))
       else $error("output busy register differs from the output state");
