@@ -74,6 +74,57 @@ place u_line_bank_1_wide.u_macro [lindex $column_x 3] [expr {$middle_y - $wide /
 place u_kernel_sram_1.u_macro [lindex $column_x 4] $lower_y R90
 place u_kernel_sram_3.u_macro [lindex $column_x 4] $upper_stack_y MYR90
 
+# PIN TRACKS
+# A rotated SRAM's 24 nm M4 pins can be reached only through a via from M5, since M4 runs
+# along the pin edge. Detailed routing stopped on pins whose centre lay 6 nm beside an M5
+# track (DRT-0255 in run top-17). On one SRAM alone, pins centred on M5 tracks routed clean,
+# but pins also centred on M4 tracks drew M4 along the pin row and kept over 300 spacing
+# errors. Each SRAM is therefore moved by less than a pitch so that every signal pin is
+# centred on an M5 track and halfway between two M4 tracks.
+proc track_grid {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$axis == "x" ? [$grid getGridX] : [$grid getGridY]}]
+  return [list [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+
+proc pin_offsets {inst} {
+  lassign [track_grid M5 x] x_origin x_pitch
+  lassign [track_grid M4 y] y_origin y_pitch
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - $x_origin}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - $y_origin - $y_pitch / 2}]
+    lappend offsets [list [expr {round(double($x) / $x_pitch) * $x_pitch - $x}] \
+      [expr {round(double($y) / $y_pitch) * $y_pitch - $y}]]
+  }
+  return $offsets
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] == "psf_tile"} {
+    continue
+  }
+  lassign [lindex [pin_offsets $inst] 0] dx dy
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+  set misplaced 0
+  foreach offset [pin_offsets $inst] {
+    if {$offset != {0 0}} {
+      incr misplaced
+    }
+  }
+  if {$misplaced} {
+    utl::error FLW 959 "[$inst getName] has $misplaced signal pins off their M5 track or M4 gap."
+  }
+  utl::info FLW 960 "[$inst getName] moved by ($dx, $dy) nm onto its pin tracks."
+}
+
 
 # TILE M5 BLOCKAGE
 # The top reads a copy of the tile abstract without its M5 blockage (flow/mend_tile_lef.py),

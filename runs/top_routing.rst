@@ -225,3 +225,51 @@ The MYR90 SRAMs, whose pins face the upper tiles, had not been reached when the 
 Reading the router's account of one such pin, and the blockages along that edge (the spine's
 M5 straps, the rows' halo and the abstract copy's free band), is the next step. The top has
 no routed database yet.
+
+Cause of the unroutable SRAM pins
+---------------------------------
+
+The router's first pass was dumped for one failing route box and rerun alone in a scratch
+session, where it failed the same way in a few seconds. The global route of the failing net
+came down onto the pin's cell from M5, so the guides were not the cause. The same failure then
+came back on a small design holding one ``fakeram7_256x256`` with 130 nets to buffers above
+and below it, routed with the top's tracks and layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (one SRAM, R90 unless stated)
+     - result
+   * - as placed in the top, pins 6 nm beside an M5 track and an M4 track
+     - DRT-0255 in the first pass
+   * - MYR90
+     - DRT-0255
+   * - macro moved by 1.58 or -1.93 um
+     - DRT-0255
+   * - M2 to M4 removed from global routing along the pin edge
+     - DRT-0255
+   * - M4, M5 and M6 guides added around every pin
+     - DRT-0255
+   * - via access from M5, and vias in the pins
+     - DRT-0255, or no access point
+   * - abstract without any blockage
+     - DRT-0255
+   * - pins centred on M5 tracks and on M4 tracks
+     - routes, 573 violations after the first pass and 352 after twelve (M4 along the pin row)
+   * - pins centred on M5 tracks, 6 nm off an M4 track
+     - 82, 1, 0 violations in three passes
+   * - pins centred on M5 tracks, halfway between M4 tracks
+     - 74, 1, 0 violations in three passes
+   * - R0 (unrotated)
+     - 354 violations after the first pass, 36 after three
+
+On top-17's own database, the via stacks from an M8 strap that passes 0.2 um inside the lower
+SRAMs' pin edge down to their supply pins were removed as well, and the router still failed
+on the same pins, so the power grid is not the cause.
+
+A rotated pin can only be left by a via from M5, because M4 runs along the pin edge. With the
+pin's centre 6 nm beside the M5 track, the router found an access point on the pin but no
+path from it to an on-track wire. ``flow/top_macros.tcl`` now moves each SRAM by less than one
+pitch after placing it, so that every signal pin is centred on an M5 track and halfway between
+two M4 tracks, and stops with FLW-959 if any signal pin is not. Run top-18 rebuilds the top
+from its floor plan with this placement.
