@@ -1230,6 +1230,13 @@ module psf_tb;
       for (int word_index = 232; word_index < 236; word_index++) begin
         for (int lane_index = 0; lane_index < 4; lane_index++) write_lane(word_index % 4, word_index, lane_index, $urandom());
       end
+
+      // Each lane of words 240 to 243 carries its word and lane number, so that a read answered with
+      // another lane's data is told apart
+      for (int word_index = 240; word_index < 244; word_index++) begin
+        for (int lane_index = 0; lane_index < 4; lane_index++) write_lane(word_index % 4, word_index, lane_index, {8'(word_index), 8'(lane_index), 16'($urandom())});
+      end
+
       use_choices('{0, 0, 1}, '{0, 4, 0});
       set_zone(0, 2);
       set_zone(4, 3);
@@ -1282,6 +1289,12 @@ module psf_tb;
         else settle_lane(sram, word, lane, old_value, new_value);
       end
 
+      // KERNEL-WINDOW ACCESS ACROSS A CFG RESET, THEN A NEW ACCESS
+      // Kinds: bit 1 the first access writes, bit 0 the second one writes
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int offset = 0; offset < 8; offset++) access_across_cfg_reset(kind[1], kind[0], 4 + offset % 3, offset);
+      end
+
       read_expect(ADDR_CTRL, 32'h0, 32'h1);
       for (int entry = 0; entry < ZONE_ENTRIES; entry++) check_zone(entry);
       check_status(1, 1);
@@ -1298,6 +1311,83 @@ module psf_tb;
       write_ctrl(1);
       wait_drain();
       check_counters(1, 1);
+    endtask
+
+    // A kernel-window access is cut off by a cfg reset of minimum length, hold core cycles after its
+    // address handshake, while the core side still works on it. It gives no response. A second access
+    // to another lane starts offset cfg cycles after the reset ends and must be performed and
+    // answered with its own data, whatever the core side delivers for the first one meanwhile.
+    task access_across_cfg_reset(input bit first_write, input bit second_write, input int hold, input int offset);
+      int first_sram;
+      int first_word;
+      int first_lane;
+      int second_sram;
+      int second_word;
+      int second_lane;
+      logic [15:0] second_address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] second_value;
+      logic [31:0] data;
+      logic [1:0] first_resp;
+      logic [1:0] resp;
+      bit first_done;
+      bit done;
+      string first_kind;
+      string second_kind;
+      string what;
+
+      first_word = 240 + (hold + offset) % 4;
+      first_sram = first_word % 4;
+      first_lane = offset % 4;
+      second_word = 240 + (hold + offset + 1) % 4;
+      second_sram = second_word % 4;
+      second_lane = (offset + 2) % 4;
+      second_address = kernel_address(second_sram, second_word, second_lane);
+      old_value = model.lane_value(first_sram, first_word, first_lane);
+      new_value = ~old_value;
+      first_kind = "read";
+      if (first_write) first_kind = "write";
+      second_kind = "read";
+      if (second_write) second_kind = "write";
+      what = $sformatf("kernel-window %s %0d cfg cycles after a cfg reset that cut off a %s", second_kind, offset, first_kind);
+
+      // FIRST ACCESS
+      first_done = 0;
+      fork
+        if (first_write) u_axi.master.write(kernel_address(first_sram, first_word, first_lane), new_value, 4'hf, 1, first_resp, first_done);
+        else u_axi.master.read(kernel_address(first_sram, first_word, first_lane), 1, data, first_resp, first_done);
+        begin
+          if (first_write) wait_write_handshake();
+          else wait_read_handshake();
+          repeat (hold) @(posedge core_clk);
+          pulse_resets(0, 1, 32);
+        end
+      join
+      if (first_done && !first_write && (first_resp != RESP_OKAY || data != old_value)) fail("kernel-window read that finished before the cfg reset returned wrong data");
+
+      // SECOND ACCESS
+      repeat (offset) @(posedge cfg_clk);
+      if (second_write) begin
+        second_value = ~model.lane_value(second_sram, second_word, second_lane);
+        u_axi.master.write(second_address, second_value, 4'hf, 1, resp, done);
+        if (!done) fail($sformatf("%s was cut short", what));
+        else if (resp != RESP_OKAY) fail($sformatf("%s: BRESP %b, expected OKAY", what, resp));
+        model.write_lane(second_sram, second_word, second_lane, second_value, 4'hf);
+      end
+      u_axi.master.read(second_address, 1, data, resp, done);
+      if (second_write) what = {what, ", read back"};
+      if (!done) fail($sformatf("%s was cut short", what));
+      else if (resp != RESP_OKAY) fail($sformatf("%s: RRESP %b, expected OKAY", what, resp));
+      else if (data != model.lane_value(second_sram, second_word, second_lane)) begin
+        fail($sformatf("%s: %h, expected %h (the cut-off access's lane held %h)", what, data, model.lane_value(second_sram, second_word, second_lane),
+                       old_value));
+      end
+
+      // FIRST LANE AFTERWARDS
+      if (!first_write) check_lane(first_sram, first_word, first_lane);
+      else if (first_done && first_resp == RESP_OKAY) check_lane_value(first_sram, first_word, first_lane, new_value);
+      else settle_lane(first_sram, first_word, first_lane, old_value, new_value);
     endtask
 
     // Between planes the block takes words only while ENABLE is set, and a cfg reset clears ENABLE
