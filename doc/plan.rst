@@ -71,7 +71,7 @@ Top
 - Broadcast. Intensity, column, phase and flags travel down the spine through registered stages and reach all 16 tiles in the same cycle, at most 6 register stages after the input pin register.
 - Kernel loader. Loads the kernel of every new slot, and of the first word of every plane, from the four kernel SRAMs in parallel into the tiles' shadow copies. The pieces pass a register beside each column on their way to the tiles. A load takes 9 cycles from the first SRAM read to the last piece in the tiles, and a slot lasts 16, so it looks one word ahead and a zone change on every word costs no bubble. It is not frozen by the advance.
 - Line-buffer controller. Writes the retired partial sums of tiles 8 to 15 and reads the seeds of tiles 0 to 7, 384 bits a cycle each way.
-- Output. Rounds and saturates the 16 retired sums of tiles 0 to 7, packs them into a 256-bit word and sends it through a skid buffer to the east pins.
+- Output. Rounds and saturates the 16 retired sums of tiles 0 to 7, packs them into a 256-bit word and sends it through a skid buffer to the east pins. Every word is written into a skid entry, and the output register takes it from there, or from the engine in the same cycle when the buffer is empty. ill_ready therefore reaches only the output register's clock gate and the buffer's pointers, which sit at the east end, and never the entry clock gates, which spread over the east columns.
 - Control. AXI4-Lite slave and registers on cfg_clk, status bits and counters in the core domain.
 - Clock divider, clock mux, reset synchronizers and test control, each behind its own wrapper.
 

@@ -1,4 +1,7 @@
-include = "signoff/psf_top.limits.toml"
+# The supply bumps (power.sources) are written from the final layout by flow/bump_sources.tcl.
+include = ["signoff/psf_top.limits.toml", "signoff/psf_top.sources.toml"]
+# The layout checks read the top flat with its 16 tiles, about 430,000 cells.
+patience = 4
 design = "designs/psf_top.json"
 
 [files]
