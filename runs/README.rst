@@ -358,6 +358,18 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,721
      - 39,134
      - top_routing.rst
+   * - top-18
+     - psf_top, 618.8 x 200.8 um
+     - commit 4ee7325
+     - SRAMs on their pin tracks; detailed route past its first pass (20,110 violations), still running at the end of the pass
+     - -66.2 (tree stage)
+     - n/a
+     - -280.3 (tree stage, both corners in one session)
+     - 0
+     - 20,110 after the first pass
+     - 5,600
+     - 37,531
+     - top_routing.rst
 
 Current state
 -------------

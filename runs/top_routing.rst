@@ -273,3 +273,64 @@ path from it to an on-track wire. ``flow/top_macros.tcl`` now moves each SRAM by
 pitch after placing it, so that every signal pin is centred on an M5 track and halfway between
 two M4 tracks, and stops with FLW-959 if any signal pin is not. Run top-18 rebuilds the top
 from its floor plan with this placement.
+
+Run top-18
+----------
+
+Top-18 rebuilt the top from its floor plan with the SRAMs on their pin tracks, and from the
+RTL of commit ``4ee7325``, in which ill_ready no longer reaches the output's entry clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-17
+     - top-18
+   * - placed, setup WNS (ideal clocks)
+     - -7.3 ps
+     - +78.2 ps
+   * - placed, hold WNS (ideal clocks)
+     - n/a
+     - -6.6 ps
+   * - cells and cell area after the tree (taps left out)
+     - 39,134, 5,721 um2
+     - 37,531, 5,600.4 um2
+   * - after the tree's repair, setup WNS / hold WNS (both corners in one session)
+     - -194.0 / -195.2 ps
+     - -66.2 / -280.3 ps
+   * - hold repair at the tree stage (RSZ-0032 insertions)
+     - 212
+     - 1,189 (6,282 buffers in the top afterwards)
+   * - global route overflow, wire length
+     - 0, 1,111,885 um
+     - 0 (after 8 extra iterations), 1,107,373 um
+   * - detailed route, first pass
+     - stopped at the SRAM pins (DRT-0255)
+     - completed, 20,110 violations
+
+The tree stage's hold figure comes from a session with both corners loaded, in which the
+generated cfg clocks take the slow corner's latency at the fast corner too (the flow's known
+weakness, see CR-5). Its worst endpoints are cfg registers fed from the AXI inputs
+(``u_control.access_write_strobe[0]``, -418.9 ps before repair), and most of the 1,189 hold
+buffers went to such paths. A session with the slow corner alone on top-17's tree database
+read the AXI input paths at +210.6 ps of setup and the worst core to cfg hold path
+(``u_control.error_words[31]`` to ``s_axi_rdata[31]``) at -93.0 ps, so sign-off's own reading
+at each corner decides these.
+
+Detailed routing passed pin access and the whole first pass with no DRT-0255, so the SRAM
+pins are reached. The first pass ended with 20,110 violations after about 55 minutes (the
+landing checks ran beside it for 20 minutes), and the second pass had brought them to 12,558
+at 60% after a further 27 minutes, at 8 threads.
+
+Timing ECO trial
+----------------
+
+The top's remaining misses are to be repaired on the routed database, one corner to a session
+(setup and hold at SS, then hold at FF), because with both corners loaded the generated cfg
+clocks mix the corners. A scratch script for that stage read the routed database, extracted
+it, repaired, legalised only the new and resized cells, cleared the wires of their nets and
+routed them again with an incremental global route and the detailed router. It was tried on a
+copy of the routed tile (tile-10), where the repair at FF added 52 hold buffers against a hold
+margin of 10 ps. The detailed router then counted 188,345 violations at 30% of its first pass,
+while the same router on the unchanged routed tile counted 418 after its first pass. The cause
+was not found in this pass, so the stage is not part of the flow yet.
