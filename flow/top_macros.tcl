@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
 # The top reads a copy of the tile abstract without its M5 blockage (flow/mend_tile_lef.py),
 # because the global router counts that blockage against M6 too. The same area is blocked
 # here by routing blockages of the top. Along the pin edge only the gaps between pins are
-# blocked, one M5 track clear of each pin, so each pin keeps its lane from the spine.
+# blocked, two M5 tracks clear of each pin, so each pin keeps its lane from the spine.
 set tile_master [[ord::get_db] findMaster psf_tile]
 set m5 [[[ord::get_db] getTech] findLayer M5]
 set area {}
@@ -155,7 +155,9 @@ foreach mterm [$tile_master getMTerms] {
     }
   }
 }
-set clearance [ord::microns_to_dbu 0.048]
+# The router treats a routing blockage as wide metal, which needs 0.072 um to a wire beside it,
+# so each lane keeps two M5 tracks clear of its pin (975 spacing errors at 0.048 um in top-18).
+set clearance [ord::microns_to_dbu 0.096]
 set pieces [list [list $area_x0 $area_y0 $area_x1 $pin_low]]
 set gap_start $area_x0
 foreach lane [lsort -integer -index 0 $lanes] {
