@@ -54,7 +54,7 @@ First review
      - Spine registers clocked 100 to 145 ps ahead of the tile flops, which needs thousands of hold buffers on tile inputs.
      - major
      - The tile's insertion delay is held to a window, and each column's spine registers and SRAM clock pins are built to the tap time plus that window.
-     - flat timing across both levels at FF with the count of hold buffers in the top (``flow/checks/flat_timing.tcl``). Not run yet: the top is not routed (``runs/top_clock_tree.rst``). After the top's tree, hold repair added 1,176 buffers in run top-12, most of them against false misses (see CR-5).
+     - flat timing across both levels at FF with the count of hold buffers in the top (``flow/checks/flat_timing.tcl``). Run on the routed top-18 with the routed tile: hold -86.4 ps at FF on 377 endpoints. The worst 40 paths end at ``s_axi_rdata`` (core to cfg), at the line buffer SRAMs' inputs and at a few spine registers, and none at a tile input. The top holds 6,282 hold buffers, most of them placed by the tree stage's repair against the mixed-corner misses of CR-5 (``runs/top_routing.rst``). Open.
    * - DR-9
      - cfg_clk from the west tap reached 535 ps against 420 ps.
      - major
@@ -69,7 +69,7 @@ First review
      - The clock trunk was planned on M7, which is vertical.
      - minor
      - The trunk runs on M6 with double width and spacing, with risers on M7. Horizontal tile clock wires use M4.
-     - routed clock report and spine congestion map. Global routing of top-17 has no overflow anywhere, so the spine's map is empty (``runs/top_routing.rst``). The trunk's double-width rule is removed before global routing (CR-6 in ``runs/top_routing.rst``), and the routed clock report has not run yet.
+     - routed clock report and spine congestion map. Global routing of top-17 and top-18 has no overflow anywhere. The routed congestion map of top-18 is ``runs/psf_top_6_final_congestion.png``: the spine over the SRAMs is the most used area, with the router's remaining violations along the tiles' pin edges. The trunk's double-width rule is removed before global routing (CR-6 in ``runs/top_routing.rst``).
 
 Second review
 -------------

@@ -361,12 +361,12 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-18
      - psf_top, 618.8 x 200.8 um
      - commit 4ee7325
-     - SRAMs on their pin tracks; detailed route past its first pass (20,110 violations), still running at the end of the pass
-     - -66.2 (tree stage)
-     - n/a
-     - -280.3 (tree stage, both corners in one session)
+     - routed to GDS, first full sign-off run
+     - -285.4 (sign-off, SS)
+     - -7,989.1
+     - -177.7 (SS), -86.4 (FF)
      - 0
-     - 20,110 after the first pass
+     - 572
      - 5,600
      - 37,531
      - top_routing.rst
@@ -377,12 +377,12 @@ Current state
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
   violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
   machine with the same figures. Its figures are recorded in ``signoff.csv``.
-- Top (top-17): 618.82 x 200.82 um (aspect 3.08), built through its clock tree, with setup
-  -194.0 ps and hold -195.2 ps after the tree's repair (placement wires). Global routing ends
-  with no overflow (``top_routing.rst``). Detailed routing stopped in its first pass on 28 nets
-  at the pin edge of the SRAMs placed R90 (DRT-0255).
+- Top (top-18): 618.82 x 200.82 um (aspect 3.08), routed to GDS with 572 router violations,
+  561 of them beside the tiles' pin lanes. Its first sign-off run misses setup (-285.4 ps at SS),
+  hold (-177.7 ps at SS, -86.4 ps at FF), slew, port register skew, IR drop (2.62%), the match to
+  the RTL, routing and LVS (``top_routing.rst``, ``signoff/pending``).
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10) and ``psf_top_4_cts.png``
-(top-17); the placed pictures of tile-8 and top-10 are kept for their records.
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` and
+``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.

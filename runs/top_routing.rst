@@ -318,9 +318,56 @@ read the AXI input paths at +210.6 ps of setup and the worst core to cfg hold pa
 at each corner decides these.
 
 Detailed routing passed pin access and the whole first pass with no DRT-0255, so the SRAM
-pins are reached. The first pass ended with 20,110 violations after about 55 minutes (the
-landing checks ran beside it for 20 minutes), and the second pass had brought them to 12,558
-at 60% after a further 27 minutes, at 8 threads.
+pins are reached. It took 2 h 29 min at 8 threads, and the violations fell in its 21 passes as
+follows: 20,110, 5,592, 4,901, 1,118, 1,023, then slowly to 983 in pass 16 and to 572 in the
+last. Of the 572, 561 are M5 spacing between a wire in a tile's pin lane and the routing
+blockage beside the lane::
+
+    violation type: Metal Spacing
+        srcs: obstruction:  net:net156
+        bbox = (352.7520, 130.4100) - (352.8000, 130.6020) on Layer M5
+
+The router takes a routing blockage as wide metal, which needs 0.072 um to a wire beside it,
+and ``flow/top_macros.tcl`` left 0.048 um between each pin and the blockage. The lanes now
+leave 0.096 um (two M5 tracks) for the next run. The other 11 are M4 minimum-area marks at
+SRAM pins (10) and one M3 spacing.
+
+Top-18's first sign-off run
+---------------------------
+
+Sign-off's own extraction and timing of the routed top-18, with the tile by its routed
+Liberty views (``build/signoff/psf_top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - bench, coverage, mutants, gatesim, size, placement, grid, antenna, crossings, parasitics, corners, exceptions, constrained, sdc, power
+     - pass (their pending rows from top-17 were removed)
+   * - slack
+     - setup -285.4 ps at SS on 173 endpoints, ``adv_line`` to ``u_line_buffer.u_stage_gate_column_6/ENA``; hold -177.7 ps at SS, -116.3 ps at TT and -86.4 ps at FF, ``u_control.kernel_read_data[30]`` to ``s_axi_rdata[30]``; shift hold -40 ps on scan links into ``line_retire``
+   * - electrical
+     - 645 pins over the slew limit at SS, worst ``u_kernel_loader.u_hold_gate_column_5/SE`` at 1.93 ns (scan enable of clock gates, unbuffered); 5 to 8 pins over the capacitance limit
+   * - clocks
+     - port register skew 122 ps at SS against 47 ps (``u_clock_reset.u_output_reset_sync.stages[2]``); clock slew 77.6 ps at TT against 60 ps on 22 pins
+   * - ir
+     - 2.62% on VDD and 2.44% on VSS against 2%, at the clock buffers of column 3
+   * - rtl, equiv
+     - 107 registers of the kernel window not matched to the RTL (the window's state register is re-encoded by synthesis); the tile scan inputs differ, as the chains are stitched after placement
+   * - routing, lvs
+     - the router's 572 violations; 5 shorts
+   * - structure, macros
+     - two constant AXI response bits and four unread AXI address bits, which the configuration now allows with their reasons; the tile abstract that the layout used, which the configuration now names
+
+The setup miss is the line buffer's advance: one register (``adv_line``) drives the enable of
+the line buffer's stage gate, which the clock script copies into every column that holds its
+registers, so the copies in the far columns wait on a wire of up to 300 um. The next step is
+a copy of that register beside each gate copy, or the line buffer taking its advance from the
+columns' own advance registers. The hold misses at SS and FF are the core to cfg paths that CR-5 and
+CR-1 describe: the flow's repair, run with both corners in one session, spent its buffers on
+AXI input paths that are not short at either corner alone and left these.
+
 
 Timing ECO trial
 ----------------

@@ -36,9 +36,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# The top is laid out on a copy of the tile abstract without its M5 blockage (flow/mend_tile_lef.py),
+# and blocks M5 over each tile with its own routing blockages instead (flow/top_macros.tcl).
 [[macro]]
 name = "psf_tile"
-lef = "build/psf_tile/views/psf_tile.lef"
+lef = "build/lef/psf_tile.lef"
 gds = "build/psf_tile/results/asap7/psf_tile/base/6_final.gds"
 lib = { slow = "build/psf_tile/views/psf_tile_slow.lib", typical = "build/psf_tile/views/psf_tile_typ.lib", fast = "build/psf_tile/views/psf_tile_fast.lib" }
 
@@ -69,3 +71,13 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through three-stage synchronizers"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and kernel-window lane is a 32-bit word, so the byte offset is not decoded"
