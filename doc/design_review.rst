@@ -59,7 +59,7 @@ First review
      - cfg_clk from the west tap reached 535 ps against 420 ps.
      - major
      - The divider sits at the clock root, the generated clock is on the test mux after it, and the cfg tree has one buffer level plus its gates.
-     - routed insertion-delay and skew report for both clocks (``flow/checks/clock_report.py``). Not run yet: the top is not routed. Trial estimates at placement put cfg_clk at 572 to 689 ps, which misses 420 ps (CR-1).
+     - routed insertion-delay and skew report for both clocks (``flow/checks/clock_report.py``), run on the routed top-18: cfg_clk reaches its registers at 599.5 to 704.2 ps at SS with 104.7 ps of skew, against 420 ps and 80 ps, and core_clk at up to 548.9 ps with 465.1 ps of skew over both levels. Open (CR-1, CR-4).
    * - DR-10
      - The output skid buffer was two words short, because ill_ready is seen one cycle late and the advance takes K more.
      - minor
