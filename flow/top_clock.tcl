@@ -166,9 +166,10 @@ foreach inst $divider_cells {
 }
 
 # CFG TRUNK
-# The mux drives a chain of buffers at most 70 um apart, straight to the middle of the cfg
+# The mux drives a chain of buffers at most 100 um apart, straight to the middle of the cfg
 # registers, and the tree builder starts from the last. A single long branch from the root
-# took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial).
+# took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial), and
+# six buffers 50 um apart took 230 ps on the routed top-18.
 set cfg_sinks {}
 foreach iterm [$mux_output getITerms] {
   if {[$iterm isInputSignal]} {
@@ -177,7 +178,7 @@ foreach iterm [$mux_output getITerms] {
 }
 lassign [centroid $cfg_sinks] cfg_x cfg_y
 set start_x [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}]
-set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 70.0])}]
+set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 100.0])}]
 set cfg_net $mux_output
 for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$start_x + ($cfg_x - $start_x) * $stage / ($stages - 1)}]

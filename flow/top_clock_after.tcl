@@ -87,3 +87,38 @@ foreach parked $::parked_srams {
 foreach name $::firm_cells {
   [$block findInst $name] setPlacementStatus PLACED
 }
+
+# DIVIDER OUTPUT
+# The divider register's output and the inverter before the mux carry the cfg clock, although
+# timing repair sees them as the data of the divider's own toggle. Repair put a hold buffer and
+# two rebuffers there in top-18, which made the cfg tree 100 ps later.
+set kept 0
+set mux_inputs {}
+foreach input {A1 A2 B1 B2} {
+  lappend mux_inputs [[$mux findITerm $input] getNet]
+}
+foreach net $mux_inputs {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match INV* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set divider_net [[$driver findITerm A] getNet]
+    set source [$divider_net getFirstOutput]
+    if {$source != "NULL" && [string match u_clock_reset.divided_clk* [[$source getInst] getName]]} {
+      set_dont_touch [get_nets [$divider_net getName]]
+      set_dont_touch [get_nets [$net getName]]
+      utl::info FLW 961 "Kept repair off [$divider_net getName] and [$net getName]."
+      incr kept
+    }
+  }
+}
+if {$kept != 1} {
+  utl::error FLW 962 "Found $kept divider outputs at the clock mux, not 1."
+}
+
+# ELECTRICAL REPAIR
+# The column copies of a clock gate share its enable and test-enable nets, which therefore
+# cross several columns after the gates are copied. In top-18 they kept slews of up to 1.9 ns,
+# because no repair ran between the copy and routing.
+repair_design

@@ -4,6 +4,7 @@ module psf_line_buffer (
   input  logic          reset,
   input  logic          adv,
   input  logic          adv_next,        // the advance of the following edge
+  input  logic [7:0]    adv_column,      // column copies of adv, equal to it outside reset
   input  logic          scan_en,
 
   input  logic          s0_read,
@@ -35,8 +36,8 @@ module psf_line_buffer (
   logic       read_pending;              // read data are on the macro outputs in this cycle
   logic       read_pending_bank;
 
-  logic free_clk;
-  logic stage_clk;
+  logic       free_clk;
+  logic [7:0] stage_clk;
 
   // SEED READ
   // Macro read data last one cycle, so a read is issued only at an edge that is followed by an
@@ -75,12 +76,6 @@ module psf_line_buffer (
     .gated_clk   (free_clk)
   );
 
-  psf_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (adv),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
 
   // READ TRACKING
   always_ff @(posedge free_clk) begin
@@ -94,14 +89,25 @@ module psf_line_buffer (
   end
 
   // BANK REGISTERS
-  // Beats without a read take a zero seed, which covers the first row of a plane and seed-only
-  // slots.
-  always_ff @(posedge stage_clk) begin
-    if (read_pending)
-      seed <= bank_read_data[read_pending_bank];
-    else
-      seed <= '0;
-    bank_write_data <= line_retire;
+  // Each column's slice sits beside that column and takes its gate enable from the column's own
+  // advance register. A single advance register could not reach gates across the whole spine
+  // within the gate's setup time. Beats without a read take a zero seed, which covers the first
+  // row of a plane and seed-only slots.
+  for (genvar c = 0; c < 8; c++) begin : g_column
+    psf_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (adv_column[c]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[c])
+    );
+
+    always_ff @(posedge stage_clk[c]) begin
+      if (read_pending)
+        seed[48 * c +: 48] <= bank_read_data[read_pending_bank][48 * c +: 48];
+      else
+        seed[48 * c +: 48] <= '0;
+      bank_write_data[48 * c +: 48] <= line_retire[48 * c +: 48];
+    end
   end
 
   // BANK CHECKS

@@ -1134,6 +1134,7 @@ module psf_top (
     .reset            (reset_middle),
     .adv              (adv_line),
     .adv_next         (adv_line_next),
+    .adv_column       (column_adv),
     .scan_en          (scan_en),
     .s0_read          (s0_read),
     .s0_read_address  (s0_read_address),
