@@ -68,39 +68,49 @@ set utilization [expr {100.0 * $occupied / $core_area}]
 # Follows each chain from its scan input port through scan flops (SI in, QN out) and
 # buffers or inverters, and, at the top, through a tile's own chain.
 proc is_buffer {master} {
-  return [expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]]}]
+  set name [$master getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
 }
 
-# The load that continues a chain on this net: a scan input, a tile's scan_in, or a buffer
-# or inverter whose output leads to one within a few stages (repair may buffer a chain net).
-proc chain_load {net depth} {
-  foreach iterm [$net getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ($pin == "SI" && [string match SDF* [$master getName]] || [$master isBlock] && $pin == "scan_in")} {
-      return [list pin $iterm]
+# Everything that continues a chain from this net: scan inputs, tile scan inputs and scan
+# output ports, reached through any number of buffers and inverters. The search has no depth
+# limit, because hold repair leaves runs of seven to thirteen buffers on some scan links of
+# the routed top, and a limit of five stages reported four whole chains as broken.
+proc chain_loads {net} {
+  set found {}
+  set pending [list $net]
+  set seen([$net getId]) 1
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] == "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] == "OUTPUT"} {
-      return [list port $bterm]
-    }
-  }
-  if {$depth > 4} {
-    return NULL
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [is_buffer $master]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {$output != "NULL" && [$output getNet] != "NULL" && [chain_load [$output getNet] [expr {$depth + 1}]] != "NULL"} {
-        return [list pin $iterm]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin == "SI" && [string match SDF* [$master getName]] || [$master isBlock] && $pin == "scan_in"} {
+        lappend found [list pin $iterm]
+      } elseif {[is_buffer $master]} {
+        set output [$inst findITerm Y]
+        if {$output == "NULL" || [$output getNet] == "NULL" || [info exists seen([[$output getNet] getId])]} {
+          continue
+        }
+        set seen([[$output getNet] getId]) 1
+        lappend pending [$output getNet]
       }
     }
   }
-  return NULL
+  return $found
 }
 
+# Returns the flops passed (one million for each tile) and the port reached, or where the
+# chain stops.
 proc follow_chain {block port_name} {
   set bterm [$block findBTerm $port_name]
   if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
@@ -108,29 +118,33 @@ proc follow_chain {block port_name} {
   }
   set net [$bterm getNet]
   set flops 0
-  set visited 0
+  array set passed {}
   while {1} {
-    set found [chain_load $net 0]
-    if {$found == "NULL" || [incr visited] > 1000000} {
-      return [list $flops broken]
+    set found [chain_loads $net]
+    if {![llength $found]} {
+      return [list $flops "no scan input after net [$net getName]"]
     }
-    lassign $found kind load
+    if {[llength $found] > 1} {
+      return [list $flops "[llength $found] scan inputs after net [$net getName]"]
+    }
+    lassign [lindex $found 0] kind load
     if {$kind == "port"} {
       return [list $flops [$load getName]]
     }
     set inst [$load getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[info exists passed([$inst getName])]} {
+      return [list $flops "[$inst getName] a second time"]
+    }
+    set passed([$inst getName]) 1
+    if {[[$inst getMaster] isBlock]} {
       set output [$inst findITerm scan_out]
       incr flops 1000000
-    } elseif {[string match SDF* [$master getName]]} {
+    } else {
       set output [$inst findITerm QN]
       incr flops
-    } else {
-      set output [$inst findITerm Y]
     }
     if {$output == "NULL" || [$output getNet] == "NULL"} {
-      return [list $flops broken]
+      return [list $flops "an open output of [$inst getName]"]
     }
     set net [$output getNet]
   }
