@@ -117,7 +117,7 @@ Clocks, resets and test
 - The core reset reaches the engine through one register for each part of the die (west end, middle, east end and each column), so every part leaves reset in the same cycle, and the tiles through one more register each. The control side, which sits beside the synchronizer, takes its output directly. ill_valid is gated by a second core reset synchronizer at the east end, because the gate from the west synchronizer crossed the die inside the output budget.
 - The three stages of each synchronizer are the only flops that are not scan flops, because every stage must clear without a clock and no scan flop of the kit has an asynchronous reset.
 - The divider is reset only while both resets are asserted.
-- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through a segment of the top and then tile k. The top's flops join the chain of the nearest tile, and within a segment the cfg flops come first, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). test_mode selects core_clk for the cfg domain and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
+- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through a segment of the top and then tile k. The top's flops join the chain of the nearest tile, and within a segment the cfg flops come first, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). There are no lockup latches. Both levels shift on core_clk from the same column tap, and the links between them get hold buffers in the flow's repair, so a chain crosses between levels like any other scan link. test_mode selects core_clk for the cfg domain and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
 - Every register is a scan flop behind an integrated clock gate, except the reset synchronizers' own stages.
 
 Levels, modes and corners
@@ -153,7 +153,7 @@ Top
 - With a 68.0 um tile, 10 um channels, a 60 um spine and a 2.16 um margin, the die is 8 x 68.0 + 7 x 10 + 4.3 = 618.8 um wide and 2 x 68.0 + 60 + 4.3 = 200.8 um tall (each with half a micron for snapping to rows and sites), an aspect of 3.08 against the target of 7:2. The outline cannot come nearer 3.5 without widening the channels beyond 10 um or narrowing the spine, which routing needs.
 - The top logic lies in the spine beside the macros: input, AXI and control at the west end, output packing at the east end, and each column's broadcast, seed and retire registers beside that column.
 - Layers: top signals route up to M7 and cross the tiles on M6 and M7. M8 and M9 carry the top's power mesh. West and east pins use M4 and M6, south pins M5 and M7.
-- Power: an M8 and M9 mesh with via stacks to the tiles' M5 straps, to the spine grid and, through M6 straps, to the SRAMs' supply pins. Supply bumps are assumed on a 40 um pitch on M9 and given to sign-off as sources. The static-drop limit of 3% per rail is split 1% to the tile and 2% to the top, since their drops add.
+- Power: an M8 and M9 mesh with via stacks to the tiles' M5 straps, to the spine grid and to the SRAMs' M4 supply pins. Each stack has at most eight cuts a layer at a 78 nm pitch, because the default arrays put V6 cuts 34 nm apart (the deck wants 45) and made M6 pads 1.0 um tall (at most 0.64 um allowed). Supply bumps are assumed on a 40 um pitch on M9, each a 16 um pad, and are given to sign-off as nine feed points along the strap under each pad. The static-drop limit of 3% per rail is split 1% to the tile and 2% to the top, since their drops add.
 
 Clock tree
 ~~~~~~~~~~
@@ -163,7 +163,7 @@ Clock tree
 - The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest, which puts the spine registers near the tile flops without delay cells. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
 - The tile's tree is a plain tree from its pin, on M4 and M5. Its insertion delay at the slow corner is about 200 ps (tile-9), more than the 150 ps first assumed.
 - core_clk budget: 595 ps from the block pin to any flop. The taps are at about 260 ps, the tile pins at about 270 ps and the tile flops at about 470 ps, and the spine registers are built to at most about 530 ps (estimates from the trials in ``runs/top_clock_tree.rst``, to be replaced by the routed report).
-- cfg_clk: the divider's gate, register and the test-mode mux stand FIRM beside the root. The divider register drives only the inverter before the mux, and its other loads hang behind a buffer of their own. A chain of buffers at most 70 um apart carries the mux output straight to the middle of the cfg registers, where the tree builder starts. The trials put the cfg registers at 570 to 690 ps against the 420 ps limit. The root is at about 90 ps, the divider and mux add about 220 ps, and the 280 um to the west end and the cfg tree add the rest. The earlier estimate of 385 ps counted 100 ps less for the divider and the wire, and this limit is not met.
+- cfg_clk: the divider's gate, register and the test-mode mux stand FIRM beside the root. The divider register drives only the inverter before the mux, and its other loads hang behind a buffer of their own. Repair is kept off the divider's output, where top-18 had put 100 ps of buffers. A chain of buffers at most 100 um apart carries the mux output straight to the middle of the cfg registers, where the tree builder starts. The trials put the cfg registers at 570 to 690 ps against the 420 ps limit. The root is at about 90 ps, the divider and mux add about 220 ps, and the 280 um to the west end and the cfg tree add the rest. The earlier estimate of 385 ps counted 100 ps less for the divider and the wire, and this limit is not met.
 
 Timing budgets
 --------------
@@ -172,7 +172,7 @@ Timing budgets
 - Accumulate loop: 24-bit add, bypass multiplexer and six-way write select, estimated at 350 ps in LVT.
 - Region input: 941 less the 376 ps input delay leaves 565 ps inside for the input pin register. Illumination output: 471 ps from the clock to the pin. AXI4-Lite: 847 ps each way of the 1,882 ps cfg_clk period, leaving 1,035 ps inside. ill_ready reaches the output register's enable and the skid pop within its 471 ps.
 - Broadcast: the longest hop between broadcast registers is about 240 um, which fits a cycle on M6 with one repeater level. The stage count is the same for every tile.
-- Line buffer: the 384-bit write and read paths converge on the central macros from up to 360 um away. Each column has a register beside it and the bank has one beside its pins.
+- Line buffer: the 384-bit write and read paths converge on the central macros from up to 360 um away. Each column has a register beside it and the bank has one beside its pins. The bank registers of each column have their own clock gate, enabled by that column's advance register, because one advance register could not reach gates across the spine in time (top-18 missed setup by 285 ps there).
 - The SRAMs' clock-to-output (218 ps) carries a 10% derate because they have only a typical view. Their read data are registered right at the macro.
 - SLVT cells are at most 25% of the cells at each level. Flops and clock buffers are LVT.
 

@@ -340,5 +340,7 @@ while {[llength $pending]} {
   }
 }
 utl::info FLW 951 "The tree builder gets [llength $tree_nets] clock nets."
-# The tree builder splits its net list at spaces, so the names go as one plain string.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join $tree_nets " "]]
+# The tree builder splits its net list at spaces, so the names go as one plain string. Leaf
+# clusters are kept within 30 um, because leaves of up to 45 um across left 22 clock pins of
+# top-18 at 78 ps of slew at TT against 60 ps.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 -clk_nets [join $tree_nets " "]]

@@ -117,6 +117,42 @@ if {$kept != 1} {
   utl::error FLW 962 "Found $kept divider outputs at the clock mux, not 1."
 }
 
+# RESET SYNCHRONIZER CLOCKS
+# The synchronizers' flops are the top's only registers without a clock gate, so the tree
+# reaches them about 120 ps before the gated registers beside them (top-18 at SS). The last
+# stages of the core and output synchronizers gate the ready and valid outputs, and port
+# registers must clock near the mean arrival. Each of their flops gets four buffers ahead of
+# its clock pin, so that the three stages keep equal clocks.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![string match u_clock_reset.u_core_reset_sync.stages* [$inst getName]] &&
+      ![string match u_clock_reset.u_output_reset_sync.stages* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin == "NULL"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  for {set step 0} {$step < 4} {incr step} {
+    set name "clock_delay_${delayed}"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    incr delayed
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+if {$delayed != 24} {
+  utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 24."
+}
+
 # ELECTRICAL REPAIR
 # The column copies of a clock gate share its enable and test-enable nets, which therefore
 # cross several columns after the gates are copied. In top-18 they kept slews of up to 1.9 ns,

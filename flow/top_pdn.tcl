@@ -16,17 +16,22 @@ add_pdn_stripe -grid block_grid -layer M8 -width 1.0 -spacing 4.0 -pitch 10.0 -o
 add_pdn_stripe -grid block_grid -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid block_grid -layers {M1 M2}
 add_pdn_connect -grid block_grid -layers {M2 M5}
-add_pdn_connect -grid block_grid -layers {M5 M8}
+# pdngen's default stacks to M8 put V6 cuts 34 nm apart, where the deck wants 45, and fill the
+# full M8 width with M6 pads of 1.0 um, where M6 may be at most 640 nm tall. A cut pitch of
+# 0.078 um and eight rows give pads of 0.6 um, centred on the 1.0 um M8 strap.
+add_pdn_connect -grid block_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 # pdngen's default cut arrays between M8 and M9 break the cut spacing rule.
 add_pdn_connect -grid block_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
-# Via stacks from the mesh land on the tiles' M5 straps, which are their supply pins.
+# Via stacks from the mesh land on the tiles' M5 straps, which are their supply pins. Cut
+# pitch and rows as in the mesh's stacks.
 define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells psf_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tile_grid -layers {M5 M8}
+add_pdn_connect -grid tile_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 # SRAMS
-# Rotated, the SRAMs' M4 supply pins run north and south, so the M8 straps cross them.
+# Rotated, the SRAMs' M4 supply pins run north and south, so the M8 straps cross them. Cut
+# pitch and rows as in the mesh's stacks.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256} \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram_grid -layers {M4 M8}
+add_pdn_connect -grid sram_grid -layers {M4 M8} -cut_pitch {0.078 0.078} -max_rows 8

@@ -23,8 +23,9 @@ proc block_ports {patterns} {
 # from low to high along the edge.
 proc edge_pins {names edge layers low high} {
   set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
-  # The deck forbids an M6 shape whose height is an even multiple of 32 nm (M6.W.3).
-  set heights {M4 0.064 M6 0.096}
+  # The deck forbids an M6 or M7 pin whose width across its layer's direction is an even
+  # multiple of 32 nm (M6.W.3, M7.W.3).
+  set widths {M4 0.064 M5 0.064 M6 0.096 M7 0.096}
   set count [llength $names]
   set step [expr {($high - $low) / $count}]
   set die [[ord::get_db_block] getDieArea]
@@ -35,15 +36,15 @@ proc edge_pins {names edge layers low high} {
     switch $edge {
       west {
         set location [list 0.1 $position]
-        set size [list 0.2 [dict get $heights $layer]]
+        set size [list 0.2 [dict get $widths $layer]]
       }
       east {
         set location [list [expr {[ord::dbu_to_microns [$die xMax]] - 0.1}] $position]
-        set size [list 0.2 [dict get $heights $layer]]
+        set size [list 0.2 [dict get $widths $layer]]
       }
       south {
         set location [list $position 0.1]
-        set size {0.064 0.2}
+        set size [list [dict get $widths $layer] 0.2]
       }
     }
     place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
