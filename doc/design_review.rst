@@ -146,13 +146,39 @@ The top's clock structure changed from the plan during the first layout pass: a 
    * - CR-4
      - Sinks on the tap trees without a gate (the core reset synchronizers and the SRAMs) clock at the gates' input level, 363 to 414 ps, while gated spine registers reach 526 ps: more than 100 ps of skew across the levels, which sign-off does not measure.
      - major
-     - Pad the early leaves after the build, one leaf net at a time, and measure the skew over both levels with the project's own clock check.
-     - ``flow/checks/clock_report.py`` on the routed top
+     - Pad the early leaves after the build and measure the skew over both levels with the project's own clock check. The core and output synchronizers' flops, whose last stages gate the ready and valid outputs, now get four buffers each ahead of their clock pins (``flow/top_clock_after.tcl``, from run top-20). The SRAMs and the divider register are not padded yet.
+     - ``flow/checks/clock_report.py`` on the routed top, and sign-off's port register skew
    * - CR-5
      - After the top's tree, the generated clocks on clock gates with a tied enable lost the latency ahead of their gate. Hold repair saw false misses of about 600 ps inside the cfg domain, inserted 1,176 hold buffers in chains of up to 40 and left setup at -280 ps (run top-12).
      - major
      - The top's layout stages read copies of the sequential libraries without the gate's arc condition (``flow/mend_liberty.py``), as sign-off does, and the flow constraints define no clocks on gates.
      - the top's tree stage (run top-13)
+
+Review after the top's first sign-off run
+-----------------------------------------
+
+The first sign-off run of the routed top (top-18) showed two faults of the plan's structure.
+They were worked from its timing and DRC reports (``runs/top_routing.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - CR-7
+     - The line buffer's bank registers of all eight columns sat behind one clock gate enabled by one advance register. The clock script copies the gate into each column, so one inverter drove the enables of copies up to 300 um apart (132 fF, 0.8 ns slew), and the far copies missed setup by 285 ps at SS.
+     - critical
+     - Each column's slice of the bank registers has its own gate, enabled by that column's advance register, which holds the same value outside reset (RTL assertion in ``psf_top``). The flow also repairs slew on the enable and test-enable nets that the gate copies share.
+     - bench 15/15; sign-off setup of run top-20
+   * - CR-8
+     - The plan's via stacks from the M8 mesh to the M5 and M4 supply pins use the tool's default cut arrays: V6 cuts 34 nm apart, where the deck wants 45, and M6 pads 1.0 um tall, where at most 0.64 um is allowed. Top-18's DRC windows held 39,501 and 1,396 of these markers.
+     - major
+     - At most eight cuts a layer at a 78 nm pitch in every stack (``flow/top_pdn.tcl``). All 7,299 stacks remain, with about a quarter of the cuts, and a stream of the grid alone shows none of these markers.
+     - sign-off drc and ir of run top-20
 
 Floorplan review after the first global routing
 -----------------------------------------------

@@ -2,6 +2,11 @@ export DESIGN_NAME = psf_top
 PSF_HARDENED = psf_tile
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
+# The kernel window's state register keeps the RTL's encoding, so that sign-off can match
+# every register of the netlist to the RTL (top-18: 107 registers unmatched after synthesis
+# re-encoded that state machine).
+export SYNTH_ARGS = -noabc -nofsm
+
 export SDC_FILE = $(PSF_CONSTRAINTS)/psf_top.flow.sdc
 export PSF_SDC_FUNC = $(PSF_CONSTRAINTS)/psf_top.func.sdc
 

@@ -148,8 +148,6 @@ foreach iterm [$divider_output getITerms] {
 }
 if {[llength $phase_loads]} {
   set phase_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] divider_phase_buffer]
-  $phase_buffer setLocation {*}[centroid $phase_loads]
-  $phase_buffer setPlacementStatus PLACED
   [$phase_buffer findITerm A] connect $divider_output
   set phase_net [odb::dbNet_create $block divider_phase]
   [$phase_buffer findITerm Y] connect $phase_net
@@ -157,6 +155,9 @@ if {[llength $phase_loads]} {
     $iterm disconnect
     $iterm connect $phase_net
   }
+  # The buffer stands beside the register, since repair is kept off the register's output
+  # net and a long wire there slows the cfg clock (190 ps in a top-19 trial).
+  lappend divider_cells $phase_buffer
 }
 
 set offset [ord::microns_to_dbu 3.0]
@@ -166,10 +167,10 @@ foreach inst $divider_cells {
 }
 
 # CFG TRUNK
-# The mux drives a chain of buffers at most 100 um apart, straight to the middle of the cfg
+# The mux drives a chain of buffers at most 70 um apart, straight to the middle of the cfg
 # registers, and the tree builder starts from the last. A single long branch from the root
 # took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial), and
-# six buffers 50 um apart took 230 ps on the routed top-18.
+# four buffers 100 um apart took 285 ps in a top-19 trial, against 230 ps for six in top-18.
 set cfg_sinks {}
 foreach iterm [$mux_output getITerms] {
   if {[$iterm isInputSignal]} {
@@ -178,7 +179,7 @@ foreach iterm [$mux_output getITerms] {
 }
 lassign [centroid $cfg_sinks] cfg_x cfg_y
 set start_x [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}]
-set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 100.0])}]
+set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 70.0])}]
 set cfg_net $mux_output
 for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$start_x + ($cfg_x - $start_x) * $stage / ($stages - 1)}]

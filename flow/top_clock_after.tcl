@@ -157,4 +157,5 @@ if {$delayed != 24} {
 # The column copies of a clock gate share its enable and test-enable nets, which therefore
 # cross several columns after the gates are copied. In top-18 they kept slews of up to 1.9 ns,
 # because no repair ran between the copy and routing.
+estimate_parasitics -placement
 repair_design
