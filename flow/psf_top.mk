@@ -37,7 +37,7 @@ export FAST_LIB_FILES = $(call psf_mended,$(BC_NLDM_LIB_FILES)) $(PSF_MACRO_LIBS
 export TYP_LIB_FILES = $(call psf_mended,$(TC_NLDM_LIB_FILES)) $(PSF_MACRO_LIBS) $(PSF_TILE_VIEWS)/psf_tile_typ.lib
 
 # SYNTHESIS
-export SYNTH_BLACKBOXES = psf_clock_gate psf_clock_mux
+export SYNTH_BLACKBOXES = psf_clock_gate
 
 # FLOOR PLAN
 # Two rows of eight tiles with plain channels between them, and the spine between the rows.

@@ -1,4 +1,4 @@
-// Clock divider, test clock select and reset synchronizers of the block.
+// Clock divider and reset synchronizers of the block.
 module psf_clock_reset (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -18,7 +18,7 @@ module psf_clock_reset (
 );
 
   logic divider_reset_n;
-  logic divided_clk;
+  logic divider_phase;
   logic reset_clk;
 
   // CORE RESET
@@ -70,22 +70,16 @@ module psf_clock_reset (
   );
 
   psf_clock_divider u_clock_divider (
-    .core_clk    (core_clk),
-    .reset       (~divider_reset_n),
-    .scan_en     (scan_en),
-    .divided_clk (divided_clk)
+    .core_clk  (core_clk),
+    .reset     (~divider_reset_n),
+    .test_mode (test_mode),
+    .cfg_clk   (cfg_clk),
+    .phase     (divider_phase)
   );
 
-  psf_clock_mux u_clock_mux (
-    .divided_clk (divided_clk),
-    .test_clk    (core_clk),
-    .test_mode   (test_mode),
-    .clk_out     (cfg_clk)
-  );
-
-  // The divider register is low in exactly the core cycles that end on a
+  // The divider's phase is high in exactly the core cycles that end on a
   // rising edge of cfg_clk. In test mode both domains run on core_clk.
-  assign cfg_phase = test_mode | ~divided_clk;
+  assign cfg_phase = test_mode | divider_phase;
 
   // CFG RESET
   psf_reset_sync u_cfg_reset_sync (

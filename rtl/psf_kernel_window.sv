@@ -121,10 +121,9 @@ module psf_kernel_window (
 
   // HANDOVER TO THE CFG SIDE
   // The core flops that steer cfg logic change only at core edges that are
-  // not cfg_clk edges. In RTL simulation the divided clock rises after the
-  // core flops have updated, so a change on an edge of both clocks would be
-  // seen one cfg cycle early. With test_mode both domains run on core_clk
-  // and cfg_phase stays high, which phase_previous detects.
+  // not cfg_clk edges, so a change never meets the cfg edge that takes it.
+  // With test_mode both domains run on core_clk and cfg_phase stays high,
+  // which phase_previous detects.
   assign handover = ~cfg_phase | phase_previous;
 
   psf_clock_gate u_handover_gate (

@@ -11,7 +11,6 @@ verilator --binary --timing --assert --timescale 1ps/1ps \
   "$root/rtl/psf_clock_gate.sv" \
   "$root/rtl/psf_reset_sync.sv" \
   "$root/rtl/psf_clock_divider.sv" \
-  "$root/rtl/psf_clock_mux.sv" \
   "$root/rtl/psf_clock_reset.sv" \
   "$root/rtl/psf_axi_slave.sv" \
   "$root/rtl/psf_ctrl_regs.sv" \
@@ -29,7 +28,6 @@ iverilog -g2012 -s tb_psf_control -o "$out/tb_psf_control.vvp" \
   "$root/rtl/psf_clock_gate.sv" \
   "$root/rtl/psf_reset_sync.sv" \
   "$root/rtl/psf_clock_divider.sv" \
-  "$root/rtl/psf_clock_mux.sv" \
   "$root/rtl/psf_clock_reset.sv" \
   "$root/rtl/psf_axi_slave.sv" \
   "$root/rtl/psf_ctrl_regs.sv" \

@@ -248,22 +248,21 @@ module tb_psf_control;
 
   // MONITORS
   // cfg_phase must be high exactly in the core cycles that end on a cfg_clk
-  // rising edge while the divider runs
+  // rising edge while the divider runs. cfg_clk is high only in the core high
+  // phase after its rising edge, so it is read a quarter period later.
   logic phase_before;
-  logic cfg_before;
   logic test_before;
   logic divider_before;
   int   phase_checks = 0;
 
   always @(posedge core_clk) begin
-    phase_before = cfg_phase;
-    cfg_before   = cfg_clk;
+    phase_before   = cfg_phase;
     test_before    = test_mode;
     divider_before = u_clock_reset.divider_reset_n;
-    @(negedge core_clk);
+    #235;
     if (!test_mode && !test_before && divider_before) begin
       phase_checks++;
-      if (phase_before !== (!cfg_before && cfg_clk))
+      if (phase_before !== cfg_clk)
         fail("cfg_phase does not mark the cfg_clk edge");
     end
   end
@@ -1020,8 +1019,8 @@ module tb_psf_control;
 
   task automatic test_mode_check();
     int edges_before;
-    // switch while both clocks are low to avoid a short cfg_clk pulse
-    do @(negedge core_clk); while (u_clock_reset.divided_clk);
+    // switch while core_clk is low, when the divider's gate takes test_mode
+    @(negedge core_clk);
     #10;
     test_mode = 1'b1;
     edges_before = cfg_edges;
@@ -1032,7 +1031,7 @@ module tb_psf_control;
     pulse_events(6'b100000, 1'b0, 1'b0, 1'b0);
     write_check(ADDRESS_STATUS, 32'h0000_2000, 4'b0010, OKAY);
     read_check(ADDRESS_STATUS, 32'h0, OKAY);
-    do @(negedge core_clk); while (u_clock_reset.divided_clk);
+    @(negedge core_clk);
     #10;
     test_mode = 1'b0;
     repeat (4) @(posedge core_clk);
