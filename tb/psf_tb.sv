@@ -187,17 +187,27 @@ module psf_tb;
     drive_sink();
   end
 
-  // cfg_clk runs at half rate through a reset of either domain alone and stops while both are
-  // asserted. After both are released, the divider's three-stage synchronizer lets it toggle on
-  // the fourth core_clk edge, which shows as a new level at the fifth.
-  logic previous_cfg_clk = 1'b0;
+  // cfg_clk is high for one core high phase in every two core cycles, so its level at a core_clk
+  // edge tells nothing. The bench reads it a quarter core period after each rising edge.
+  bit cfg_high = 1'b0;  // cfg_clk rose at the latest core_clk rising edge
+
+  always @(posedge core_clk) begin
+    #(period_ns / 4.0);
+    cfg_high = cfg_clk;
+  end
+
+  // cfg_clk pulses in every other core cycle through a reset of either domain alone and stops
+  // while both are asserted. After both are released, the divider's three-stage synchronizer
+  // lets its phase register toggle on the fourth core_clk edge, the gate passes the fifth, and
+  // the pulse shows at the sixth.
+  bit previous_cfg_high = 1'b0;
   int divider_stopped = 0;
   int divider_restart = 0;
 
   function automatic void check_divider();
     bit changed;
-    changed = (cfg_clk != previous_cfg_clk);
-    previous_cfg_clk = cfg_clk;
+    changed = (cfg_high != previous_cfg_high);
+    previous_cfg_high = cfg_high;
 
     if (test_mode) begin
       divider_stopped = 0;
@@ -205,18 +215,18 @@ module psf_tb;
     end else if (!core_rst_n && !cfg_rst_n) begin
       divider_stopped++;
       divider_restart = 0;
-      if (checks_on && divider_stopped > 6 && changed) fail("cfg_clk toggled while both resets were asserted");
+      if (checks_on && divider_stopped > 6 && changed) fail("cfg_clk pulsed while both resets were asserted");
     end else begin
       if (divider_stopped > 6) divider_restart = 1;
       else if (divider_restart > 0) divider_restart++;
       divider_stopped = 0;
-      if (divider_restart > 0 && divider_restart < 5) begin
-        if (changed) fail($sformatf("cfg_clk changed %0d core_clk edges after both resets were released, before the divider's synchronizer let it", divider_restart - 1));
-      end else if (divider_restart == 5) begin
-        if (!changed) fail("cfg_clk did not start on the fourth core_clk edge after both resets were released");
+      if (divider_restart > 0 && divider_restart < 6) begin
+        if (changed) fail($sformatf("cfg_clk pulsed %0d core_clk edges after both resets were released, before the divider's synchronizer let it", divider_restart - 1));
+      end else if (divider_restart == 6) begin
+        if (!changed) fail("cfg_clk did not start on the fifth core_clk edge after both resets were released");
         divider_restart = 0;
       end else if (checks_on && !changed) begin
-        fail("cfg_clk did not toggle on this core_clk edge");
+        fail("cfg_clk did not pulse in every other core_clk cycle");
       end
     end
   endfunction
@@ -246,7 +256,7 @@ module psf_tb;
     raised = model.feed(rgn_data, cycle);
     accepted_words++;
     last_accept_cycle = cycle;
-    phase = (cfg_clk == 1'b0);
+    phase = !cfg_high;
     for (int kind = 0; kind < ERROR_KINDS; kind++) begin
       if (raised[kind]) phase_seen[kind][phase] = 1;
     end
@@ -266,8 +276,8 @@ module psf_tb;
     if (hold_plane_start && source[0].word[71:70] == CODE_PLANE) return;
     if (cycle + 1 < source[0].not_before) return;
 
-    // The next edge is a cfg_clk rising edge when cfg_clk is high now
-    if (source[0].phase >= 0 && int'(cfg_clk) != source[0].phase) return;
+    // The next edge is a cfg_clk rising edge when cfg_clk rose at this one
+    if (source[0].phase >= 0 && int'(cfg_high) != source[0].phase) return;
     if (source_idle_percent > 0 && $urandom_range(0, 99) < source_idle_percent) return;
 
     rgn_valid <= 1'b1;
@@ -1404,9 +1414,10 @@ module psf_tb;
         for (int index = 0; index < 12; index++) push_word(region_word(CODE_RESERVED, 0, 0, 64'h0));
         wait_accepted(accepted_words + 4);
 
-        // pulse_resets asserts on the next falling edge, with cfg_clk low on one pass and high on the other
+        // pulse_resets asserts on the next falling edge, before a cfg_clk rising edge on one pass and
+        // after one on the other
         @(negedge core_clk);
-        if (cfg_clk == phase[0]) @(negedge core_clk);
+        if (cfg_high == phase[0]) @(negedge core_clk);
         count = accepted_words;
         pulse_resets(0, 1, 32);
         taken[phase] = accepted_words - count;
@@ -1419,7 +1430,7 @@ module psf_tb;
         wait_cycles(16);
         check_counters(0, 1);
       end
-      $display("words taken from the edge before a cfg reset between planes: %0d with cfg_clk low, %0d with it high", taken[0], taken[1]);
+      $display("words taken from the edge before a cfg reset between planes: %0d before a cfg_clk rising edge, %0d after one", taken[0], taken[1]);
       if (taken[0] != taken[1]) fail("the words taken after a cfg reset depend on the phase of cfg_clk");
       write_ctrl(0);
     endtask
