@@ -1,24 +1,19 @@
 # CORE CLOCK
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# The divider's clock gate has its enable tied high, and OpenSTA passes no clock edge through
-# such a gate. This clock on the gate output stands for core_clk there, so that the divider
-# register keeps its clock and cfg_clk its path from the master.
-create_generated_clock -name divider_clk -source [get_ports core_clk] -combinational \
-  [get_pins u_clock_reset.u_clock_divider.u_clock_gate/GCLK]
-
 # CFG CLOCK
 if {$functional} {
-  # cfg_clk is core_clk divided by two, defined on the test-mode clock mux after the divider
-  # register. The mux output drives the cfg domain and the cfg_clk pin.
-  create_generated_clock -name cfg_clk -source [get_pins u_clock_reset.u_clock_divider.u_clock_gate/GCLK] \
-    -master_clock divider_clk -divide_by 2 [get_pins u_clock_reset.u_clock_mux/Y]
+  # cfg_clk is core_clk through the divider's clock gate, which passes every other core pulse.
+  # It rises with core_clk and is high for one core high phase in every two core cycles.
+  create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
+    [get_pins u_clock_reset.u_clock_divider.u_clock_gate/GCLK]
   # The AXI master receives cfg_clk at the block pin, so the AXI ports are timed against the
   # forwarded clock there.
-  create_generated_clock -name cfg_clk_pin -source [get_pins u_clock_reset.u_clock_mux/Y] \
+  create_generated_clock -name cfg_clk_pin -source [get_pins u_clock_reset.u_clock_divider.u_clock_gate/GCLK] \
     -master_clock cfg_clk -combinational [get_ports cfg_clk]
 } else {
-  # In test mode the mux passes core_clk, which the AXI master receives at the cfg_clk pin.
+  # In test mode the divider's gate passes every core pulse, which the AXI master receives at
+  # the cfg_clk pin.
   create_generated_clock -name cfg_clk_pin -source [get_ports core_clk] -combinational [get_ports cfg_clk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]

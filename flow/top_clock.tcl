@@ -99,66 +99,77 @@ foreach name {clock_root_out clock_trunk_0_out clock_trunk_1_out clock_trunk_0_0
 }
 
 # DIVIDER AT THE ROOT
-# cfg_clk is divided at the root, so its tree starts as early as the trunk. The divider's gate,
-# its register and the test-mode mux move beside the root buffer.
-set divider_cells {}
-foreach inst [$block getInsts] {
-  if {[string match u_clock_reset.u_clock_divider.* [$inst getName]] ||
-      [string match u_clock_reset.divided_clk* [$inst getName]]} {
-    lappend divider_cells $inst
-  }
-  if {[$inst getName] == "u_clock_reset.u_clock_mux"} {
-    set mux $inst
-  }
+# cfg_clk is made at the root, so its tree starts as early as the trunk. The divider's gate and
+# its phase register move beside the root buffer.
+set divider_gate [$block findInst u_clock_reset.u_clock_divider.u_clock_gate]
+if {$divider_gate == "NULL"} {
+  utl::error FLW 964 "No clock gate u_clock_reset.u_clock_divider.u_clock_gate."
 }
-lappend divider_cells $mux
-set mux_output [[$mux findITerm Y] getNet]
+set cfg_output [[$divider_gate findITerm GCLK] getNet]
 
-# The scan flop of the divider has only an inverted output, so an inverter, and the select's
-# inverter, sit between it and the mux. They move too.
-foreach input {A1 A2 B1 B2} {
-  set net [[$mux findITerm $input] getNet]
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match INV* [[$driver getMaster] getName]]} {
-      lappend divider_cells $driver
+# The scan flop of the phase register has only an inverted output, so an inverter, or a buffer
+# from placement repair, may sit between it and the gate's enable. They move too.
+set divider_cells [list $divider_gate]
+set phase_register NULL
+set net [[$divider_gate findITerm ENA] getNet]
+for {set level 0} {$level < 4 && $phase_register == "NULL"} {incr level} {
+  set output [$net getFirstOutput]
+  if {$output == "NULL"} {
+    break
+  }
+  set driver [$output getInst]
+  set master [[$driver getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    set phase_register $driver
+  } elseif {[string match INV* $master] || [string match BUF* $master]} {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    break
+  }
+  lappend divider_cells $driver
+}
+if {$phase_register == "NULL"} {
+  utl::error FLW 965 "The enable of [$divider_gate getName] does not come from a register through buffers\
+    and inverters."
+}
+
+# The gate is sized up, because the tree builder sizes nothing ahead of the cfg trunk.
+set gate_master [$db findMaster [regsub {^ICGx[0-9]+_} [[$divider_gate getMaster] getName] ICGx4_]]
+if {$gate_master != "NULL"} {
+  $divider_gate swapMaster $gate_master
+}
+
+# The phase register also feeds the cfg phase logic in the spine. Those loads move behind a
+# buffer of their own, so that the register and the enable path see only the short wires
+# beside the root.
+set phase_loads {}
+foreach inst [lrange $divider_cells 1 end] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $divider_cells [$load getInst]] < 0} {
+        dict lappend phase_loads [[$iterm getNet] getName] $load
+      }
     }
   }
 }
-# The inverter that drives the mux is sized up, because the tree builder sizes nothing ahead
-# of the mux.
-foreach inst $divider_cells {
-  if {[string match INVx1_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster [string map {INVx1_ INVx4_} [[$inst getMaster] getName]]]
-  }
-}
-# The divider register's output also feeds the cfg phase logic, whose wire loaded it with
-# 55 fF and cost about 60 ps on the cfg clock path (top-15 trial). Those loads move behind a
-# buffer of their own, so that the register drives only the inverter before the mux.
-foreach inst $divider_cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    set divider_output [[$inst findITerm QN] getNet]
-  }
-}
-set phase_loads {}
-foreach iterm [$divider_output getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $divider_cells [$iterm getInst]] < 0} {
-    lappend phase_loads $iterm
-  }
-}
-if {[llength $phase_loads]} {
-  set phase_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] divider_phase_buffer]
-  [$phase_buffer findITerm A] connect $divider_output
-  set phase_net [odb::dbNet_create $block divider_phase]
+set buffers 0
+dict for {name loads} $phase_loads {
+  set phase_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] divider_phase_buffer_$buffers]
+  $phase_buffer setLocation {*}[centroid $loads]
+  $phase_buffer setPlacementStatus PLACED
+  [$phase_buffer findITerm A] connect [$block findNet $name]
+  set phase_net [odb::dbNet_create $block divider_phase_$buffers]
   [$phase_buffer findITerm Y] connect $phase_net
-  foreach iterm $phase_loads {
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $phase_net
   }
-  # The buffer stands beside the register, since repair is kept off the register's output
-  # net and a long wire there slows the cfg clock (190 ps in a top-19 trial).
-  lappend divider_cells $phase_buffer
+  incr buffers
 }
+utl::info FLW 966 "Divider of [llength $divider_cells] cells at the root, $buffers buffers to the cfg phase logic."
 
 set offset [ord::microns_to_dbu 3.0]
 foreach inst $divider_cells {
@@ -167,12 +178,12 @@ foreach inst $divider_cells {
 }
 
 # CFG TRUNK
-# The mux drives a chain of buffers at most 70 um apart, straight to the middle of the cfg
-# registers, and the tree builder starts from the last. A single long branch from the root
-# took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial), and
-# four buffers 100 um apart took 285 ps in a top-19 trial, against 230 ps for six in top-18.
+# The divider's gate drives a chain of buffers at most 70 um apart, straight to the middle of
+# the cfg registers, and the tree builder starts from the last. A single long branch from the
+# root took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial),
+# and four buffers 100 um apart took 285 ps in a top-19 trial, against 230 ps for six in top-18.
 set cfg_sinks {}
-foreach iterm [$mux_output getITerms] {
+foreach iterm [$cfg_output getITerms] {
   if {[$iterm isInputSignal]} {
     lappend cfg_sinks $iterm
   }
@@ -180,7 +191,7 @@ foreach iterm [$mux_output getITerms] {
 lassign [centroid $cfg_sinks] cfg_x cfg_y
 set start_x [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}]
 set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 70.0])}]
-set cfg_net $mux_output
+set cfg_net $cfg_output
 for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$start_x + ($cfg_x - $start_x) * $stage / ($stages - 1)}]
   set y [expr {$stage == $stages - 1 ? $cfg_y : $trunk_y}]
@@ -283,7 +294,7 @@ utl::info FLW 956 "Copied clock gates into $copies further columns."
 
 # SINKS TO TAPS
 # Every other sink of core_clk moves to the tap of the column that it lies in. The divider's
-# gate and the mux's test input stay on the root.
+# gate and phase register stay on the root.
 set moved 0
 set ::parked_srams {}
 foreach iterm [$core_net getITerms] {

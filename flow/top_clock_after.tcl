@@ -61,8 +61,8 @@ set block [ord::get_db_block]
 # The cfg_clk pin's buffer goes back on the cfg tree, at the leaf nearest to it, so that the
 # pin sees the clock as the cfg registers do.
 set pin_buffer [$block findInst [lindex $::cfg_pin_buffer 0]]
-set mux [$block findInst u_clock_reset.u_clock_mux]
-hang_on_nearest [$pin_buffer findITerm A] [buffered_nets [[$mux findITerm Y] getNet]]
+set divider_gate [$block findInst u_clock_reset.u_clock_divider.u_clock_gate]
+hang_on_nearest [$pin_buffer findITerm A] [buffered_nets [[$divider_gate findITerm GCLK] getNet]]
 
 # SRAM CLOCKS
 # Each SRAM goes on the nearest net of its column's register tree, which feeds the column's
@@ -86,35 +86,6 @@ foreach parked $::parked_srams {
 # the legaliser must be free to move them again.
 foreach name $::firm_cells {
   [$block findInst $name] setPlacementStatus PLACED
-}
-
-# DIVIDER OUTPUT
-# The divider register's output and the inverter before the mux carry the cfg clock, although
-# timing repair sees them as the data of the divider's own toggle. Repair put a hold buffer and
-# two rebuffers there in top-18, which made the cfg tree 100 ps later.
-set kept 0
-set mux_inputs {}
-foreach input {A1 A2 B1 B2} {
-  lappend mux_inputs [[$mux findITerm $input] getNet]
-}
-foreach net $mux_inputs {
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![string match INV* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set divider_net [[$driver findITerm A] getNet]
-    set source [$divider_net getFirstOutput]
-    if {$source != "NULL" && [string match u_clock_reset.divided_clk* [[$source getInst] getName]]} {
-      set_dont_touch [get_nets [$divider_net getName]]
-      set_dont_touch [get_nets [$net getName]]
-      utl::info FLW 961 "Kept repair off [$divider_net getName] and [$net getName]."
-      incr kept
-    }
-  }
-}
-if {$kept != 1} {
-  utl::error FLW 962 "Found $kept divider outputs at the clock mux, not 1."
 }
 
 # RESET SYNCHRONIZER CLOCKS

@@ -24,7 +24,7 @@ proc clock_domain {flop} {
     if {$driver == "NULL"} {
       return core
     }
-    if {[string match *clock_mux* [$driver getName]]} {
+    if {[$driver getName] == "u_clock_reset.u_clock_divider.u_clock_gate"} {
       return cfg
     }
     set master [[$driver getMaster] getName]

@@ -17,19 +17,7 @@ sdc = ["constraints/psf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/psf_top.shift.sdc"]
 
-# The divider's clock and the forwarded cfg_clk are clocks of their own in the SDC.
-[[timing.clock]]
-name = "divider_clk"
-modes = ["func"]
-period_ns = 0.94118
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = "divider_clk"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.030]
-
+# The forwarded cfg_clk is a clock of its own in the SDC.
 [[timing.clock]]
 name = "cfg_clk_pin"
 modes = ["shift"]

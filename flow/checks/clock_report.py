@@ -17,8 +17,7 @@ CORNERS = ("slow", "fast", "typical")
 # Limits at the slow corner, in ps: insertion delay and skew
 LIMITS = {"core_clk": (595.0, 100.0), "cfg_clk": (420.0, 80.0)}
 
-# divider_clk is core_clk on the output of the divider's clock gate, whose enable is tied high
-TREES = {"core_clk": "core_clk", "divider_clk": "core_clk", "cfg_clk": "cfg_clk"}
+TREES = {"core_clk": "core_clk", "cfg_clk": "cfg_clk"}
 
 
 def read_arrivals(path):
@@ -130,7 +129,7 @@ def main():
     out("Latency runs from the clock edge at the driving cell of the core_clk pin (the SDC's BUFx4) to the")
     out("clock pin of every flop of the top and of all 16 tiles, and of every SRAM. Each figure lies midway")
     out("between the early and the late arrival, which differ by the 5% derates. cfg_clk is counted from the")
-    out("same pin, through the divider and the test-mode clock mux. Limits hold at the slow corner.")
+    out("same pin, through the divider's clock gate. Limits hold at the slow corner.")
     out("")
     out(f"arrivals  {args.arrivals}/{{slow,fast,typical}}.tsv")
     out(f"placement {args.def_path}")
