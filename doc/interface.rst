@@ -59,7 +59,7 @@ Ports
      - out
      - 1
      - west
-     - forwarded AXI clock, core_clk divided by two (core_clk in test mode)
+     - forwarded AXI clock, core_clk divided by two at a 25% duty cycle (core_clk in test mode)
    * - cfg_rst_n
      - in
      - 1
@@ -178,7 +178,7 @@ With rgn_valid and ill_ready held high, the block takes one region every 4 cycle
 Clocks and resets
 -----------------
 
-- cfg_clk is core_clk divided by two at the clock root and forwarded on the cfg_clk pin. The AXI4-Lite port is timed against it. The two clocks are synchronous.
+- cfg_clk is core_clk with every other pulse removed at the clock root, and is forwarded on the cfg_clk pin. It rises with every second rising edge of core_clk and falls with the next falling edge, so it is high for half a core_clk period, 471 ps of its 1,882 ps period (25% duty cycle). The AXI4-Lite port is timed against its rising edge, and the AXI master must use that edge alone. The two clocks are synchronous.
 - core_rst_n and cfg_rst_n are asserted asynchronously and released through three-stage synchronizers, each on its own clock. The cfg_clk divider is reset only while both resets are asserted, so cfg_clk runs through either reset alone. After power-up both resets are asserted together once.
 - In test mode (test_mode high) the cfg domain is clocked by core_clk and the reset synchronizers are bypassed.
 

@@ -73,7 +73,7 @@ Top
 - Line-buffer controller. Writes the retired partial sums of tiles 8 to 15 and reads the seeds of tiles 0 to 7, 384 bits a cycle each way.
 - Output. Rounds and saturates the 16 retired sums of tiles 0 to 7, packs them into a 256-bit word and sends it through a skid buffer to the east pins. Every word is written into a skid entry, and the output register takes it from there, or from the engine in the same cycle when the buffer is empty. ill_ready therefore reaches only the output register's clock gate and the buffer's pointers, which sit at the east end, and never the entry clock gates, which spread over the east columns.
 - Control. AXI4-Lite slave and registers on cfg_clk, status bits and counters in the core domain.
-- Clock divider, clock mux, reset synchronizers and test control, each behind its own wrapper.
+- Clock divider, reset synchronizers and test control, each behind its own wrapper.
 
 Flow control
 ~~~~~~~~~~~~
@@ -111,13 +111,14 @@ Clocks, resets and test
 -----------------------
 
 - core_clk is the only clock input, at the middle of the south edge, so the tree root sits at the centre of the spine.
-- cfg_clk (531.25 MHz) is divided by two at the clock root and passes the test-mode clock mux, on whose output the SDC defines it as a generated clock. It is forwarded on the west pin cfg_clk, and the AXI4-Lite ports are timed against it there.
+- cfg_clk (531.25 MHz) is core_clk through an integrated clock gate at the clock root. The gate's enable is a phase register that toggles every core cycle, so the gate passes every other core pulse: cfg_clk rises with core_clk and is high for one core high phase in every two core cycles (25% duty cycle). In test mode the gate's test enable passes every pulse. The SDC defines cfg_clk on the gate output as a generated clock with edges 1, 2 and 5 of core_clk. It is forwarded on the west pin cfg_clk, and the AXI4-Lite ports are timed against it there.
+- The phase register is high in exactly the core cycles that end on a rising edge of cfg_clk, and gives the core side its cfg phase.
 - The clocks are synchronous, so paths between them are one-cycle paths. A core-domain event can last one core cycle and fall between cfg edges, so status bits and counters are core-domain levels that the AXI read path samples. A cfg-domain request is taken exactly once by the core side, in a core cycle that ends on a cfg edge. Kernel-window read data are held in a core-domain register until the cfg side takes them.
 - Each reset is asserted asynchronously and released through a three-stage synchronizer. Every other register is reset synchronously from the synchronizer output, because the scan flops of ASAP7 have no asynchronous reset, and because a reset that acts only at a clock edge cannot disturb an SRAM write inside its setup window. The synchronizer outputs also gate the ready and valid outputs low without a clock.
 - The core reset reaches the engine through one register for each part of the die (west end, middle, east end and each column), so every part leaves reset in the same cycle, and the tiles through one more register each. The control side, which sits beside the synchronizer, takes its output directly. ill_valid is gated by a second core reset synchronizer at the east end, because the gate from the west synchronizer crossed the die inside the output budget.
 - The three stages of each synchronizer are the only flops that are not scan flops, because every stage must clear without a clock and no scan flop of the kit has an asynchronous reset.
-- The divider is reset only while both resets are asserted.
-- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through a segment of the top and then tile k. The top's flops join the chain of the nearest tile, and within a segment the cfg flops come first, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). There are no lockup latches. Both levels shift on core_clk from the same column tap, and the links between them get hold buffers in the flow's repair, so a chain crosses between levels like any other scan link. test_mode selects core_clk for the cfg domain and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
+- The divider's phase register is reset only while both resets are asserted, so cfg_clk stops only then.
+- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through a segment of the top and then tile k. The top's flops join the chain of the nearest tile, and within a segment the cfg flops come first, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). There are no lockup latches. Both levels shift on core_clk from the same column tap, and the links between them get hold buffers in the flow's repair, so a chain crosses between levels like any other scan link. test_mode opens the divider's gate, so that the cfg domain runs on core_clk, and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
 - Every register is a scan flop behind an integrated clock gate, except the reset synchronizers' own stages.
 
 Levels, modes and corners
