@@ -164,7 +164,7 @@ Clock tree
 - The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest, which puts the spine registers near the tile flops without delay cells. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
 - The tile's tree is a plain tree from its pin, on M4 and M5. Its insertion delay at the slow corner is about 200 ps (tile-9), more than the 150 ps first assumed.
 - core_clk budget: 595 ps from the block pin to any flop. The taps are at about 260 ps, the tile pins at about 270 ps and the tile flops at about 470 ps, and the spine registers are built to at most about 530 ps (estimates from the trials in ``runs/top_clock_tree.rst``, to be replaced by the routed report).
-- cfg_clk: the divider's gate, register and the test-mode mux stand FIRM beside the root. The divider register drives only the inverter before the mux, and its other loads hang behind a buffer of their own. Repair is kept off the divider's output, where top-18 had put 100 ps of buffers. A chain of buffers at most 100 um apart carries the mux output straight to the middle of the cfg registers, where the tree builder starts. The trials put the cfg registers at 570 to 690 ps against the 420 ps limit. The root is at about 90 ps, the divider and mux add about 220 ps, and the 280 um to the west end and the cfg tree add the rest. The earlier estimate of 385 ps counted 100 ps less for the divider and the wire, and this limit is not met.
+- cfg_clk: the divider's gate and its phase register stand FIRM beside the root, with the inverter between them. The register's other loads, the cfg phase logic, hang behind a buffer of their own. Neither is on the clock path, so repair may buffer them. A chain of buffers at most 100 um apart carries the gate's output straight to the middle of the cfg registers, where the tree builder starts. The trial of the gate through the tree stage put the cfg registers at 381 to 482 ps at SS with placement parasitics, about 240 ps earlier than top-18 and level with the core registers at the west end (mean 468 against 474 ps). The root is at about 90 ps, the gate adds about 35 ps, the trunk about 200 ps and the cfg tree with its clock gates about 190 ps, so the 420 ps limit is still not met. A gate fed from the west column's tap would gain only about 25 ps, because the H-tree takes nearly as long to the west end as the trunk.
 
 Timing budgets
 --------------
