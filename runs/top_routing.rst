@@ -381,3 +381,64 @@ copy of the routed tile (tile-10), where the repair at FF added 52 hold buffers 
 margin of 10 ps. The detailed router then counted 188,345 violations at 30% of its first pass,
 while the same router on the unchanged routed tile counted 418 after its first pass. The cause
 was not found in this pass, so the stage is not part of the flow yet.
+
+Changes after top-18 (runs top-19 to top-21)
+--------------------------------------------
+
+Top-18's sign-off reports were read path by path, and each miss below traced to one cause.
+
+- Setup -285.4 ps at SS: the line buffer's single stage gate was copied into every column by
+  the clock script, and one inverter behind ``adv_line`` drove the enables of all copies,
+  132 fF at 0.8 ns of slew. The kernel loader's gate copies (-176.7 ps) had the same fault
+  behind ``word_load``. The RTL now gives each column's slice of the bank registers its own
+  gate, enabled by the column's advance register (CR-7), and ``flow/top_clock_after.tcl`` runs
+  ``repair_design`` once the gates are copied. That repair found 20 nets over the slew limit
+  in the top-19 trial and inserted 56 buffers.
+- Slew at SS on 645 pins: the same shared nets, with the copies' scan enables among them.
+- Hold -177.7 ps at SS into ``s_axi_rdata``: the cfg registers clocked 320 ps after the core
+  registers beside them. The divider register's output carried a hold buffer and two
+  rebuffers (100 ps) that repair had put on what it took for the divider's own data, and six
+  trunk buffers took 230 ps to the west end.
+- Port register skew 122 ps: the output reset synchronizer's flops have no clock gate and
+  clocked 122 ps ahead of the mean of the port registers. The core and output synchronizers'
+  flops now get four buffers each ahead of their clock pins.
+- DRC: the grid's default via arrays (CR-8) and pins of 0.064 um on M6 and M7.
+- Floor-plan check: the chain trace stopped after five buffers, while hold repair had left
+  runs of up to thirteen on some scan links. The chains are whole, and scan shift passes on
+  top-18's netlists (``make scan-shift``: 16 chains, 42,238 flops, 7,806 shift cycles).
+- IR drop: each bump was one feed point. As a 16 um pad feeding its strap at nine points,
+  sign-off reads 1.32% on VDD and 1.89% on VSS on top-18, within the top's 2%.
+
+Top-19 was a trial through the tree stage in a scratch folder. It showed two faults of the
+first version of these fixes, both corrected before top-20 reached its tree stage: the
+divider's phase buffer sat at the centroid of its loads, so with repair kept off the
+register's output that wire took 190 ps (420 ps of slew), and trunk buffers 100 um apart
+took 285 ps where six 50 um apart had taken 230 ps.
+
+Flat timing at the tree stage, with estimated wires for the top and the routed tile
+(``flow/checks``, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-19 trial
+     - top-20
+   * - func setup at SS
+     - -41.1 ps (``u_kernel_loader.in_flight`` to a kernel SRAM's chip enable)
+     - -53.2 ps (``scan_in[0]`` to a scan input of the zone table)
+   * - func hold at SS
+     - -151.8 ps (core to cfg, into ``s_axi_rdata``)
+     - -39.1 ps (the same paths)
+   * - func hold at FF
+     - not run
+     - -38.7 ps, 853 endpoints (scan inputs behind the divider register)
+   * - hold buffers in the top
+     - 6,626
+     - 8,102
+
+Top-21 takes the cfg clock from a clock gate at the root whose enable toggles every core
+cycle (25% duty), in place of the divider register and the test-mode mux (CR-1). In a trial
+of that change through the tree stage, at SS with estimated wires, the cfg registers clocked
+at 381 to 482 ps (mean 468 ps) against 623 to 725 ps in top-18, level with the core
+registers at the west end (mean 474 ps), and the worst core to cfg hold was +142.2 ps.
