@@ -1,11 +1,13 @@
 source $::env(PSF_FLOW)/scan_stitch.tcl
 
-# CLOCK DOMAIN ORDER
-# The flow times scan links with the functional clocks, where a cfg register clocks about
-# 100 ps after a core register. A link from a core register into a cfg register then reads as
-# a hold miss that exists in no mode, and its hold buffers cost setup (run top-13). The cfg
-# registers of each chain are therefore moved ahead of its core registers, so a chain crosses
-# between the domains at most once, from cfg to core.
+# TILE FIRST, THEN THE TOP
+# scan_stitch.tcl links each chain through its top flops and then the tile. Each chain is
+# turned round here: the scan input feeds the tile's scan input as in the RTL, and the top
+# flops follow the tile's scan output. The tiles' inputs then keep their RTL drivers, which
+# sign-off's netlist comparisons need, since their [[inserted]] entry can name block ports
+# only (top-18 left 16 tile inputs unmatched). The top's core flops come first, next to the
+# tile, and its cfg flops last, so a chain crosses between the domains at most once. The
+# gated cfg clock reaches the cfg flops level with the core flops beside them.
 set block [ord::get_db_block]
 
 proc clock_driver {net} {
@@ -42,8 +44,9 @@ proc clock_domain {flop} {
 set moved 0
 for {set chain 0} {$chain < 16} {incr chain} {
   # Walk the chain back from the tile's scan input to its head.
+  set tile [$block findInst u_tile_$chain]
   set order {}
-  set net [[[$block findInst u_tile_$chain] findITerm scan_in] getNet]
+  set net [[$tile findITerm scan_in] getNet]
   while {1} {
     set driver [clock_driver $net]
     if {$driver == "NULL" || ![string match SDFH* [[$driver getMaster] getName]]} {
@@ -53,6 +56,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$driver findITerm SI] getNet]
   }
   set head $net
+  if {![llength $order]} {
+    continue
+  }
 
   set cfg_flops {}
   set core_flops {}
@@ -63,14 +69,26 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend core_flops $flop
     }
   }
-  if {![llength $cfg_flops]} {
-    continue
-  }
 
-  set tile_input [[$block findInst u_tile_$chain] findITerm scan_in]
+  # The loads of the tile's scan output lead to the scan_out port. They move to the last flop.
+  set tile_net [[$tile findITerm scan_out] getNet]
+  set port_loads [$tile_net getITerms]
+  set port_terms [$tile_net getBTerms]
+  set tile_input [$tile findITerm scan_in]
   $tile_input disconnect
-  $tile_input connect [link_flops $block $head [concat $cfg_flops $core_flops]]
-  incr moved [llength $cfg_flops]
-  utl::info FLW 924 "Chain $chain: [llength $cfg_flops] cfg flops ahead of [llength $core_flops] core flops."
+  $tile_input connect $head
+  set last [link_flops $block $tile_net [concat $core_flops $cfg_flops]]
+  foreach iterm $port_loads {
+    if {[$iterm isInputSignal] && [$iterm getInst] != $tile} {
+      $iterm disconnect
+      $iterm connect $last
+    }
+  }
+  foreach bterm $port_terms {
+    $bterm disconnect
+    $bterm connect $last
+  }
+  incr moved [llength $order]
+  utl::info FLW 924 "Chain $chain: tile u_tile_$chain, then [llength $core_flops] core and [llength $cfg_flops] cfg flops."
 }
-utl::info FLW 925 "Moved $moved cfg flops to the heads of their chains."
+utl::info FLW 925 "Moved $moved top flops behind their tiles."
