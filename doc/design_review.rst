@@ -136,7 +136,7 @@ The top's clock structure changed from the plan during the first layout pass: a 
    * - CR-2
      - In test mode the mux takes the root directly, so cfg registers clock about 185 ps earlier than in functional mode, and cfg-to-core paths need hold padding in shift mode only. The flow repairs hold with the functional clocks.
      - major
-     - Each chain takes its cfg flops ahead of its core flops (``flow/top_scan_stitch.tcl``), so only chains 0 and 8 cross between the domains, once each, from cfg to core. Hold repair with the shift constraints, as a scripted stage on the routed database, is left for what sign-off still finds there.
+     - With the cfg clock taken from a clock gate at the root (CR-1), test mode only opens that gate, so the cfg registers clock at the same time in both modes. Each chain runs through its tile, then the top's core flops, then its cfg flops (``flow/top_scan_stitch.tcl``), and crosses between the domains at most once, from core to cfg. First full run with both changes: top-21.
      - sign-off shift-mode hold at SS and FF
    * - CR-3
      - The AXI ports are timed against the forwarded cfg_clk pin, which hangs on an ungated leaf ahead of the gated cfg registers, while the specification's budgets count from the registers' mean arrival.
