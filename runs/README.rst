@@ -370,6 +370,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,600
      - 37,531
      - top_routing.rst
+   * - top-19
+     - psf_top, 618.8 x 200.8 um
+     - commit e4f072e
+     - tree stage, trial
+     - -41.1 (flat, SS, estimated wires)
+     - -416.7
+     - -151.8 (flat, SS)
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - top_routing.rst
+   * - top-20
+     - psf_top, 618.8 x 200.8 um
+     - commit 4a4f4f6
+     - TOP20_STAGE
+     - TOP20_WNS
+     - TOP20_TNS
+     - TOP20_HOLD
+     - 0
+     - TOP20_DRC
+     - TOP20_AREA
+     - TOP20_CELLS
+     - top_routing.rst
 
 Current state
 -------------

@@ -379,8 +379,41 @@ it, repaired, legalised only the new and resized cells, cleared the wires of the
 routed them again with an incremental global route and the detailed router. It was tried on a
 copy of the routed tile (tile-10), where the repair at FF added 52 hold buffers against a hold
 margin of 10 ps. The detailed router then counted 188,345 violations at 30% of its first pass,
-while the same router on the unchanged routed tile counted 418 after its first pass. The cause
-was not found in this pass, so the stage is not part of the flow yet.
+while the same router on the unchanged routed tile counted 418 after its first pass.
+
+A second version found the cause on a small scratch design: ``extract_parasitics`` reorders
+every routed wire of the database and drops its patch rectangles, and the first version
+extracted before it routed. The second version reads a SPEF written in a session of its own,
+reads the flow constraints after the parasitics (the port budgets count from the mean clock
+arrival), and keeps the untouched nets' wires while the router runs. Its slow session on a
+copy of top-18, with top-18's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS
+     - hold WNS at SS
+   * - routed top-18, SPEF from the platform's extraction rules
+     - -285.4 ps
+     - -177.7 ps
+   * - ``repair_design`` (209 buffers)
+     - -175 ps
+     -
+   * - ``repair_timing -setup`` (274 cells resized)
+     - -28.5 ps, 3 clock-gate enables left
+     -
+   * - ``repair_timing -hold`` (180 buffers)
+     -
+     - +10.6 ps
+
+These are the resizer's own figures before routing, with no parasitics on the new nets. The
+detailed router then had 3,542 nets to route again, but its first iteration re-routes every
+net, and it had reached 30% after 20 minutes with 11,099 violations counted when the trial was
+stopped. The fast session was not run. The stage is therefore not part of the flow yet. A
+check of the whole unchanged top-18 database with the router's own rule check finds 1,104
+violations, against the 572 in the route log, so a later ECO result is to be compared with
+1,104.
 
 Changes after top-18 (runs top-19 to top-21)
 --------------------------------------------
