@@ -59,7 +59,7 @@ floorplan_fault() {
   fi
   cat $OUT/tile_fault_check.log
   grep -q "tile pin bc_valid is on the east edge" $OUT/tile_fault_check.log &&
-    grep -q "tile chain from scan_in reaches broken" $OUT/tile_fault_check.log
+    grep -q "tile chain from scan_in reaches no scan input" $OUT/tile_fault_check.log
 }
 step tile_floorplan_fault floorplan_fault
 step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
