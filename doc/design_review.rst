@@ -54,7 +54,7 @@ First review
      - Spine registers clocked 100 to 145 ps ahead of the tile flops, which needs thousands of hold buffers on tile inputs.
      - major
      - The tile's insertion delay is held to a window, and each column's spine registers and SRAM clock pins are built to the tap time plus that window.
-     - flat timing across both levels at FF with the count of hold buffers in the top (``flow/checks/flat_timing.tcl``). Run on the routed top-18 with the routed tile: hold -86.4 ps at FF on 377 endpoints. The worst 40 paths end at ``s_axi_rdata`` (core to cfg), at the line buffer SRAMs' inputs and at a few spine registers, and none at a tile input. The top holds 6,282 hold buffers, most of them placed by the tree stage's repair against the mixed-corner misses of CR-5 (``runs/top_routing.rst``). Open.
+     - flat timing across both levels at FF with the count of hold buffers in the top (``flow/checks/flat_timing.tcl``). Run on the routed top-18 with the routed tile: hold -86.4 ps at FF on 377 endpoints. The worst 40 paths end at ``s_axi_rdata`` (core to cfg), at the line buffer SRAMs' inputs and at a few spine registers, and none at a tile input. The top holds 6,282 hold buffers, most of them placed by the tree stage's repair against the mixed-corner misses of CR-5 (``runs/top_routing.rst``). Run again on the routed top-20: hold -84.4 ps at FF on 783 endpoints, the worst from scan inputs into scan flops of the spine's retire registers, with 8,102 hold buffers in the top. Open.
    * - DR-9
      - cfg_clk from the west tap reached 535 ps against 420 ps.
      - major

@@ -385,14 +385,14 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-20
      - psf_top, 618.8 x 200.8 um
      - commit 4a4f4f6
-     - TOP20_STAGE
-     - TOP20_WNS
-     - TOP20_TNS
-     - TOP20_HOLD
+     - routed to GDS, sign-off run
+     - -128.2 (sign-off, SS)
+     - -3,116.2
+     - -60.7 (SS), -80.0 (FF)
      - 0
-     - TOP20_DRC
-     - TOP20_AREA
-     - TOP20_CELLS
+     - 4
+     - 5,718
+     - 39,347
      - top_routing.rst
 
 Current state
@@ -401,12 +401,14 @@ Current state
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
   violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
   machine with the same figures. Its figures are recorded in ``signoff.csv``.
-- Top (top-18): 618.82 x 200.82 um (aspect 3.08), routed to GDS with 572 router violations,
-  561 of them beside the tiles' pin lanes. Its first sign-off run misses setup (-285.4 ps at SS),
-  hold (-177.7 ps at SS, -86.4 ps at FF), slew, port register skew, IR drop (2.62%), the match to
-  the RTL, routing and LVS (``top_routing.rst``, ``signoff/pending``).
+- Top (top-20): 618.82 x 200.82 um (aspect 3.08), routed to GDS with 4 router violations (M4
+  minimum area at SRAM pins). Its sign-off run passes 18 groups and misses setup (-128.2 ps at
+  SS), hold (-60.7 ps at SS, -80.0 ps at FF), slew, port register skew, clock slew, IR drop
+  on VSS (2.054%), LVS (75 shorts) and the tile scan inputs in equiv and rtl
+  (``top_routing.rst``, ``signoff/pending``). Top-21, with the gated cfg clock and the chains
+  through the tiles first, reached global routing.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` and
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-20) and
 ``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.

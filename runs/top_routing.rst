@@ -475,3 +475,75 @@ cycle (25% duty), in place of the divider register and the test-mode mux (CR-1).
 of that change through the tree stage, at SS with estimated wires, the cfg registers clocked
 at 381 to 482 ps (mean 468 ps) against 623 to 725 ps in top-18, level with the core
 registers at the west end (mean 474 ps), and the worst core to cfg hold was +142.2 ps.
+
+Run top-20
+----------
+
+Top-20 rebuilt the top from synthesis at commit ``4a4f4f6``: the line buffer's gates by
+column, synthesis without FSM re-encoding, the grid's stacks at a 78 nm cut pitch, the wider
+pins and pin lanes, repair after the gate copies, the delayed reset synchronizers and the
+phase buffer beside the divider. The cfg clock is still the divider register's. Its sign-off
+ran from a checkout of that commit (``build/signoff/psf_top`` of that checkout), with the drc
+group in a run of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-18
+     - top-20
+   * - tree stage, flow's own setup / hold (both corners in one session)
+     - -66.2 / -280.3 ps
+     - -47.0 / -152.3 ps
+   * - hold buffers in the top
+     - 6,282
+     - 8,102
+   * - global route overflow, wire length
+     - 0, 1,107,373 um
+     - 0, 1,107,938 um
+   * - detailed route: first pass, final, time at 8 threads
+     - 20,110, 572, 2 h 29 min
+     - 16,877, 4, 2 h 0 min
+   * - sign-off setup at SS
+     - -285.4 ps, 173 endpoints
+     - -128.2 ps, 131 endpoints
+   * - sign-off hold at SS / FF
+     - -177.7 / -86.4 ps
+     - -60.7 / -80.0 ps
+   * - pins over the slew limit at SS
+     - 645
+     - 426
+   * - port register skew at SS
+     - 122 ps
+     - 101 ps
+   * - static IR drop VDD / VSS
+     - 1.32% / 1.89% (bump pads)
+     - within 2% / 2.054%
+   * - LVS shorts
+     - 5
+     - 75
+   * - groups passed
+     - 17, lock and antenna among them
+     - 18; lock not compared (the checkout has no lock folder beside it), antenna not applicable
+
+The widened lanes removed the 561 M5 violations beside the tiles' pins, and the router ended
+with four M4 minimum-area marks at SRAM pin rows::
+
+    violation type: Recheck
+        srcs: net:u_line_bank_1_narrow.read_data\[97\]
+        bbox = (323.3630, 116.8560) - (323.4010, 116.8800) on Layer M4
+
+The setup miss is now the kernel loader's ``window_lane`` registers into the kernel SRAMs'
+write data (-128.2 ps), on typical-only SRAM views. The hold misses at SS are scan inputs into
+scan flops of the east output registers (``scan_in[5]`` to ``output_word[200]``, -60.7 ps) and
+the core to cfg paths into ``s_axi_rdata`` (-58.1 ps, from -177.7 ps). At FF they are the line
+buffer SRAMs' inputs (-80.0 ps). The sign-off slew misses are no longer the copied gates'
+shared nets but long nets with repair buffers (worst 0.58 ns) and the kernel loader's control
+gate enables (0.48 ns at TT). The 75 LVS shorts join top nets to the tiles' retire outputs in
+columns 4 and 6, and were not traced to their place in this pass. The drop on VSS rose above
+2% with the grid's smaller via arrays.
+
+The levels group failed in this run because the tile's GDS had been written again (same
+content) by later make runs after the tile's own sign-off, and record failed on its pending
+row: the top's figures are now recorded in ``runs/signoff.csv`` (written by
+``signoff run --record``).
