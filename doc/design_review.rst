@@ -173,7 +173,7 @@ They were worked from its timing and DRC reports (``runs/top_routing.rst``).
      - The line buffer's bank registers of all eight columns sat behind one clock gate enabled by one advance register. The clock script copies the gate into each column, so one inverter drove the enables of copies up to 300 um apart (132 fF, 0.8 ns slew), and the far copies missed setup by 285 ps at SS.
      - critical
      - Each column's slice of the bank registers has its own gate, enabled by that column's advance register, which holds the same value outside reset (RTL assertion in ``psf_top``). The flow also repairs slew on the enable and test-enable nets that the gate copies share.
-     - bench 15/15; sign-off setup of run top-20
+     - bench 15/15; sign-off setup of run top-20: -128.2 ps at SS, with no miss left at the line buffer's or the kernel loader's gates
    * - CR-8
      - The plan's via stacks from the M8 mesh to the M5 and M4 supply pins use the tool's default cut arrays: V6 cuts 34 nm apart, where the deck wants 45, and M6 pads 1.0 um tall, where at most 0.64 um is allowed. Top-18's DRC windows held 39,501 and 1,396 of these markers.
      - major

@@ -522,6 +522,9 @@ group in a run of its own.
    * - LVS shorts
      - 5
      - 75
+   * - DRC markers outside the stock classes (261 windows)
+     - 39,501 V6.S.1-2-3, 1,396 M6.W.2, 312 M6.W.3, 4 M7.W.3, 6 M5.AUX.3
+     - 195 M5.AUX.3, 2 M5.S.2
    * - groups passed
      - 17, lock and antenna among them
      - 18; lock not compared (the checkout has no lock folder beside it), antenna not applicable
@@ -543,7 +546,51 @@ gate enables (0.48 ns at TT). The 75 LVS shorts join top nets to the tiles' reti
 columns 4 and 6, and were not traced to their place in this pass. The drop on VSS rose above
 2% with the grid's smaller via arrays.
 
+The DRC run of its own (261 of the die's 1,302 windows, 73 minutes) found none of the grid's
+via markers and none at the pins. What remains is 195 bent M5 wires (M5.AUX.3) and two M5
+spacing marks, all near the upper tiles' pin edge at y 130.7 um, which the router left.
+
 The levels group failed in this run because the tile's GDS had been written again (same
-content) by later make runs after the tile's own sign-off, and record failed on its pending
-row: the top's figures are now recorded in ``runs/signoff.csv`` (written by
+content, new time stamps) by later make runs after the tile's own sign-off. The tile was then
+signed off again (``SIGNOFF PASS``), but on the current RTL, whose cfg clock files changed
+after top-20's commit, so levels still fails for top-20 and passes only for a top run on the
+current RTL. The record group failed on its pending row: the top's figures are now recorded in ``runs/signoff.csv`` (written by
 ``signoff run --record``).
+
+Run top-21 to global routing
+----------------------------
+
+Top-21 starts from commit ``1187ae5``: top-20's changes, the cfg clock from a clock gate at the
+root (CR-1) and the scan chains through each tile first. It ran through global routing in
+this pass and is not routed. At the tree stage, with estimated wires for the top and the
+routed tile (``flow/checks``, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-20
+     - top-21
+   * - func setup at SS
+     - -53.2 ps
+     - -29.8 ps (``ill_ready`` to the output register's gate)
+   * - func hold at SS
+     - -39.1 ps (core to cfg)
+     - -10.1 ps (a seed valid register into column 1)
+   * - func hold at FF
+     - -38.7 ps, 853 endpoints
+     - -65.4 ps, 921 endpoints (tile retire outputs into column registers)
+   * - hold buffers in the top
+     - 8,102
+     - 8,563
+   * - cfg_clk at its registers at SS (estimated wires)
+     - not run
+     - 462 to 560 ps, skew 98.3 ps
+   * - global route overflow, wire length
+     - 0, 1,107,938 um
+     - 0, 1,014,723 um
+
+The estimate reads clock insertion about 100 ps above the routed figures (top-18's cfg
+registers: 707 to 808 ps estimated in the top-19 trial, 600 to 704 ps routed). The core
+clock's earliest sink in top-21 is the cfg gate's phase register beside the root (90 ps),
+which the next run should clock from a column tap like the other spine registers.
