@@ -59,7 +59,7 @@ First review
      - cfg_clk from the west tap reached 535 ps against 420 ps.
      - major
      - The divider sits at the clock root, the generated clock is on the test mux after it, and the cfg tree has one buffer level plus its gates.
-     - routed insertion-delay and skew report for both clocks (``flow/checks/clock_report.py``), run on the routed top-18: cfg_clk reaches its registers at 599.5 to 704.2 ps at SS with 104.7 ps of skew, against 420 ps and 80 ps, and core_clk at up to 548.9 ps with 465.1 ps of skew over both levels. Open (CR-1, CR-4).
+     - routed insertion-delay and skew report for both clocks (``flow/checks/clock_report.py``), run on the routed top-18: cfg_clk reaches its registers at 599.5 to 704.2 ps at SS with 104.7 ps of skew, against 420 ps and 80 ps, and core_clk at up to 548.9 ps with 465.1 ps of skew over both levels. On the routed top-20, with repair kept off the divider's output and a shorter trunk: cfg_clk at 490.5 to 596.7 ps with 106.2 ps of skew, core_clk at up to 560.1 ps with 478.0 ps of skew. Open (CR-1, CR-4).
    * - DR-10
      - The output skid buffer was two words short, because ill_ready is seen one cycle late and the advance takes K more.
      - minor
