@@ -209,11 +209,11 @@ if {$level == "tile"} {
     $stage $die_width $die_height [expr {$die_width / $die_height}] $utilization $scan_flops]
 } else {
   # TOP: OUTLINE NEAR 7:2
-  # The plan expects 3.3 and sets no range around 7:2, so only an outline beyond 3.0 to 4.0
-  # fails.
+  # About 7:2 is taken as an aspect of at least 3.33, the figure behind the specification's
+  # outline area, and at most 4.0.
   set aspect [expr {$die_width / $die_height}]
-  if {$aspect < 3.0 || $aspect > 4.0} {
-    fail [format "outline aspect %.2f is not near 7:2" $aspect]
+  if {$aspect < 3.33 || $aspect > 4.0} {
+    fail [format "outline aspect %.2f is not within 3.33 to 4.0" $aspect]
   }
 
   # TOP: TILES IN TWO ROWS, LOWER R0, UPPER MX ABOVE, CHANNELS AT MOST 10 UM

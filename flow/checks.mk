@@ -150,8 +150,8 @@ checks-rf-ports-fault:
 	grep -E "^(lane|retire|seed|FINDING|REGISTER)" $(FAULTS)/rf_ports.log; \
 	grep -q "^FINDING: no path found for lane read 2" $(FAULTS)/rf_ports.log
 
-# The top with a wide channel west of tile 5, tile 9 unmirrored and chain 5 cut ahead of its
-# tile. Chain 3 carries twelve more buffers and must not be reported.
+# The top with a wide channel west of tile 5, tile 9 unmirrored, chain 5 cut ahead of its
+# tile and a die 10 um taller. Chain 3 carries twelve more buffers and must not be reported.
 checks-floorplan-fault:
 	@mkdir -p $(FAULTS)
 	PSF_FAULT_IN=$(CHECKS_TOP_ODB) PSF_FAULT_OUT=$(FAULTS)/top_floorplan.odb \
@@ -163,6 +163,7 @@ checks-floorplan-fault:
 	grep -q "^FINDING: channel west of u_tile_5 is" $(FAULTS)/floorplan.log && \
 	  grep -q "^FINDING: u_tile_9 is R0, not MX" $(FAULTS)/floorplan.log && \
 	  grep -q "^FINDING: chain 5 from scan_in\[5\] reaches no scan input" $(FAULTS)/floorplan.log && \
+	  grep -q "^FINDING: outline aspect .* is not within 3.33 to 4.0" $(FAULTS)/floorplan.log && \
 	  ! grep -q "^FINDING: chain 3 " $(FAULTS)/floorplan.log
 
 # PLACED DATABASES

@@ -73,3 +73,10 @@ macro_mw = { fakeram_256x128 = 5.0, fakeram7_256x256 = 8.0 }
 [[goal]]
 figure = "bench_plane_cycles"
 max = 8300
+
+# Block outline: tiles square at 52% utilization (68.0 um at the frozen RTL), eight a row with
+# channels of at most 10 um, give a width of about 618.8 um; about 7:2, taken as an aspect of
+# at least 3.33, gives a height of at most 185.8 um.
+[[goal]]
+figure = "die_area_um2"
+max = 115000

@@ -1,6 +1,7 @@
 # Damages a copy of the top so that the floor-plan check must fail: the channel west of tile 5
-# widened to about 13 um (tiles 5 and 13 moved east by 3 um), tile 9 no longer mirrored and
-# chain 5 cut ahead of its tile. Chain 3 gains twelve buffers after its scan input port, as
+# widened to about 13 um (tiles 5 and 13 moved east by 3 um), tile 9 no longer mirrored,
+# chain 5 cut ahead of its tile and the die made 10 um taller, which brings the aspect under
+# 3.33. Chain 3 gains twelve buffers after its scan input port, as
 # hold repair might add, and must still pass.
 # Run with PSF_FAULT_IN and PSF_FAULT_OUT set.
 read_db $::env(PSF_FAULT_IN)
@@ -19,6 +20,12 @@ foreach name {u_tile_5 u_tile_13} {
 set inst [$block findInst u_tile_9]
 $inst setPlacementStatus PLACED
 $inst setOrient R0
+
+# TALLER DIE
+set die [$block getDieArea]
+set taller [odb::Rect]
+$taller init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [ord::microns_to_dbu 10.0]}]
+$block setDieArea $taller
 
 # CHAIN 5 CUT AHEAD OF ITS TILE
 [[$block findInst u_tile_5] findITerm scan_in] disconnect
