@@ -175,6 +175,7 @@ Timing budgets
 - Broadcast: the longest hop between broadcast registers is about 240 um, which fits a cycle on M6 with one repeater level. The stage count is the same for every tile.
 - Line buffer: the 384-bit write and read paths converge on the central macros from up to 360 um away. Each column has a register beside it and the bank has one beside its pins. The bank registers of each column have their own clock gate, enabled by that column's advance register, because one advance register could not reach gates across the spine in time (top-18 missed setup by 285 ps there).
 - The SRAMs' clock-to-output (218 ps) carries a 10% derate because they have only a typical view. Their read data are registered right at the macro.
+- Kernel SRAMs: the four macros stand at both ends of the spine. Each has its own address and enable registers, which synthesis keeps apart, and its own copy of the kernel window's lane, data and strobes. A kernel-window write merges beside the macro, registers the merged word and writes it one cycle later, because the merge from the central window registers missed setup by 128 ps in a single cycle (top-20).
 - SLVT cells are at most 25% of the cells at each level. Flops and clock buffers are LVT.
 
 Size

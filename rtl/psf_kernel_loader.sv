@@ -90,15 +90,16 @@ module psf_kernel_loader (
   logic [7:0]         load_address;
   logic               last_piece;
   logic [3:0]         word_capture;
-  logic [31:0]        strobe_bits;
-  logic [127:0]       merge_mask;
-  logic [127:0]       merge_value;
+  logic [3:0]         operand_capture;
+  logic [3:0]         write_capture;
 
   logic               control_clk;
   logic               window_clk;
   logic               hold_clk;
   logic               result_clk;
   logic [3:0]         word_clk;
+  logic [3:0]         operand_clk;
+  logic [3:0]         write_clk;
 
   // LOAD START
   // A load writes the shadow copies, so it starts only when no loaded kernel is waiting for its
@@ -129,10 +130,10 @@ module psf_kernel_loader (
 
   // ARBITRATION
   // The loader has the SRAMs in every cycle in which it reads. A window access reads in a cycle
-  // in which the loader does not, and writes back two cycles later. A load that has started by
+  // in which the loader does not, and writes back three cycles later. A load that has started by
   // then skips that cycle, so a load waits for at most one cycle per window access.
   // The SRAM controls of a cycle are registered in the cycle before it.
-  assign window_write_next = window_state == WINDOW_WAIT & window_write;
+  assign window_write_next = window_state == WINDOW_MERGE & window_write;
   assign load_read_next = read_wanted & !window_write_next;
   assign accept = !reset & window_state == WINDOW_IDLE & kw_request & !read_wanted;
 
@@ -193,6 +194,62 @@ module psf_kernel_loader (
     .gated_clk   (word_clk[3])
   );
 
+  psf_clock_gate u_operand_gate_0 (
+    .clk         (clk),
+    .enable      (operand_capture[0]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk[0])
+  );
+
+  psf_clock_gate u_operand_gate_1 (
+    .clk         (clk),
+    .enable      (operand_capture[1]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk[1])
+  );
+
+  psf_clock_gate u_operand_gate_2 (
+    .clk         (clk),
+    .enable      (operand_capture[2]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk[2])
+  );
+
+  psf_clock_gate u_operand_gate_3 (
+    .clk         (clk),
+    .enable      (operand_capture[3]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk[3])
+  );
+
+  psf_clock_gate u_write_gate_0 (
+    .clk         (clk),
+    .enable      (write_capture[0]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk[0])
+  );
+
+  psf_clock_gate u_write_gate_1 (
+    .clk         (clk),
+    .enable      (write_capture[1]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk[1])
+  );
+
+  psf_clock_gate u_write_gate_2 (
+    .clk         (clk),
+    .enable      (write_capture[2]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk[2])
+  );
+
+  psf_clock_gate u_write_gate_3 (
+    .clk         (clk),
+    .enable      (write_capture[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk[3])
+  );
+
   // LOAD STATE
   // kernel_ready rises while the last piece is still in its column register, and the tiles write
   // that piece at the end of the cycle. A swap issued in the same cycle is captured by the tiles
@@ -244,9 +301,6 @@ module psf_kernel_loader (
       output_load <= 1'b0;
       output_step <= 3'd0;
       output_window <= 1'b0;
-      sram_enable <= '0;
-      sram_write <= '0;
-      sram_address <= '0;
     end else begin
       operation_load <= load_read_next;
       operation_step <= read_step;
@@ -254,16 +308,6 @@ module psf_kernel_loader (
       output_load <= operation_load;
       output_step <= operation_step;
       output_window <= operation_window;
-      for (int k = 0; k < 4; k++) begin
-        sram_enable[k] <= load_read_next | (accept & kw_sram == 2'(k)) | (window_write_next & window_sram == 2'(k));
-        sram_write[k] <= window_write_next & window_sram == 2'(k);
-        if (window_write_next)
-          sram_address[k] <= window_address;
-        else if (load_read_next)
-          sram_address[k] <= load_address;
-        else
-          sram_address[k] <= kw_address;
-      end
     end
   end
 
@@ -366,17 +410,70 @@ module psf_kernel_loader (
     assign delivery_hold_step[k] = hold_step_copy;
   end
 
-  // WINDOW READ DATA AND MERGE
+  // WINDOW READ DATA
   always_ff @(posedge result_clk) begin
     kw_read_data <= word[window_sram][32 * window_lane +: 32];
   end
 
-  assign strobe_bits = {{8{window_strobe[3]}}, {8{window_strobe[2]}}, {8{window_strobe[1]}}, {8{window_strobe[0]}}};
-  assign merge_mask = 128'(strobe_bits) << (32 * window_lane);
-  assign merge_value = 128'(window_data) << (32 * window_lane);
+  // SRAM PORT REGISTERS
+  // The merge from the central window registers onto macros at both ends of the spine did not
+  // fit one cycle. Each macro therefore takes its own copy of the lane, data and strobes in
+  // WINDOW_READ, registers the merged word at the end of WINDOW_MERGE and writes it in the next
+  // cycle, in which kw_complete is high. The four address registers have the same inputs, so
+  // synthesis must keep them apart.
+  for (genvar k = 0; k < 4; k++) begin : g_port
+    assign operand_capture[k] = window_state == WINDOW_READ & window_write & window_sram == 2'(k);
+    assign write_capture[k] = window_write_next & window_sram == 2'(k);
 
-  for (genvar k = 0; k < 4; k++) begin : g_merge
-    assign sram_write_data[k] = (word[k] & ~merge_mask) | (merge_value & merge_mask);
+    logic         chip_enable;
+    logic         write_enable;
+    logic [7:0]   address;
+    logic [1:0]   merge_lane;
+    logic [31:0]  merge_data;
+    logic [3:0]   merge_strobe;
+    logic [31:0]  strobe_bits;
+    logic [127:0] merge_mask;
+    logic [127:0] merge_value;
+    logic [127:0] write_data;
+
+    // Controls
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        chip_enable <= 1'b0;
+        write_enable <= 1'b0;
+        address <= 8'd0;
+      end else begin
+        chip_enable <= load_read_next | (accept & kw_sram == 2'(k)) | write_capture[k];
+        write_enable <= write_capture[k];
+        if (window_write_next)
+          address <= window_address;
+        else if (load_read_next)
+          address <= load_address;
+        else
+          address <= kw_address;
+      end
+    end
+
+    // Merge
+    always_ff @(posedge operand_clk[k]) begin
+      merge_lane <= window_lane;
+      merge_data <= window_data;
+      merge_strobe <= window_strobe;
+    end
+
+    assign strobe_bits = {{8{merge_strobe[3]}}, {8{merge_strobe[2]}}, {8{merge_strobe[1]}}, {8{merge_strobe[0]}}};
+    assign merge_mask = 128'(strobe_bits) << (32 * merge_lane);
+    assign merge_value = 128'(merge_data) << (32 * merge_lane);
+
+    always_ff @(posedge write_clk[k]) begin
+      write_data <= (word[k] & ~merge_mask) | (merge_value & merge_mask);
+    end
+
+    assign sram_enable[k] = chip_enable;
+    assign sram_write[k] = write_enable;
+    assign sram_address[k] = address;
+    assign sram_write_data[k] = write_data;
   end
 
   // PIECE DELIVERY
@@ -480,6 +577,8 @@ module psf_kernel_loader (
       else $error("swap issued without a loaded kernel");
       assert (!(accept & load_read_next))
       else $error("kernel window and loader read in one cycle");
+      assert (!(operation_load & (|sram_write)))
+      else $error("kernel window write and loader read in one cycle");
     end
   end
 

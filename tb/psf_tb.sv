@@ -954,6 +954,20 @@ module psf_tb;
         if (model.lane_known(sram, word, lane)) check_lane(sram, word, lane);
       end
 
+      // WINDOW WRITE-BACK AGAINST LOAD STARTS
+      // A window access is taken on a fixed core phase of cfg_clk, and the loads start on the
+      // engine's beat phase. Single-cycle output stalls freeze the engine and move one phase
+      // against the other, so some write-backs fall in the cycle in which a load starts.
+      ready_mode = READY_SINGLE_DROPS;
+      for (int access = 0; access < 48; access++) begin
+        sram = access % 4;
+        word = $urandom_range(216, 255);
+        lane = $urandom_range(0, 3);
+        write_lane(sram, word, lane, $urandom());
+        check_lane(sram, word, lane);
+      end
+      ready_mode = READY_ALWAYS;
+
       // UNMAPPED AND READ-ONLY
       unmapped = '{16'h0018, 16'h00fc, 16'h0190, 16'h01fc, 16'h4000, 16'h7ffc, 16'hc000, 16'hfffc};
       foreach (unmapped[index]) begin
