@@ -19,7 +19,7 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/psf_top/base
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
   PSF_TILE_VIEWS=$(TILE_VIEWS) $(TOP_ARGS)
 
-.PHONY: all signoff handoff tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
+.PHONY: all signoff handoff handoff-check handoff-check-fault tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
   tile-views tile-size top-synth top-floorplan top-place top-cts top-grt top-route top-final \
   ci ci-place ci-tile-views ci-top-synth tile-early top-early pictures clean-tile clean-top inputs
 
@@ -184,6 +184,33 @@ handoff: top-final
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/* \
 	  constraints/psf_top.*.sdc $(HANDOFF)/psf_top/
 	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory handoff-check
+
+# The views of each level must agree on the cell, its pins and its outline. The kit's extraction
+# rules hold one process corner, so one SPEF a level serves the slow, typical and fast views.
+handoff-check:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_handoff.py $(HANDOFF)
+
+# The tile's scan_out dropped from its LEF and its height changed, its typical Liberty cell
+# renamed, its shift SDC removed and the label of adv moved off its pin. The top's SDCs name a
+# port core_clock and its fast Liberty is cut in half.
+HANDOFF_FAULT = $(BUILD)/handoff_fault
+
+handoff-check-fault:
+	rm -rf $(HANDOFF_FAULT)
+	$(PYTHON) tests/cases/handoff_fault.py $(HANDOFF) $(HANDOFF_FAULT)
+	@if FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/check_handoff.py $(HANDOFF_FAULT) > $(HANDOFF_FAULT)/check.log; then \
+	  echo "the hand-off check passed damaged views"; exit 1; fi; \
+	grep -E "^(FINDING|HANDOFF CHECK)" $(HANDOFF_FAULT)/check.log; \
+	grep -q "^FINDING: psf_tile: pin scan_out of netlist is missing from psf_tile.lef" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_tile: pin scan_out of 6_final.gds labels is missing from psf_tile.lef" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_tile: LEF SIZE 68 x 70 um at (0, 0) differs from the GDS outline 68 x 68 um" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_tile: psf_tile_typ.lib defines cell psf_tile_old, not psf_tile" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_tile: psf_tile.shift.sdc is missing" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_tile: label adv on M5 at .* lies on no M5 shape of the LEF pin" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_top: psf_top.func.sdc names port core_clock" $(HANDOFF_FAULT)/check.log && \
+	  grep -q "^FINDING: psf_top: psf_top_fast.lib: braces do not balance" $(HANDOFF_FAULT)/check.log && \
+	  ! grep -q "^FINDING: psf_top: pin " $(HANDOFF_FAULT)/check.log
 
 # SIGN-OFF
 # Both levels from their committed inputs to GDS, then the sign-off command on each level and
