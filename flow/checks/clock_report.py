@@ -25,8 +25,8 @@ def read_arrivals(path):
     with open(path) as handle:
         next(handle)
         for line in handle:
-            kind, clock, pin, early, late = line.rstrip("\n").split("\t")
-            if clock not in TREES:
+            kind, clock, pin, early, late = line.rstrip("\n").split("\t")[:5]
+            if clock not in TREES or kind == "port":
                 continue
             early, late = float(early), float(late)
             if not (math.isfinite(early) and math.isfinite(late)):
@@ -83,13 +83,203 @@ def summary(values):
     return min(values), statistics.fmean(values), max(values)
 
 
+# HAND-OFF DOCUMENT
+def read_rows(path):
+    """Every row with its slew and fall arrivals, which are None in arrivals written without them."""
+    rows = []
+    with open(path) as handle:
+        columns = next(handle).rstrip("\n").split("\t")
+        for line in handle:
+            values = dict(zip(columns, line.rstrip("\n").split("\t")))
+            if values["clock"] not in TREES:
+                continue
+            number = {}
+            for column in ("early_ps", "late_ps", "slew_ps", "fall_early_ps", "fall_late_ps"):
+                value = float(values[column]) if column in values else math.nan
+                number[column] = value if math.isfinite(value) else None
+            rows.append((values["kind"], values["clock"], values["pin"], number))
+    return rows
+
+
+def sdc_statements(paths):
+    statements = []
+    for path in paths:
+        text = pathlib.Path(path).read_text().replace("\\\n", " ")
+        statements += [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
+    return statements
+
+
+def clock_facts(constraints):
+    """Core period, cfg_clk's edges and any clock-path slew limit, from the functional SDC."""
+    folder = pathlib.Path(constraints)
+    statements = sdc_statements([folder / "psf_top.func.sdc", folder / "psf_top.common.sdc"])
+    period = next((float(match.group(1)) for line in statements
+                   for match in [re.match(r"set core_period ([\d.]+)", line)] if match), None)
+    if period is None:
+        raise SystemExit(f"{folder}/psf_top.func.sdc sets no core_period")
+    if any("-waveform" in line for line in statements if line.startswith("create_clock")):
+        raise SystemExit(f"{folder}: core_clk has a waveform of its own, which this report does not read")
+    generated = next((line for line in statements
+                      if line.startswith("create_generated_clock") and "-name cfg_clk " in line), None)
+    if generated is None:
+        raise SystemExit(f"{folder}: no generated clock cfg_clk")
+    edges = re.search(r"-edges \{(\d+) (\d+) (\d+)\}", generated)
+    divide = re.search(r"-divide_by (\d+)", generated)
+    half = period / 2
+    if edges:
+        first, second, third = (int(edge) for edge in edges.groups())
+        rise, fall, cfg_period = (first - 1) * half, (second - 1) * half, (third - first) * half
+        source = (f"edges {{{first} {second} {third}}} of core_clk ({period:,.2f} ps), so it rises at {rise:,.2f} ps, "
+                  f"falls at {fall:,.2f} ps and rises again at {rise + cfg_period:,.2f} ps")
+    elif divide:
+        # The master of a divided cfg_clk is core_clk or a clock on a gate with its enable tied
+        # high, which has core_clk's period.
+        ratio = int(divide.group(1))
+        rise, fall, cfg_period = 0.0, ratio * half, ratio * period
+        source = f"core_clk ({period:,.2f} ps) divided by {ratio}, high for {ratio} of every {2 * ratio} core half periods"
+    else:
+        raise SystemExit(f"{folder}: cfg_clk is defined neither by -edges nor by -divide_by")
+    slew_limit = None
+    for line in statements:
+        match = re.match(r"set_max_transition\s+(?:-clock_path\s+)?([\d.]+)\s+.*", line)
+        if match and "-clock_path" in line:
+            slew_limit = float(match.group(1))
+    return {"period": period, "cfg_period": cfg_period, "cfg_fall": fall - rise, "source": source,
+            "slew_limit": slew_limit}
+
+
+def midpoint(values):
+    return (values["early_ps"] + values["late_ps"]) / 2
+
+
+def verdict(value, target):
+    return "meets" if value <= target else "misses"
+
+
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def write_document(path, run, commit, arrival_dir, constraints, rows_by_corner):
+    facts = clock_facts(constraints)
+    has_slew = all(values["slew_ps"] is not None for rows in rows_by_corner.values() for _, _, _, values in rows)
+    limit = facts["slew_limit"]
+    slew_target = f"{limit:g} ps" if limit is not None else "none in the SDC"
+
+    title = f"Clock insertion delay and skew of psf_top, run {run}"
+    out = [title, "=" * len(title), ""]
+    out.append(f"These figures come from run {run} (commit ``{commit}``). ``flow/checks/clock_latency.tcl`` read "
+               "the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and "
+               f"wrote the clock arrivals at the {' and '.join(', '.join(rows_by_corner).rsplit(', ', 1))} corners. The document was written from "
+               "them by ``flow/checks/clock_report.py``.")
+    out.append("")
+    out.append("Each latency runs from the clock edge at the driving cell of the core_clk pin (the SDC's BUFx4) to a "
+               "clock pin, and lies midway between the early and the late arrival, which differ by the 5% derates. "
+               "cfg_clk is counted from the same pin. Skew is the spread from the earliest to the latest sink of a "
+               "clock over both levels, flops and SRAMs together. The targets are judged at the slow corner, and "
+               "the other corners are given for reference. The arrivals hold the functional mode only. In shift "
+               "mode the same trees run at 100 MHz.")
+    out.append("")
+
+    out += ["Targets", "-------", ""]
+    out += list_table(["clock", "insertion delay", "skew", "clock-pin slew"],
+                      [[clock, f"{insertion:.0f} ps", f"{skew:.0f} ps", slew_target]
+                       for clock, (insertion, skew) in LIMITS.items()])
+    if limit is None:
+        out += ["The SDCs set no clock-path slew limit, so slews are given without a target here. Sign-off judges "
+                "clock slew in its own clocks group.", ""]
+
+    groups = (("flops of the top", lambda kind, pin: kind == "flop" and not pin.startswith("u_tile_")),
+              ("flops of the tiles", lambda kind, pin: kind == "flop" and pin.startswith("u_tile_")),
+              ("flops of both levels", lambda kind, pin: kind == "flop"),
+              ("SRAM clock pins", lambda kind, pin: kind == "sram"),
+              ("all sinks", lambda kind, pin: kind in ("flop", "sram")))
+    verdicts = {}
+    for clock, (insertion, skew) in LIMITS.items():
+        out += [clock, "-" * len(clock), ""]
+        table = []
+        absent = []
+        for corner, rows in rows_by_corner.items():
+            for name, member in groups:
+                chosen = [values for kind, tree, pin, values in rows if tree == clock and member(kind, pin)]
+                if not chosen:
+                    absent.append(name)
+                    continue
+                low, mean, high = summary([midpoint(values) for values in chosen])
+                late = max(values["late_ps"] for values in chosen)
+                slew = f"{max(values['slew_ps'] for values in chosen):.1f}" if has_slew else "n/a"
+                table.append([corner, name, f"{len(chosen):,}", f"{low:.1f}", f"{mean:.1f}", f"{high:.1f}",
+                              f"{high - low:.1f}", f"{late:.1f}", slew])
+                if corner == "slow" and name == "all sinks":
+                    verdicts[clock] = (high, high - low)
+        out += list_table(["corner", "sinks", "count", "min (ps)", "mean (ps)", "max (ps)", "skew (ps)",
+                           "late max (ps)", "max slew (ps)"], table)
+        if absent:
+            out += [f"{clock} reaches no {' and no '.join(dict.fromkeys(absent))}.", ""]
+        if clock in verdicts:
+            high, spread = verdicts[clock]
+            out += [f"At the slow corner the insertion delay of {high:.1f} ps {verdict(high, insertion)} the target of "
+                    f"{insertion:.0f} ps, and the skew of {spread:.1f} ps {verdict(spread, skew)} the target of "
+                    f"{skew:.0f} ps.", ""]
+        if not has_slew:
+            out += ["The arrivals were written without slews, so the slew column is empty.", ""]
+        elif "slow" in rows_by_corner:
+            sinks = [(values["slew_ps"], pin) for kind, tree, pin, values in rows_by_corner["slow"]
+                     if tree == clock and kind in ("flop", "sram")]
+            if sinks:
+                slew, pin = max(sinks)
+                out += [f"The largest clock-pin slew at the slow corner is {slew:.1f} ps, at ``{pin}``.", ""]
+
+    out += ["Forwarded cfg_clk", "-----------------", ""]
+    out.append(f"cfg_clk is defined in the SDC as {facts['source']}. Its period is {facts['cfg_period']:,.2f} ps and "
+               f"it is high for {facts['cfg_fall']:,.2f} ps of it, a duty cycle of "
+               f"{100 * facts['cfg_fall'] / facts['cfg_period']:.1f}% by construction. At the pin, the high time is "
+               "the fall arrival less the rise arrival, each taken midway between early and late, and the offset "
+               "is the pin's rise arrival less the mean arrival at the cfg registers.")
+    out.append("")
+    table = []
+    for corner, rows in rows_by_corner.items():
+        registers = [midpoint(values) for kind, tree, _, values in rows if tree == "cfg_clk" and kind == "flop"]
+        port = [values for kind, tree, _, values in rows if kind == "port" and tree == "cfg_clk"]
+        if not port or not registers or port[0]["early_ps"] is None or port[0]["fall_early_ps"] is None:
+            table.append([corner, "n/a", f"{statistics.fmean(registers):.1f}" if registers else "n/a",
+                          "n/a", "n/a", "n/a", "n/a"])
+            continue
+        values = port[0]
+        rise = midpoint(values)
+        fall = (values["fall_early_ps"] + values["fall_late_ps"]) / 2
+        high = fall - rise
+        table.append([corner, f"{rise:.1f}", f"{statistics.fmean(registers):.1f}",
+                      f"{rise - statistics.fmean(registers):+.1f}", f"{high:.1f}",
+                      f"{100 * high / facts['cfg_period']:.1f}%",
+                      f"{values['slew_ps']:.1f}" if values["slew_ps"] is not None else "n/a"])
+    out += list_table(["corner", "pin rise (ps)", "cfg registers, mean (ps)", "offset (ps)", "high time (ps)",
+                       "duty cycle", "pin slew (ps)"], table)
+    if all(row[1] == "n/a" for row in table):
+        out += ["The arrivals hold no row for the cfg_clk pin, so its offset and duty cycle are not measured.", ""]
+
+    out += ["Sources", "-------", "", f"- arrivals: ``{arrival_dir}``", f"- constraints: ``{constraints}``", ""]
+    pathlib.Path(path).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(path).write_text("\n".join(out))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--arrivals", default="build/checks/clock")
     parser.add_argument("--def", dest="def_path", default="build/signoff/psf_top/layout/final.def")
     parser.add_argument("--lef", help="LEF of psf_tile (default: the one in signoff/psf_top.toml)")
     parser.add_argument("--report", default="build/checks/clock_report.txt")
+    parser.add_argument("--rst", help="also write the figures as a document for the chip clock owner")
+    parser.add_argument("--run", help="name of the run in the document")
+    parser.add_argument("--commit", help="commit of the run in the document")
+    parser.add_argument("--constraints", default="constraints", help="folder of the run's SDCs")
     args = parser.parse_args()
+    if args.rst and not (args.run and args.commit):
+        parser.error("--rst needs --run and --commit")
 
     if args.lef is None:
         config = tomllib.loads(pathlib.Path("signoff/psf_top.toml").read_text())
@@ -184,6 +374,10 @@ def main():
     report = pathlib.Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
+
+    if args.rst:
+        rows = {corner: read_rows(pathlib.Path(args.arrivals) / f"{corner}.tsv") for corner in CORNERS}
+        write_document(args.rst, args.run, args.commit, args.arrivals, args.constraints, rows)
 
     start = lines.index("SUMMARY")
     print("\n".join(lines[start:lines.index("", start)]))
