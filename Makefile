@@ -19,7 +19,7 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/psf_top/base
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
   PSF_TILE_VIEWS=$(TILE_VIEWS) $(TOP_ARGS)
 
-.PHONY: all signoff handoff handoff-check handoff-check-fault tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
+.PHONY: all signoff handoff handoff-check handoff-check-fault pin-map tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
   tile-views tile-size top-synth top-floorplan top-place top-cts top-grt top-route top-final \
   ci ci-place ci-tile-views ci-top-synth tile-early top-early pictures clean-tile clean-top inputs
 
@@ -211,6 +211,15 @@ handoff-check-fault:
 	  grep -q "^FINDING: psf_top: psf_top.func.sdc names port core_clock" $(HANDOFF_FAULT)/check.log && \
 	  grep -q "^FINDING: psf_top: psf_top_fast.lib: braces do not balance" $(HANDOFF_FAULT)/check.log && \
 	  ! grep -q "^FINDING: psf_top: pin " $(HANDOFF_FAULT)/check.log
+
+# PIN MAP
+# The integration notes include the top's pins by edge, written from the DEF of a routed run.
+# PIN_MAP_RUN names that run in the table.
+PIN_MAP_DEF ?= $(TOP_RESULTS)/6_final.def
+
+pin-map:
+	@[ -n "$(PIN_MAP_RUN)" ] || { echo "PIN_MAP_RUN must name the run of $(PIN_MAP_DEF)"; exit 1; }
+	$(PYTHON) flow/pin_map.py $(PIN_MAP_DEF) --run $(PIN_MAP_RUN) > doc/integration_pins.inc
 
 # SIGN-OFF
 # Both levels from their committed inputs to GDS, then the sign-off command on each level and

@@ -1,0 +1,328 @@
+Ioran-PSF integration notes
+===========================
+
+Ioran-PSF is a hard block of 618.82 x 200.82 um (psf_top) for ASAP7 that runs at 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows, a 60 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
+
+We name the run behind every figure. Top-20 is the latest routed top (commit ``4a4f4f6``) and tile-10 the signed-off tile. Top-21 changes the cfg clock and the scan order and is not routed yet, so where the two differ we say so.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/psf_tile`` and ``build/handoff/psf_top`` and then runs ``flow/check_handoff.py`` on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - notes
+   * - layout
+     - ``6_final.gds``
+     - the top's GDS contains the tile's layout. The SRAM cells are empty and must be replaced by the memory's own layout.
+   * - abstract
+     - ``psf_tile.lef``, ``psf_top.lef``
+     - written by ``write_abstract_lef`` from the routed database
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - one corner a session, with the clock tree's insertion delay kept in the model. The views carry no power.
+   * - netlist
+     - ``6_final.v``
+     - the top's netlist instantiates psf_tile and the SRAMs as black boxes
+   * - parasitics
+     - ``6_final.spef``
+     - one extraction. The kit's rules hold one process corner, so the same SPEF serves the slow, typical and fast views, as it does in sign-off.
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.common.sdc``
+     - ``LEVEL.flow.sdc`` is the flow's own file and is not meant for timing the block
+
+The check fails when a view is missing or cannot be read, when the views of a level disagree on the cell name, the pin names or directions (netlist, LEF, every Liberty corner, SPEF and GDS labels), or the outline (LEF SIZE against the GDS top cell's DIEAREA shape), or when an SDC names a port or pin that the netlist lacks. Note that the SDCs source ``sdc.tcl`` of the sign-off installation, which places every port budget at the mean clock arrival of the block's registers (see below). A reader without it must time those ports from the mean register arrival of core_clk, which the clock report gives at each corner.
+
+Pins
+----
+
+Every signal pin is on the west, south or east edge. West and east pins use M4 and M6, and south pins M5 and M7. The tile's pins all face the spine on M5.
+
+.. include:: integration_pins.inc
+
+The map can be written again from any routed top with ``make pin-map PIN_MAP_DEF=... PIN_MAP_RUN=...``. The abstract of top-18 in ``build/handoff`` gives the same table, so the pins have not moved between top-18 and top-20.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - source
+   * - core_clk
+     - south, M7, x = 309.136 um, input
+     - 941.18 ps (1.0625 GHz), 10 ns in shift mode
+     - the chip
+   * - cfg_clk
+     - west, M4, y = 71.916 um, output
+     - 1,882.36 ps (531.25 MHz)
+     - core_clk through one clock gate at the block's clock root
+
+- core_clk is the only clock input. Its pin is at the middle of the south edge, below the tree root in the spine.
+- cfg_clk is forwarded to the AXI4-Lite master on the west edge. From top-21 on, it is core_clk with every other pulse removed, so it rises with every second rising edge of core_clk and falls with the next falling edge. It is high for 470.59 ps of 1,882.36 ps, a duty cycle of 25%. The SDC defines it as a generated clock on the gate output with edges 1, 2 and 5 of core_clk. The master must use the rising edge alone.
+- In test mode the gate passes every core pulse, so cfg_clk follows core_clk.
+- The clock targets are 595 ps of insertion delay and 100 ps of skew for core_clk over both levels, and 420 ps and 80 ps for cfg_clk. The SDCs set no clock-pin slew limit.
+- ``flow/checks/clock_report.py --rst`` writes a clock report for each run, with the insertion delay to the flops and to the SRAM clock pins, the skew, the slew at the clock pins, and the cfg_clk pin's offset from the cfg registers' mean arrival and its duty cycle at every corner. The pin's offset matters because the AXI ports are timed against the pin, not against the registers.
+- On top-20, which still divides core_clk by two with a register (50% duty cycle), the cfg_clk pin rises 57.2 ps before the cfg registers' mean arrival at the slow corner (523.5 against 580.8 ps), and its high time is 965.0 ps of 1,882.36 ps (51.3%). These figures will change with the gated clock of top-21.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through three-stage synchronizers inside the block. They are timed against no clock. The SDCs bound each at one core period (941.18 ps, 10 ns in shift mode) from the pin, ignoring clock latency, with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - minimum length
+   * - core_rst_n alone
+     - west, M4
+     - 16 core_clk cycles
+   * - cfg_rst_n alone
+     - west, M6
+     - 16 cfg_clk cycles (32 core_clk cycles)
+   * - both together
+     -
+     - 16 cfg_clk cycles
+
+Both must be asserted together once after power-up. cfg_clk stops only while both are asserted. In test mode the synchronizers are bypassed and the tester drives both resets.
+
+Port budgets
+------------
+
+The budgets below are the outside share of the cycle in functional mode (``signoff/psf_top.limits.toml``, set in ``constraints/psf_top.common.sdc``). Every minimum delay is 0. The core_clk budgets count from the block register nearest the mean clock arrival of core_clk, not from the pin. The AXI budgets count from the cfg_clk pin (clock cfg_clk_pin in the SDC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget, func
+     - clock
+     - load
+   * - rgn_valid, rgn_data
+     - in
+     - 376 ps
+     - core_clk
+     -
+   * - rgn_ready
+     - out
+     - 376 ps
+     - core_clk
+     - 4 fF
+   * - ill_ready
+     - in
+     - 470 ps
+     - core_clk
+     -
+   * - ill_valid, ill_data
+     - out
+     - 470 ps
+     - core_clk
+     - 8 fF
+   * - s_axi_* inputs
+     - in
+     - 847 ps
+     - cfg_clk at the pin
+     -
+   * - s_axi_* outputs
+     - out
+     - 847 ps
+     - cfg_clk at the pin
+     - 8 fF
+   * - scan_en, test_mode, scan_in
+     - in
+     - 282 ps (30% of the period)
+     - core_clk
+     -
+   * - scan_out
+     - out
+     - 282 ps (30% of the period)
+     - core_clk
+     - 8 fF
+
+Every input is driven by a BUFx4_ASAP7_75t_R. The clock uncertainty is 30 ps for setup and 8 ps for hold, with 5% derates on cells and nets (10% on the SRAMs, which have a typical view only). In shift mode every port gets 30% of the 10 ns period (3 ns) against core_clk, and the AXI ports against the cfg_clk pin, which then carries core_clk.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, with their pins on the M9 straps of its mesh.
+
+- M9 straps are 1.6 um wide, and each net repeats every 20 um, with VSS and VDD 10 um apart (``flow/top_pdn.tcl``). The fragment above lists the straps of top-20.
+- M8 straps are 1.0 um wide and repeat every 10 um for each net, so every SRAM is crossed by both nets.
+- Via stacks from M8 reach the tiles' M5 straps, the spine's M5 grid and the SRAMs' M4 supply pins. Each stack has at most eight cuts a layer at a 78 nm pitch.
+- The static IR figures assume a bump on every 40 um of each rail's M9 straps in both directions, each a 16 um pad (``flow/bump_sources.tcl``, from the plan's Floorplan section). Sign-off feeds each bump as nine points 2 um apart along the strap. The bumps it used are listed in ``signoff/psf_top.sources.toml``.
+- Of the 3% static drop allowed per rail, 1% is given to the tile and 2% to the top. The chip's package must feed the straps at least as densely for these figures to hold.
+
+Scan
+----
+
+- Full scan with 16 chains, from scan_in[k] to scan_out[k] on the south edge, each through tile k and a segment of the top's flops. Shift runs at 100 MHz on core_clk.
+- test_mode opens the cfg clock gate, so the cfg domain runs on core_clk, and bypasses the reset synchronizers. It changes only with the clocks stopped.
+- scan_en drives the scan multiplexers and the test enables of the clock gates. It must be low in functional mode. The shift mode's SDC leaves it free, so shift and capture are both timed.
+- There are no lockup latches where a chain crosses between the top and a tile. Both levels shift on core_clk from the same column tap, and the flow's hold repair pads those links like any other scan link.
+- The reset synchronizers' three stages are the only flops that are not scan flops.
+
+The chain lengths below come from the scan shift check on the routed netlists of top-20 (16 of 16 chains pass, 42,236 scan flops, 2,183 in each tile). In top-20 each chain runs through its top segment first. From top-21 it runs through the tile first, so the split between top and tile segments may change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - of them in the top
+   * - 0
+     - 2,660
+     - 477
+   * - 1
+     - 2,380
+     - 197
+   * - 2
+     - 2,519
+     - 336
+   * - 3
+     - 2,414
+     - 231
+   * - 4
+     - 2,410
+     - 227
+   * - 5
+     - 2,686
+     - 503
+   * - 6
+     - 2,732
+     - 549
+   * - 7
+     - 3,227
+     - 1,044
+   * - 8
+     - 3,385
+     - 1,202
+   * - 9
+     - 2,741
+     - 558
+   * - 10
+     - 2,651
+     - 468
+   * - 11
+     - 2,462
+     - 279
+   * - 12
+     - 2,465
+     - 282
+   * - 13
+     - 2,724
+     - 541
+   * - 14
+     - 2,471
+     - 288
+   * - 15
+     - 2,309
+     - 126
+
+The longest chain (chain 8) takes 3,385 shift cycles, 33.9 us at 100 MHz.
+
+SRAMs
+-----
+
+The eight macros are the kit's fakeram_256x128 and fakeram7_256x256, single-port and clocked by core_clk. They stand rotated by 90 degrees with their 84 um side along the spine, so that their pins face the tiles that they serve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - lower left (um)
+     - pin edge
+   * - u_kernel_sram_0.u_macro
+     - fakeram_256x128
+     - R90
+     - 87.384, 83.160
+     - south
+   * - u_kernel_sram_2.u_macro
+     - fakeram_256x128
+     - MYR90
+     - 87.384, 100.160
+     - north
+   * - u_line_bank_0_wide.u_macro
+     - fakeram7_256x256
+     - R90
+     - 177.384, 83.448
+     - south
+   * - u_line_bank_0_narrow.u_macro
+     - fakeram_256x128
+     - R90
+     - 267.336, 83.160
+     - south
+   * - u_line_bank_1_narrow.u_macro
+     - fakeram_256x128
+     - MYR90
+     - 267.336, 100.160
+     - north
+   * - u_line_bank_1_wide.u_macro
+     - fakeram7_256x256
+     - MYR90
+     - 357.384, 83.438
+     - north
+   * - u_kernel_sram_1.u_macro
+     - fakeram_256x128
+     - R90
+     - 447.384, 83.160
+     - south
+   * - u_kernel_sram_3.u_macro
+     - fakeram_256x128
+     - MYR90
+     - 447.384, 100.160
+     - north
+
+Positions are from the DEF of top-20 (orientations W and FE there).
+
+- The top and its sign-off read mended copies of the kit's SRAM abstracts (``flow/mend_sram_lef.py``). Their M4 supply straps start 0.144 um and their M4 blockage 0.1 um in from the pin edge, where the kit's start at 0.048 um and 0 um. Rotated, the pins can only be reached by a via from M5, and the kit's abstracts left no legal via beside a strap's end. This assumes that the real memories keep that band free of M4, which the shipped abstracts do not state.
+- Rotated, the macros' M4 pins run across M4's preferred direction. The supply pins exceed M4's maximum width across that direction, and the signal pins are narrower than the minimum width in any orientation. Sign-off takes the SRAMs as black boxes, but a real memory placed this way needs pins drawn for that orientation.
+- The SRAMs have a typical timing view only, so paths through them carry a 10% derate and their figures at the slow and fast corners are estimates.
+
+Power
+-----
+
+The figures are sign-off's power at the bench workload (``test=workload``, seed 1) in functional mode at the typical corner, recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - run
+     - contents
+   * - psf_tile
+     - 6.38 mW
+     - tile-10
+     - one tile
+   * - psf_top
+     - 97.56 mW
+     - top-20
+     - the top's own cells 26.51 mW, the SRAMs at their Liberty power 25.06 mW, and 5 mW for each fakeram_256x128 and 8 mW for each fakeram7_256x256 added by sign-off (46 mW in all)
+
+Note that the tile's timing views carry no power, so the top-20 figure counts the 16 tiles as 0 mW. If every tile draws what tile-10 draws, the block takes about 97.56 + 16 x 6.38 = 199.6 mW at the workload. This is a sum of the two runs, not a run of its own. The figures of the top's parts come from sign-off's instance report of top-20.
+
+Open items
+----------
+
+The block is not signed off. What is open at the top is listed in ``signoff/pending`` and summarized, with the figures of the latest runs, in the Status section of the Ioran-PSF overview. The items that bear on integration are these:
+
+- top timing in both modes, electrical limits, the port register skew and the clock-pin slew
+- cfg_clk insertion delay and skew and core_clk skew over both levels, against the targets above
+- static IR drop on VSS of the top
+- LVS of the routed top
+- the equivalence and RTL comparisons of the tiles' scan inputs, which the chain order of top-21 addresses
+- the SRAM abstract assumption and the pin widths of the rotated SRAMs (Known weaknesses, in the same section)
+
+The hand-off views in ``build/handoff`` at the time of writing are those of top-18 and tile-10, so they predate top-20 and the gated cfg clock. They pass ``flow/check_handoff.py``. Views of a later top are written by ``make handoff`` after its routing.
