@@ -20,7 +20,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
   PSF_TILE_VIEWS=$(TILE_VIEWS) $(TOP_ARGS)
 
 .PHONY: all signoff handoff handoff-check handoff-check-fault pin-map tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
-  tile-views tile-size top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+  tile-views tile-size top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final \
   ci ci-place ci-tile-views ci-top-synth tile-early top-early pictures clean-tile clean-top inputs
 
 all: top-final
@@ -61,7 +61,8 @@ TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl flow/cts_repair.tcl)
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
-TOP_KEY_finish := $(call chain,$(TOP_KEY_route),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
+TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
+TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
 
 STAGES = synth constraints floorplan place cts grt route finish
 
@@ -139,7 +140,7 @@ tile-size-%: inputs
 # TOP
 # Each top stage first brings the tile's views up to date, in a make of its own, so that the
 # top's keys are taken over the views that the stage will read.
-TOP_STAGES = synth floorplan place cts grt route final
+TOP_STAGES = synth floorplan place cts grt route eco final
 
 $(foreach stage,$(TOP_STAGES),top-$(stage)): top-%:
 	$(MAKE) --no-print-directory tile-views
@@ -164,7 +165,32 @@ top-stage-grt: top-stage-cts
 top-stage-route: top-stage-grt
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
 
-top-stage-final: top-stage-route
+# TIMING ECO
+# Timing is repaired on the routed database, one corner a session, and each session reads
+# parasitics extracted in a session of its own: slew, setup and hold at the slow corner, then
+# hold at the fast one. One routing session then routes every net that the repairs changed.
+# The stage starts from 5_3_fillcell.odb, which keeps the route as the router left it, and
+# writes its result over 5_route.odb, which finish reads. Since its result takes the route's
+# name, the stage records its key only once it has run, as the views do.
+eco_run = $(1) $(4) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(2).tcl RUN_LOG_NAME_STEM=5_4_eco_$(3)
+
+# $(1) is the level's flow command, $(2) its results folder and $(3) the stage's key file.
+eco_stage = if [ ! -f $(3) ]; then \
+  rm -f $(2)/5_4_* $(dir $(3))eco-* && \
+  $(call eco_run,$(1),spef,spef_route,CORNERS=slow PSF_ECO_INPUT=5_3_fillcell.odb) && \
+  $(call eco_run,$(1),repair,slow,CORNERS=slow PSF_ECO_INPUT=5_3_fillcell.odb PSF_ECO_OUTPUT=5_4_eco_slow.odb) && \
+  $(call eco_run,$(1),spef,spef_slow,CORNERS=fast PSF_ECO_INPUT=5_4_eco_slow.odb) && \
+  $(call eco_run,$(1),repair,fast,CORNERS=fast PSF_ECO_SETUP=0 PSF_ECO_INPUT=5_4_eco_slow.odb \
+    PSF_ECO_OUTPUT=5_4_eco_fast.odb) && \
+  $(call eco_run,$(1),route,route,CORNERS=slow PSF_ECO_INPUT=5_4_eco_fast.odb PSF_ECO_OUTPUT=5_4_eco.odb) && \
+  $(foreach corner,slow fast,$(call eco_run,$(1),spef,spef_$(corner)_after,CORNERS=$(corner) PSF_ECO_INPUT=5_4_eco.odb) &&) \
+  cp $(2)/5_4_eco.odb $(2)/5_route.odb && \
+  touch $(3); fi
+
+top-stage-eco: top-stage-route
+	$(call eco_stage,$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)",$(TOP_RESULTS),$(TOP_WORK)/keys/eco-$(TOP_KEY_eco))
+
+top-stage-final: top-stage-eco
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" ADDITIONAL_GDS=$(TILE_RESULTS)/6_final.gds finish
 
 # HAND-OFF VIEWS

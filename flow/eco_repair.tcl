@@ -1,0 +1,136 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PSF_ECO_INPUT) 5_route.sdc
+set corner [lindex $::env(CORNERS) 0]
+set block [ord::get_db_block]
+
+# PARASITICS AND CONSTRAINTS
+# Parasitics come from the SPEF of a session of their own, since extraction here would
+# rewrite every wire of the database that this session writes. Placement estimates serve only
+# the nets that the repairs make or change. The flow constraints are read after the
+# parasitics, because the port budgets count from a clock arrival that includes wire delay.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/[file rootname $::env(PSF_ECO_INPUT)].spef
+set ::clock_tree_built 1
+source $::env(PSF_SDC_FLOW)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# REPAIR
+# The global router follows every cell change once the database holds guides, but reads the
+# guides only when first asked for them: the first resized cell crashed it (signal 11 in
+# addDirtyNet). Asking whether it has routes makes it read them.
+grt::have_routes
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The top's clock-gate enables miss setup with slews of 0.8 to 1.9 ns on unbuffered nets, so
+# slew and load are repaired before setup. Setup is then repaired by sizing alone, which
+# leaves the netlist's nets as they are. Pin swapping crashed on top-18, and buffering made the
+# worst setup slack of ORFS's gcd worse.
+if {![env_var_equals PSF_ECO_SETUP 0]} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
+
+# HOLD MISSES LEFT BY THE RESIZER
+# The resizer gives up on a hold miss when the endpoint's own setup slack leaves no room for a
+# buffer beside it (RSZ-0064). Such a miss gets buffers further back along its hold path, on
+# the first input pin whose setup slack covers the delay still missing.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_room [expr {$::env(SETUP_SLACK_MARGIN) + 20}]
+set micron [$block getDbUnitsPerMicron]
+set mended 0
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  set endpoint [get_property $path_end endpoint]
+  for {set round 0} {$round < 16} {incr round} {
+    set worst [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    set need [expr {$hold_margin - [get_property $worst slack]}]
+    if {$need <= 0} {
+      break
+    }
+    set load {}
+    foreach point [lreverse [lrange [get_property $worst points] 1 end]] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm != "NULL" && [$iterm isInputSignal] && [get_property $pin slack_max] > $setup_room + $need} {
+        set load $pin
+        break
+      }
+    }
+    if {$load == {}} {
+      utl::warn FLW 970 "No pin with setup slack for the hold miss at [get_full_name $endpoint]."
+      break
+    }
+    # Without -buffer_name, insert_buffer crashed in makeNewInstName (signal 11).
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [list $load] \
+      -buffer_name eco_hold_${corner}_$mended -net_name eco_hold_${corner}_net_$mended \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    incr mended
+  }
+}
+utl::info FLW 971 "$mended buffers on hold paths that the resizer left."
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# LEGALISATION
+# Unchanged cells are locked, so that only new and resized cells move. Where a new cell finds
+# no gap wide enough among them (DPL-0036 on ORFS's gcd, filled densely), all cells are
+# legalised again unlocked, and the cells that move count as changed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set failed [catch {detailed_placement} message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$failed} {
+  utl::warn FLW 978 "Legalisation around locked cells failed ($message), legalising all cells."
+  detailed_placement
+}
+check_placement
+
+# CHANGED CELLS
+# The nets of new, resized and moved cells lose their wires, which tells the routing session
+# what to route and keeps the next corner's SPEF free of wires that no longer fit the netlist.
+set new_cells 0
+set changed 0
+set unrouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+  } elseif {[dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+}
+utl::info FLW 972 "At the $corner corner: $new_cells new cells, [expr {$changed - $new_cells}] resized or\
+  moved cells, wires of $unrouted nets removed."
+
+write_db $::env(RESULTS_DIR)/$::env(PSF_ECO_OUTPUT)
