@@ -30,9 +30,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The top's clock-gate enables miss setup with slews of 0.8 to 1.9 ns on unbuffered nets, so
-# slew and load are repaired before setup. Setup is then repaired by sizing alone, which
-# leaves the netlist's nets as they are. Pin swapping crashed on top-18, and buffering made the
+# On top-18 the clock-gate enables missed setup with slews of 0.8 to 1.9 ns on unbuffered
+# nets, so slew and load are repaired before setup. Setup is then repaired by sizing alone,
+# which leaves the nets as they are. Pin swapping crashed on top-18, and buffering made the
 # worst setup slack of ORFS's gcd worse.
 if {![env_var_equals PSF_ECO_SETUP 0]} {
   repair_design -verbose

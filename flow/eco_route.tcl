@@ -52,10 +52,10 @@ if {$route_nets != {}} {
 
   # DETAILED ROUTING
   # On a routed database the router rips up and routes again every net in its first iteration,
-  # but it lays the untouched nets back where they were as long as their wires are its own,
-  # never rewritten by an extraction. On ORFS's gcd it changed 3 of the 375 nets that kept
-  # their wires. Freezing those nets as special nets, with their guides set aside, did not
-  # hold them: 76 of 283 changed.
+  # but it lays nearly all untouched nets back where they were as long as their wires are its
+  # own, never rewritten by an extraction: it changed 3 of 375 on ORFS's gcd and 265 of 15,789
+  # on the tile. Freezing those nets as special nets, with their guides set aside, did not
+  # hold them: 76 of 283 changed on gcd.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 

@@ -594,3 +594,111 @@ The estimate reads clock insertion about 100 ps above the routed figures (top-18
 registers: 707 to 808 ps estimated in the top-19 trial, 600 to 704 ps routed). The core
 clock's earliest sink in top-21 is the cfg gate's phase register beside the root (90 ps),
 which the next run should clock from a column tap like the other spine registers.
+
+
+Timing ECO stage
+----------------
+
+The ECO is now a stage of the flow between route and finish (``make top-eco``, which
+``make top-final`` runs). It starts from ``5_3_fillcell.odb`` and writes its result over
+``5_route.odb``. Each corner has a repair session of its own, slew, setup and hold at SS and
+then hold at FF, and each reads a SPEF extracted from its input database in a separate
+session. The repair sessions remove the wires of the nets of new, resized and moved cells,
+and one routing session routes those nets for both corners. It differs from the trial above
+in four points:
+
+- The untouched nets are not frozen. The router keeps nearly all of them where they are as
+  long as their wires are its own and not rewritten by an extraction (gcd: 4 of 380 changed,
+  tile: 265 of 15,789). Freezing them as special nets, with
+  their guides set aside, did not hold them. Most likely the router kept the design it had
+  read for pin access, before the nets were frozen, and routed them again without guides.
+- Only the nets of changed cells are routed again, not the nets whose wires cross those
+  cells. The router moves such a wire itself where it is in the way.
+- Setup is repaired by sizing alone, and the global router is made to read the database's
+  guides before the first change, since the first resized cell crashed it otherwise.
+- Where a new cell finds no gap among the locked cells, legalisation runs again with every
+  cell free, and the cells it moves count as changed.
+
+On ORFS's gcd, at SS and FF with a hold margin of 40 ps, 2 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - after the stage
+   * - setup WNS at SS
+     - -785.6 ps
+     - -789.6 ps
+   * - hold WNS at SS
+     - -11.6 ps
+     - +39.5 ps
+   * - setup WNS at FF
+     - -242.1 ps
+     - -244.0 ps
+   * - hold WNS at FF
+     - +28.6 ps
+     - +50.1 ps
+   * - router violations at the end
+     - 0
+     - 0
+   * - markers of the router's rule check over the whole die
+     - 5
+     - 5
+
+The SS session added 37 hold buffers and resized one cell, and its legalisation moved 7 more.
+The routing session routed 98 nets, and the router changed 4 of the 380 nets it was not asked
+to route. The stage took 4 minutes, 3.3 of them in routing. The routing session was also
+tried four ways on an earlier repaired database of gcd (21 hold buffers, before the repair
+read the flow's list of cells not to use); the first row routes the unchanged database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing session
+     - nets routed
+     - other nets changed
+     - router violations
+     - rule check markers
+     - time
+   * - no change, routed database read as it is
+     - 0
+     - 5 of 441
+     - 0
+     - 5
+     - 1.3 min
+   * - changed nets only
+     - 87
+     - 3 of 375
+     - 0
+     - 6
+     - 1.7 min
+   * - changed nets and the nets over changed cells
+     - 169
+     - 3 of 293
+     - 0
+     - 5
+     - 2.1 min
+   * - the same, other nets frozen as special nets
+     - 169
+     - 76 of 283
+     - 15
+     - 20
+     - 15.5 min
+
+The setup losses at SS come from the hold buffers; gcd's SS setup cannot be met at its
+310 ps clock.
+
+On a copy of the routed tile from the current inputs, at 4 threads, the SS session changed
+nothing (setup +69.5 ps, hold +32.6 ps) and the FF session added 51 hold buffers (hold +11.2 ps,
++15.0 ps by the resizer's estimate). The routing session routed 102 nets in 75 minutes. Its
+first iteration took 19 minutes, against 15.5 minutes for the first iteration of the tile's
+own route at 8 threads, and its violations went from 415 to 392, 388, 7 and 0. It changed 265
+of the 15,789 other nets. After the stage, hold is +13.5 ps at FF and +35.1 ps at SS, setup
++69.6 ps at SS and +342.6 ps at FF. The rule check over the whole die gives 135 markers
+against 139 on the routed tile, of the same kinds, and there is no antenna violation. The
+whole stage took 79 minutes.
+
+The stage has not run on the top. Its routing session there costs at least a full first
+routing iteration (top-18's trial had done 30% of one after 20 minutes at 4 threads), and the
+later iterations add to it.
