@@ -42,9 +42,15 @@ export SYNTH_BLACKBOXES = psf_clock_gate
 # FLOOR PLAN
 # Two rows of eight tiles with plain channels between them, and the spine between the rows.
 export PSF_CHANNEL = 10.0
-# The spine is 60 um tall, not the plan's 45 um, because the horizontal tracks of a 45 um spine
-# and M6 over the tiles overflowed in global routing (top-15, runs/top_routing.rst).
-export PSF_SPINE = 60.0
+# The tiles stand on a pitch that is a multiple of the site (0.054 um) and of the M5 to M7
+# track pitches (0.048 and 0.064 um), so that every tile's M5 tracks line up with the top's.
+# On a pitch of 77.976 um the odd columns' tracks lay 24 nm beside the top's, and top wires
+# that shared an edge with tile wires there gave LVS shorts and bent M5 (top-20).
+export PSF_COLUMN_PITCH = 77.76
+# A 45 um spine gives the outline an aspect of 3.33 and 114,989 um2. It overflowed in top-15
+# while the global router still counted the tile abstract's M5 blockage against M6, and routes
+# globally without overflow in top-23 (runs/top_closure.rst).
+export PSF_SPINE = 45.0
 export PSF_MARGIN = 2.16
 # Half a micron more in each direction leaves room for the snapping of the core to rows and sites.
 PSF_DIE_WIDTH = $(shell $(PSF_PYTHON) -c 'print(round(8 * $(PSF_TILE_SIDE) + 7 * $(PSF_CHANNEL) + 2 * $(PSF_MARGIN) + 0.5, 3))')

@@ -38,8 +38,10 @@ proc place {name x y orientation} {
 # so that its pins face down onto the same spine, with its top flush with the core.
 set core_top [ord::dbu_to_microns [$core yMax]]
 set upper_y [expr {$core_top - $side}]
-# The column pitch is snapped once, so that no channel grows past its nominal width.
-set pitch [snap [expr {$side + $channel}] $site_width]
+set pitch $::env(PSF_COLUMN_PITCH)
+if {$pitch - $side > $channel} {
+  utl::error FLW 967 "A column pitch of $pitch um leaves channels wider than $channel um."
+}
 for {set column 0} {$column < 8} {incr column} {
   set x [expr {$core_x + $column * $pitch}]
   place u_tile_$column $x $core_y R0
@@ -125,6 +127,36 @@ foreach inst [$block getInsts] {
   utl::info FLW 960 "[$inst getName] moved by ($dx, $dy) nm onto its pin tracks."
 }
 
+# M6 OVER THE SRAM PIN ROWS
+# A via stack from an SRAM pin straight up to M6 or M7 leaves the pin's M4 under its minimum
+# area (4 marks in top-20), where a route that leaves on M5 first does not. M6 is blocked in a
+# narrow band over each row of signal pins.
+set m6 [[ord::get_db_tech] findLayer M6]
+set band [ord::microns_to_dbu 0.048]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] == "psf_tile"} {
+    continue
+  }
+  set x0 {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$x0 == {}} {
+      lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] x0 x1 y0 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {$y1 - $y0 > 2 * $band} {
+    utl::error FLW 969 "The signal pins of [$inst getName] are not in one row."
+  }
+  set y [expr {($y0 + $y1) / 2}]
+  odb::dbObstruction_create $block $m6 $x0 [expr {$y - $band}] $x1 [expr {$y + $band}]
+}
 
 # TILE M5 BLOCKAGE
 # The top reads a copy of the tile abstract without its M5 blockage (flow/mend_tile_lef.py),
@@ -146,6 +178,10 @@ lassign $area area_x0 area_y0 area_x1 area_y1
 set pin_low $area_y1
 set lanes {}
 foreach mterm [$tile_master getMTerms] {
+  # The supply straps are M5 pins too, but they run the whole height of the tile.
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] == $m5} {
@@ -154,6 +190,11 @@ foreach mterm [$tile_master getMTerms] {
       }
     }
   }
+}
+# A lane open deeper than the pins lets top wires run over the tile's own M5 (top-20: 75 LVS
+# shorts and 195 bent M5 wires, with the supply straps taken for pins).
+if {$area_y1 - $pin_low > [ord::microns_to_dbu 0.5]} {
+  utl::error FLW 968 "Pin lanes would reach [ord::dbu_to_microns [expr {$area_y1 - $pin_low}]] um into the tile."
 }
 # The router treats a routing blockage as wide metal, which needs 0.072 um to a wire beside it,
 # so each lane keeps two M5 tracks clear of its pin (975 spacing errors at 0.048 um in top-18).

@@ -4,7 +4,6 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set side $::env(PSF_TILE_SIDE)
-set channel $::env(PSF_CHANNEL)
 set spine $::env(PSF_SPINE)
 
 proc block_ports {patterns} {
@@ -63,12 +62,13 @@ edge_pins [block_ports {ill_*}] east {M4 M6} $spine_low $spine_high
 # core_clk comes up the channel between tiles 3 and 4, so the tree root sits at the centre of
 # the spine. Each column's chain pins sit under that column, for tiles k and k+8.
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set centre [expr {$core_x + 4 * $side + 3.5 * $channel}]
+set pitch $::env(PSF_COLUMN_PITCH)
+set centre [expr {$core_x + 3 * $pitch + $side + ($pitch - $side) / 2.0}]
 edge_pins {core_clk} south {M7 M5} [expr {$centre - 1.0}] [expr {$centre + 1.0}]
 edge_pins [block_ports {test_mode scan_en}] south {M5 M7} [expr {$centre - 4.0}] [expr {$centre + 4.0}]
 for {set column 0} {$column < 8} {incr column} {
   set upper [expr {$column + 8}]
-  set low [expr {$core_x + $column * ($side + $channel) + $side / 2.0 - 4.0}]
+  set low [expr {$core_x + $column * $pitch + $side / 2.0 - 4.0}]
   edge_pins [list scan_in\[$column\] scan_out\[$column\] scan_in\[$upper\] scan_out\[$upper\]] south {M5 M7} $low [expr {$low + 8.0}]
 }
 
