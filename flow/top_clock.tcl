@@ -65,6 +65,7 @@ for {set column 0} {$column < 8} {incr column} {
   lappend column_x [lindex [inst_centre [$block findInst u_tile_$column]] 0]
 }
 set trunk_y [expr {[[[$block findInst u_tile_0] getBBox] yMax] + [ord::microns_to_dbu 1.08]}]
+set upper_branch_y [expr {[[[$block findInst u_tile_8] getBBox] yMin] - [ord::microns_to_dbu 1.35]}]
 set centre_x [expr {([lindex $column_x 3] + [lindex $column_x 4]) / 2}]
 
 # TRUNK
@@ -80,11 +81,17 @@ foreach half {0 1} {
     set quarter_net [new_clock_buffer clock_trunk_${half}_$quarter $trunk_master $quarter_x $trunk_y $half_net]
     foreach column [list $first [expr {$first + 1}]] {
       lappend taps [new_clock_buffer clock_tap_$column $trunk_master [lindex $column_x $column] $trunk_y $quarter_net]
-      # The column's two tiles get a branch of their own beside the tap, left out of the tree
-      # builder, so that they clock at the tap time and their own tree brings their flops level
-      # with the spine registers below the tap.
-      new_clock_buffer clock_tiles_$column $trunk_master [expr {[lindex $column_x $column] + [ord::microns_to_dbu 4.0]}] \
-        $trunk_y $quarter_net
+      # The column's two tiles get branches of their own, left out of the tree builder. A
+      # branch is one buffer deeper than the tap, so that the tile flops clock in the middle of
+      # the spine registers below the tap rather than at their early edge (top-22 trial: tile
+      # flops at 478 to 534 ps, spine registers mostly at 480 to 590 ps at SS). Each tile has
+      # its own last buffer beside its clock pin, because from one buffer beside the lower tile
+      # the upper tile clocked 28 ps later (top-21 at SS).
+      set branch_x [expr {[lindex $column_x $column] + [ord::microns_to_dbu 4.0]}]
+      set branch_net [new_clock_buffer clock_tiles_branch_$column $trunk_master $branch_x $trunk_y $quarter_net]
+      set branch_x [expr {$branch_x + [ord::microns_to_dbu 3.0]}]
+      new_clock_buffer clock_tiles_$column $trunk_master $branch_x $trunk_y $branch_net
+      new_clock_buffer clock_tiles_[expr {$column + 8}] $trunk_master $branch_x $upper_branch_y $branch_net
     }
   }
 }
@@ -170,6 +177,23 @@ dict for {name loads} $phase_loads {
   incr buffers
 }
 utl::info FLW 966 "Divider of [llength $divider_cells] cells at the root, $buffers buffers to the cfg phase logic."
+
+# CLOCK GATES SIZED UP
+# The tree builder sizes no clock gate, and an ICGx1 drove the first buffer of its branch over
+# up to 36 um of wire (top-21), which put its registers up to 100 ps behind the tile flops.
+set gates 0
+foreach iterm [$core_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate == $divider_gate} {
+    continue
+  }
+  set master [$db findMaster [regsub {^ICGx[0-9]+_} [[$gate getMaster] getName] ICGx4_]]
+  if {$master != "NULL" && $master != [$gate getMaster]} {
+    $gate swapMaster $master
+    incr gates
+  }
+}
+utl::info FLW 970 "Sized up $gates clock gates to ICGx4."
 
 set offset [ord::microns_to_dbu 3.0]
 foreach inst $divider_cells {
@@ -294,7 +318,10 @@ utl::info FLW 956 "Copied clock gates into $copies further columns."
 
 # SINKS TO TAPS
 # Every other sink of core_clk moves to the tap of the column that it lies in. The divider's
-# gate and phase register stay on the root.
+# gate stays on the root. Its phase register goes to its column's tap like any register,
+# because at the root it clocked some 380 ps ahead of the registers that it feeds (top-21).
+# Its output reaches the gate's enable while the gate's clock is high, so the gate's latch
+# holds the old value.
 set moved 0
 set ::parked_srams {}
 foreach iterm [$core_net getITerms] {
@@ -302,7 +329,7 @@ foreach iterm [$core_net getITerms] {
   if {[$inst getName] == "clock_root"} {
     continue
   }
-  if {[lsearch -exact $divider_cells $inst] >= 0} {
+  if {$inst == $divider_gate} {
     $iterm disconnect
     $iterm connect $root_net
     continue
@@ -310,8 +337,7 @@ foreach iterm [$core_net getITerms] {
   set column [column_of [lindex [inst_centre $inst] 0]]
   $iterm disconnect
   if {[string match u_tile_* [$inst getName]]} {
-    set column [expr {[string range [$inst getName] 7 end] % 8}]
-    $iterm connect [$block findNet clock_tiles_${column}_out]
+    $iterm connect [$block findNet clock_tiles_[string range [$inst getName] 7 end]_out]
     incr moved
     continue
   }

@@ -124,6 +124,109 @@ if {$delayed != 24} {
   utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 24."
 }
 
+# EARLY LEAVES
+# A spine register that clocks well ahead of the tile flops needs hold buffers on every path
+# into a tile. Registers and SRAMs of core_clk that clock more than 80 ps before the tile
+# flops' latest arrival (the tile clock pins plus the view's max_clock_tree_path) move behind a
+# delay buffer on their clock net, a round at a time, until none is early. Late sinks are
+# reported, since nothing here can make them earlier.
+set view [open $::env(PSF_TILE_VIEWS)/psf_tile_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_min] ||
+    ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_max]} {
+  utl::error FLW 971 "No clock tree paths in the tile's slow view."
+}
+
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return {}
+  }
+  return $arrival
+}
+
+# The cfg tree is balanced on its own and keeps its sinks.
+set cfg_nets [buffered_nets [[$divider_gate findITerm GCLK] getNet]]
+set pending $cfg_nets
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      foreach gated [buffered_nets [[$inst findITerm GCLK] getNet]] {
+        if {[lsearch -exact $cfg_nets $gated] < 0} {
+          lappend cfg_nets $gated
+          lappend pending $gated
+        }
+      }
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set early_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set tile_arrivals {}
+  foreach pin [get_pins u_tile_*/core_clk] {
+    lappend tile_arrivals [pin_arrival $pin]
+  }
+  set tile_pin [tcl::mathfunc::max {*}$tile_arrivals]
+  set low [expr {$tile_pin + $tile_max - 80.0}]
+  set high [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $tile_min + 100.0}]
+
+  # Early sinks by clock net
+  set early {}
+  set late 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      set clock_pin [$inst findITerm CLK]
+    } elseif {[string match fakeram* $master]} {
+      set clock_pin [$inst findITerm clk]
+    } else {
+      continue
+    }
+    set net [$clock_pin getNet]
+    if {$net == "NULL" || [lsearch -exact $cfg_nets $net] >= 0} {
+      continue
+    }
+    set arrival [pin_arrival [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]]]
+    if {$arrival == {}} {
+      continue
+    }
+    if {$arrival > $high} {
+      incr late
+    } elseif {$arrival < $low} {
+      dict lappend early [$net getName] $clock_pin
+    }
+  }
+
+  dict for {name sinks} $early {
+    set buffer [odb::dbInst_create $block $delay_master early_delay_$early_buffers]
+    $buffer setLocation {*}[centroid $sinks]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $name]
+    set delayed_net [odb::dbNet_create $block early_delay_${early_buffers}_out]
+    $delayed_net setSigType CLOCK
+    [$buffer findITerm Y] connect $delayed_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $delayed_net
+    }
+    incr early_buffers
+  }
+  utl::info FLW 972 [format "Round %d: tile clock pins up to %.1f ps, window %.1f to %.1f ps, %d early groups delayed, %d sinks late." \
+    $round $tile_pin $low $high [dict size $early] $late]
+  if {![dict size $early]} {
+    break
+  }
+}
+utl::info FLW 973 "$early_buffers delay buffers ahead of early sinks."
+
 # ELECTRICAL REPAIR
 # The column copies of a clock gate share its enable and test-enable nets, which therefore
 # cross several columns after the gates are copied. In top-18 they kept slews of up to 1.9 ns,
