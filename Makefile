@@ -58,7 +58,8 @@ TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),flow/top_macros.tcl flo
   flow/top_pdn.tcl flow/scan_replace.tcl)
 TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top_scan_stitch.tcl flow/place_repair.tcl \
   flow/top_anchor.tcl)
-TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl flow/cts_repair.tcl)
+TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl \
+  flow/top_cts_repair.tcl flow/corner_repair.tcl)
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
@@ -156,8 +157,19 @@ top-stage-place: top-stage-floorplan
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" place
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
+# Setup and hold repair after the tree, one corner a session: the slow corner's repairs
+# first, then the fast corner's hold repair on its result. The repaired database takes the
+# place of the tree stage's.
 top-stage-cts: top-stage-place
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" cts
+	if [ ! -f $(TOP_RESULTS)/4_3_repair_fast.odb ]; then \
+	  $(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=slow PSF_REPAIR_INPUT=4_1_cts.odb \
+	    PSF_REPAIR_OUTPUT=4_2_repair_slow.odb run RUN_SCRIPT=$(CURDIR)/flow/corner_repair.tcl \
+	    RUN_LOG_NAME_STEM=4_2_repair_slow && test -f $(TOP_RESULTS)/4_2_repair_slow.odb && \
+	  $(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=fast PSF_REPAIR_INPUT=4_2_repair_slow.odb \
+	    PSF_REPAIR_OUTPUT=4_3_repair_fast.odb run RUN_SCRIPT=$(CURDIR)/flow/corner_repair.tcl \
+	    RUN_LOG_NAME_STEM=4_3_repair_fast && test -f $(TOP_RESULTS)/4_3_repair_fast.odb && \
+	  cp $(TOP_RESULTS)/4_3_repair_fast.odb $(TOP_RESULTS)/4_cts.odb; fi
 
 top-stage-grt: top-stage-cts
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" grt

@@ -47,9 +47,8 @@ export PSF_CHANNEL = 10.0
 # On a pitch of 77.976 um the odd columns' tracks lay 24 nm beside the top's, and top wires
 # that shared an edge with tile wires there gave LVS shorts and bent M5 (top-20).
 export PSF_COLUMN_PITCH = 77.76
-# A 45 um spine gives the outline an aspect of 3.33 and 114,989 um2. It overflowed in top-15
-# while the global router still counted the tile abstract's M5 blockage against M6, and routes
-# globally without overflow in top-23 (runs/top_closure.rst).
+# A 45 um spine gives the outline an aspect of 3.33. It overflowed in top-15 while the global
+# router still counted the tile abstract's M5 blockage against M6 (runs/top_routing.rst).
 export PSF_SPINE = 45.0
 export PSF_MARGIN = 2.16
 # Half a micron more in each direction leaves room for the snapping of the core to rows and sites.
@@ -81,6 +80,17 @@ export ENABLE_DPO = 0
 export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_scan_stitch.tcl
+
+# REPAIR MARGINS
+# Slew and capacitance are repaired with a margin, because the routed wires of long nets came
+# out above the placement estimate (top-20: 426 pins over the slew limit at sign-off).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# CLOCK TREE
+# The tree stage builds and balances the tree and repairs slew. Timing repair runs after it,
+# one corner a session (Makefile, flow/corner_repair.tcl).
+export POST_CTS_TCL = $(PSF_FLOW)/top_cts_repair.tcl
 
 # ROUTING
 include $(PSF_FLOW)/top_route.mk
