@@ -201,4 +201,41 @@ was worked from the routing reports of ``runs/top_routing.rst``.
      - The spine is 60 um tall, and the top keeps M6 and M7 at a layer adjustment of 0.05. Overflow fell to 35,863 (top-16). The rest came from the global router counting the tile's M5 blockage against M6 as well: the top reads a copy of the tile abstract without it and blocks M5 over the tiles with its own routing blockages, with a lane at each pin. Global routing of top-17 ended with no overflow. The horizontal demand itself (the line-buffer and retire buses) is unchanged.
      - global routing of runs top-15 to top-17 (``runs/top_routing.rst``)
 
+Review after top-20's sign-off and the outline goal
+---------------------------------------------------
+
+Top-20's sign-off misses and the outline goal of 115,000 um2 were traced to the causes below.
+They were worked from its LVS, DRC, timing and clock reports and from trials at the tree stage
+(``runs/top_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - CR-9
+     - The top's M5 pin lanes over the tiles took their lower end from every M5 pin of the abstract, the supply straps too, so 222 lanes a tile stayed open over the whole tile, and on odd columns the tiles' M5 tracks lay 24 nm beside the top's. Top wires ran over and beside the tiles' own M5: 75 LVS shorts and 195 M5.AUX.3 markers in top-20.
+     - critical
+     - Lanes over signal pins only, at most 0.5 um deep (FLW-968), and a column pitch of 77.76 um, a multiple of the site and of the M5 to M7 track pitches (``flow/top_macros.tcl``).
+     - sign-off lvs and drc of run top-23
+   * - CR-10
+     - The spine's clock gates were ICGx1, which the tree builder does not size, and drove their branch over up to 36 um. The cfg gate's phase register clocked at the root at 90 ps, the upper tiles 28 ps after the lower ones. core_clk skew over both levels was 593.4 ps at the tree stage of top-21, and the top needed 8,563 hold buffers.
+     - critical
+     - ICGx4 gates, the phase register on its column's tap, a buffer beside each tile's clock pin behind one more at the tap, and delay buffers ahead of spine sinks more than 80 ps ahead of the tile flops (``flow/top_clock.tcl``, ``flow/top_clock_after.tcl``). Skew 188.2 ps at the tree stage of a trial on top-22's placement, still over 100 ps at column 1's kernel loader registers.
+     - ``flow/checks/clock_report.py`` on the routed top-23
+   * - CR-11
+     - The window write of the kernel SRAMs ran from central registers through a 128-bit merge to macros at both ends of the spine: -128.2 ps at SS in top-20.
+     - major
+     - Port registers beside each kernel SRAM, with the merge local to the macro and the write one cycle later (RTL). Bench, coverage and mutants pass as before.
+     - sign-off slack of run top-23
+   * - CR-12
+     - A 45 um spine, needed for the outline goal, overflowed by 6 gcells after ten extra global-route iterations (top-22 trial), between the upper narrow line-buffer SRAM and the upper tiles.
+     - major
+     - Thirty extra iterations. Top-23 routes globally without overflow.
+     - global routing of run top-23
+
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

@@ -149,9 +149,9 @@ The tile is square at 52% utilization. The plan's estimate of 26,000 cells at ab
 Top
 ~~~
 
-- Two rows of eight tiles. The lower row (tiles 0 to 7, west to east) is placed R0 and the upper row (tiles 8 to 15) MX, so tile r+8 sits above tile r and every tile's pins face the spine. Channels between tiles are at most 10 um.
-- The spine between the rows is 60 um tall. The first plan had 45 um, but about 1,800 nets cross the middle of the block from east to west, and over the tiles M6 is the top's only horizontal layer, so a 45 um spine overflowed in global routing (``runs/top_routing.rst``). The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds.
-- With a 68.0 um tile, 10 um channels, a 60 um spine and a 2.16 um margin, the die is 8 x 68.0 + 7 x 10 + 4.3 = 618.8 um wide and 2 x 68.0 + 60 + 4.3 = 200.8 um tall (each with half a micron for snapping to rows and sites), an aspect of 3.08 against the target of 7:2. The outline cannot come nearer 3.5 without widening the channels beyond 10 um or narrowing the spine, which routing needs.
+- Two rows of eight tiles. The lower row (tiles 0 to 7, west to east) is placed R0 and the upper row (tiles 8 to 15) MX, so tile r+8 sits above tile r and every tile's pins face the spine. The column pitch is 77.76 um, a multiple of the site width and of the M5 to M7 track pitches, so every tile's M5 tracks line up with the top's, and the channels between tiles are 9.76 um.
+- The spine between the rows is 45 um tall. Runs top-15 to top-21 had 60 um, because a 45 um spine overflowed in global routing while the router still counted the tile abstract's M5 blockage against M6 (``runs/top_routing.rst``). With that fixed, the 45 um spine of the top-22 trial kept 6 overflows after ten of the router's extra iterations, near the narrow line-buffer SRAMs below the upper tiles (``runs/top_closure.rst``). The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds.
+- With a 68.0 um tile, 10 um channels, a 45 um spine and a 2.16 um margin, the die is 8 x 68.0 + 7 x 10 + 4.3 = 618.8 um wide and 2 x 68.0 + 45 + 4.3 = 185.8 um tall (each with half a micron for snapping to rows and sites), 114,989 um2 with an aspect of 3.33. The tiles on their 77.76 um pitch leave 2.2 um more at the east end than at the west.
 - The top logic lies in the spine beside the macros: input, AXI and control at the west end, output packing at the east end, and each column's broadcast, seed and retire registers beside that column.
 - Layers: top signals route up to M7 and cross the tiles on M6 and M7. M8 and M9 carry the top's power mesh. West and east pins use M4 and M6, south pins M5 and M7.
 - Power: an M8 and M9 mesh with via stacks to the tiles' M5 straps, to the spine grid and to the SRAMs' M4 supply pins. Each stack has at most eight cuts a layer at a 78 nm pitch, because the default arrays put V6 cuts 34 nm apart (the deck wants 45) and made M6 pads 1.0 um tall (at most 0.64 um allowed). Supply bumps are assumed on a 40 um pitch on M9, each a 16 um pad, and are given to sign-off as nine feed points along the strap under each pad. The static-drop limit of 3% per rail is split 1% to the tile and 2% to the top, since their drops add.
@@ -160,11 +160,12 @@ Clock tree
 ~~~~~~~~~~
 
 - At the top, a built H-tree of BUFx16f cells runs from the root, which stands in the spine above core_clk's pin, through two levels to eight column taps in the row just above the lower tiles (``flow/top_clock.tcl``). Its branches are equal by construction, and the taps arrive within 2 ps of each other. The trunk nets have double width and spacing.
-- Beside each tap a second buffer drives the column's two tile clock pins alone, so the tiles clock at the tap time and their own tree brings their flops to the tap time plus the tile's insertion delay.
-- The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest, which puts the spine registers near the tile flops without delay cells. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
+- Beside each tap a branch of two buffers drives the column's two tile clock pins alone, the second stage one buffer beside each tile's clock pin. The tiles therefore clock one buffer after the tap, and the lower and upper tile of a column within 14 ps of each other (top-22 trial, 28 ps with one buffer beside the lower tile).
+- The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. Every gate is an ICGx4, because the tree builder sizes no gate and an ICGx1 put its registers up to 100 ps behind the tile flops. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
+- After the build, every spine register or SRAM that clocks more than 80 ps before the tile flops' latest arrival (the tile clock pins plus the tile view's max_clock_tree_path) moves behind a delay buffer on its clock net, a round at a time (``flow/top_clock_after.tcl``). The top-22 trial took 37 buffers in four rounds.
 - The tile's tree is a plain tree from its pin, on M4 and M5. Its insertion delay at the slow corner is about 200 ps (tile-9), more than the 150 ps first assumed.
-- core_clk budget: 595 ps from the block pin to any flop. The taps are at about 260 ps, the tile pins at about 270 ps and the tile flops at about 470 ps, and the spine registers are built to at most about 530 ps (estimates from the trials in ``runs/top_clock_tree.rst``, to be replaced by the routed report).
-- cfg_clk: the divider's gate and its phase register stand FIRM beside the root, with the inverter between them. The register's other loads, the cfg phase logic, hang behind a buffer of their own. Neither is on the clock path, so repair may buffer them. A chain of buffers at most 100 um apart carries the gate's output straight to the middle of the cfg registers, where the tree builder starts. The trial of the gate through the tree stage put the cfg registers at 381 to 482 ps at SS with placement parasitics, about 240 ps earlier than top-18 and level with the core registers at the west end (mean 468 against 474 ps). The root is at about 90 ps, the gate adds about 35 ps, the trunk about 200 ps and the cfg tree with its clock gates about 190 ps, so the 420 ps limit is still not met. A gate fed from the west column's tap would gain only about 25 ps, because the H-tree takes nearly as long to the west end as the trunk.
+- core_clk budget: 595 ps from the block pin to any flop and 100 ps of skew over both levels. In the top-22 trial at the tree stage (SS, placement parasitics) the tile pins are at about 304 ps and the tile flops at 484 to 539 ps. The spine registers of columns 2 to 7 lie at 466 to 568 ps, but column 1's kernel loader registers reach 653 ps and column 0's 598 ps, so the skew is 188 ps (estimates, ``runs/top_closure.rst``, to be replaced by the routed report).
+- cfg_clk: the divider's gate and its phase register stand FIRM beside the root, with the inverter between them. The gate is clocked from the root and the phase register from its column's tap, like the registers that it feeds. The register's output reaches the gate's enable while the gate's clock is high, when the gate's latch is closed, so the gate takes it at the next rising edge. The register's other loads, the cfg phase logic, hang behind a buffer of their own. Neither is on the clock path, so repair may buffer them. A chain of buffers at most 100 um apart carries the gate's output straight to the middle of the cfg registers, where the tree builder starts. The trial of the gate through the tree stage put the cfg registers at 381 to 482 ps at SS with placement parasitics, about 240 ps earlier than top-18 and level with the core registers at the west end (mean 468 against 474 ps). The root is at about 90 ps, the gate adds about 35 ps, the trunk about 200 ps and the cfg tree with its clock gates about 190 ps, so the 420 ps limit is still not met. A gate fed from the west column's tap would gain only about 25 ps, because the H-tree takes nearly as long to the west end as the trunk.
 
 Timing budgets
 --------------

@@ -394,6 +394,42 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,718
      - 39,347
      - top_routing.rst
+   * - top-21
+     - psf_top, 618.8 x 200.8 um
+     - commit 7899e5a
+     - routed to GDS, sign-off run without drc
+     - -119.7 (sign-off, SS)
+     - -15,958
+     - -7.1 (SS), -65.5 (FF)
+     - 0
+     - 0
+     - 5,771
+     - 39,490
+     - top_closure.rst
+   * - top-22
+     - psf_top, 618.8 x 185.8 um
+     - commit a4f81f4, spine 45 um
+     - global route (stopped, GRT-0116)
+     - not timed
+     - not timed
+     - not timed
+     - 6
+     - not routed
+     - not counted
+     - not counted
+     - top_closure.rst
+   * - top-23
+     - psf_top, 618.8 x 185.8 um
+     - commit 5dd322d
+     - global route, detailed route started
+     - -0.8 (tree stage, SS)
+     - not recorded
+     - +9.7 (tree stage, SS and FF)
+     - 0
+     - not routed
+     - 5,917
+     - 39,832
+     - top_closure.rst
 
 Current state
 -------------
@@ -401,14 +437,15 @@ Current state
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
   violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
   machine with the same figures. Its figures are recorded in ``signoff.csv``.
-- Top (top-20): 618.82 x 200.82 um (aspect 3.08), routed to GDS with 4 router violations (M4
-  minimum area at SRAM pins). Its sign-off run passes 18 groups and misses setup (-128.2 ps at
-  SS), hold (-60.7 ps at SS, -80.0 ps at FF), slew, port register skew, clock slew, IR drop
-  on VSS (2.054%), LVS (75 shorts) and the tile scan inputs in equiv and rtl
-  (``top_routing.rst``, ``signoff/pending``). Top-21, with the gated cfg clock and the chains
-  through the tiles first, reached global routing.
+- Top (top-21): 618.82 x 200.82 um (aspect 3.08), routed to GDS with no router violation. Its
+  sign-off run (drc left out) passes 18 groups, equiv and rtl among them now that the chains
+  run through the tiles first, and misses setup (-119.7 ps at SS), hold (-7.1 ps at SS, -65.5 ps
+  at FF), slew, port register skew, clock slew, IR drop on VSS (2.10%), LVS (67 shorts) and the
+  routing check (5 M4 minimum-area marks) (``top_closure.rst``, ``signoff/pending``).
+- Top-23 carries the fixes of those misses and the 45 um spine (114,989 um2, aspect 3.33). It
+  routes globally without overflow and was in detailed routing when this record was written.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-20) and
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-21) and
 ``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.

@@ -1,0 +1,142 @@
+Top closure: outline, pin lanes, clock structure and repair by corner
+=====================================================================
+
+Top-20 was the first top signed off end to end. Its misses came from a few causes, and this
+record follows the runs that went after them: the top-22 trial of the 45 um spine, two trials of
+the new clock scripts on top-22's placement, and run top-23, which carries every change. Figures
+at the tree stage use placement parasitics and are estimates.
+
+Outline: the 45 um spine (top-22 trial)
+---------------------------------------
+
+The specification's outline gives at most 115,000 um2, which with 68.0 um tiles and 10 um
+channels leaves a spine of 45 um (185.82 um tall, aspect 3.33). Top-15 had overflowed with a
+45 um spine, but the global router then still counted the tile abstract's M5 blockage against
+M6 (CR-6). The top-22 trial took commit ``a4f81f4`` with only the spine changed, through global
+routing with the router's ten extra iterations::
+
+    M2      833762   182675   21.91%   1 / 0 / 1
+    M6     2724740   750455   27.54%   1 / 0 / 5
+    Total  9272798  1965288   21.19%   2 / 0 / 6
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Six gcells overflow by one track each, all near (274 to 317, 111 to 116) um: between the upper
+narrow line-buffer SRAM's pin row and the upper tiles, where that SRAM's read data meet the
+spine's east-west traffic. The flow stopped at its last incremental step, which allows no
+overflow. Top-23 keeps the 45 um spine and gives the router thirty extra iterations.
+
+Pin lanes and column pitch (top-20's LVS shorts and bent M5)
+-------------------------------------------------------------
+
+The 75 LVS shorts and 195 M5.AUX.3 markers of top-20 have one cause. ``flow/top_macros.tcl``
+opened a lane in the top's M5 blockage over each tile pin, and took the lanes' lower end from
+every M5 pin of the abstract, the supply straps too. The straps run the height of the tile, so
+222 lanes a tile stayed open over the whole tile (FLW-0947 reported 222; the tile has 198 signal
+pins and 22 straps), and the top router used them as M5 tracks over the tiles' own M5. On the
+upper tiles the top's wires reached up to 46 um into the tile. On the odd columns the column
+pitch of 77.976 um (1,624.5 M5 pitches) put the tile's M5 tracks 24 nm beside the top's, so a
+top wire shared an edge with a tile wire: the LVS tracer counts that as a short and the deck
+sees one bent M5 shape.
+
+- The lanes skip supply pins and may reach at most 0.5 um into a tile (FLW-968), top-23: 198
+  lanes a tile.
+- The column pitch is 77.76 um, a multiple of 0.054, 0.048 and 0.064 um, so every tile sits on
+  the top's M5, M6 and M7 tracks. The channels are 9.76 um.
+- The 4 M4 minimum-area marks sat where the router stacked vias from an SRAM pin straight to
+  M7. M6 is blocked in a band of 0.096 um over each SRAM's pin row, so a route leaves on M5
+  first, as at the SRAM's other 1,390 pins.
+
+Clock structure
+---------------
+
+Top-21's tree stage (60 um spine) had core_clk sinks at 90.0 to 683.4 ps at SS, 593.4 ps of
+skew over both levels. The earliest was the cfg gate's phase register at the root. The spine's
+latest registers hung on ICGx1 gates that drove the first buffer of their branch over up to
+36 um, and the upper tiles clocked 28 ps after the lower ones. The changes, in
+``flow/top_clock.tcl`` and ``flow/top_clock_after.tcl``:
+
+- every clock gate on core_clk is an ICGx4, since the tree builder sizes none;
+- the phase register is clocked from its column's tap;
+- each tile has its own branch buffer beside its clock pin, behind one more buffer, so that the
+  tile flops clock in the middle of the spine registers;
+- after the build, registers and SRAMs more than 80 ps ahead of the tile flops' latest arrival
+  (the tile pins plus the view's 200.3 ps max_clock_tree_path) move behind delay buffers, a
+  round at a time.
+
+The trials ran the tree stage on top-22's placement (``flow/checks/clock_report.py`` on the
+estimated parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, tree stage
+     - top-21
+     - trial 1 (gates, phase register, early sinks)
+     - trial 2 (and the tile branch)
+   * - core_clk min / max (ps)
+     - 90.0 / 683.4
+     - 467.9 / 673.6
+     - 465.2 / 653.3
+   * - core_clk skew over both levels (ps)
+     - 593.4
+     - 205.8
+     - 188.2
+   * - tiles (ps)
+     - 447.9 to 518.0
+     - 477.3 to 534.1
+     - 482.6 to 539.3
+   * - cfg_clk (ps), skew
+     - 462.1 to 560.4, 98.3
+     - 451.2 to 556.0, 104.8
+     - 451.2 to 556.0, 104.8
+
+Columns 2 to 7 lie within 100 ps in trial 2. Column 1 (the kernel loader's word and hold
+registers beside kernel SRAMs 0 and 2, up to 653.3 ps) and column 0 (up to 598.4 ps) do not:
+the tree builder takes the column's tap net through three buffer levels up and down the spine
+before the gates, and three more below them. The cfg tree was not changed.
+
+Timing repair one corner a session
+----------------------------------
+
+With both corners in one session, the tree stage's hold repair put in 8,210 buffers on the same
+placement (top-22). The repair now runs after the tree in sessions of one corner each
+(``flow/corner_repair.tcl``): setup, slew and hold at SS, then hold at FF on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SS setup / hold before (ps)
+     - SS after
+     - hold buffers SS
+     - FF hold before (ps)
+     - hold buffers FF
+     - FF after
+   * - trial 2
+     - -67.4 / -67.0
+     - +1.1 / +9.7
+     - 1,026
+     - -65.5
+     - 4,873
+     - +7.3
+   * - top-23
+     - -77.9 / -77.1
+     - -0.8 / +9.7
+     - 1,422
+     - -44.4
+     - 5,797
+     - +9.7
+
+Of top-23's 7,219 hold buffers, 3,848 lead to a scan input, 286 to a data input and 3,141 to
+a logic input on the way to one (traced through the buffers on the tree stage's database).
+The scan links join registers of different clock-gate branches, because the chains are stitched
+by place, not by branch. Fewer than 2,000 hold buffers needs chains stitched by leaf net or
+lockup latches, and the remaining spread of the spine's branches.
+
+Kernel SRAM write port
+----------------------
+
+Top-20's worst setup path (-128.2 ps at SS) ran from the window registers through the 128-bit
+merge into the write data of SRAMs at both ends of the spine. Each kernel SRAM now has its own
+port registers beside it, the merge is local to the macro, and the write lands one cycle later
+(RTL commit ``113eaf0``). Bench, coverage (100% lines and branches) and mutants pass as before.
