@@ -140,3 +140,61 @@ Top-20's worst setup path (-128.2 ps at SS) ran from the window registers throug
 merge into the write data of SRAMs at both ends of the spine. Each kernel SRAM now has its own
 port registers beside it, the merge is local to the macro, and the write lands one cycle later
 (RTL commit ``113eaf0``). Bench, coverage (100% lines and branches) and mutants pass as before.
+
+Top-21 routed and signed off
+----------------------------
+
+Top-21 (commit ``7899e5a``: the gated cfg clock, chains through each tile first, 60 um spine)
+was routed with no router violation after 20 iterations, and signed off from a checkout of
+that commit with drc left out (the causes of top-20's DRC markers were already known, see
+above). 18 groups pass, among them equiv and rtl, since the tiles' scan inputs keep their RTL
+drivers. The flow's figures are from the project's own checks on the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS unless stated
+     - top-20
+     - top-21
+   * - setup (sign-off)
+     - -128.2 ps, 131 endpoints
+     - -119.7 ps, 284 endpoints (window registers into kernel SRAM write data)
+   * - hold SS / FF (sign-off)
+     - -60.7 / -80.0 ps
+     - -7.1 / -65.5 ps (FF: line-buffer SRAM address inputs)
+   * - slew pins over the limit
+     - 426
+     - 189
+   * - port register skew
+     - 101 ps
+     - 57.6 ps (u_column_2.kl_valid_lower)
+   * - LVS shorts
+     - 75
+     - 67
+   * - VSS drop
+     - 2.054%
+     - 2.10%
+   * - core_clk over both levels (own check)
+     - 82.1 to 560.1 ps, skew 478.0 ps
+     - 61.1 to 581.1 ps, skew 519.9 ps
+   * - cfg_clk (own check)
+     - 490.5 to 596.7 ps, skew 106.2 ps
+     - 371.5 to 477.0 ps, skew 105.5 ps
+   * - hold buffers in the top
+     - 8,102
+     - 8,563
+
+The gated cfg clock brings the cfg registers 120 ps earlier and removes the core to cfg hold
+misses. The routed arrivals are about 80 ps earlier than the tree stage's estimate
+(462.1 to 560.4 ps). The remaining misses are the ones that the changes of top-23 address. The
+hand-off views written from top-21 pass ``flow/check_handoff.py``. Scan shift and DRC were
+not run on top-21.
+
+Top-23
+------
+
+Top-23 (commit ``5dd322d``, with the RTL of ``08fb8dd``) has every change above. It reached
+global routing without overflow (wire length 1,188,517 um against 1,014,723 um for top-21's
+60 um spine), with 39,832 cells and 7,219 hold buffers. The detailed router's first pass ended
+with 17,004 violations (top-21: 11,082). Detailed routing, the ECO stage and sign-off had not
+finished when this record was written.
