@@ -187,8 +187,9 @@ drivers. The flow's figures are from the project's own checks on the same parasi
 The gated cfg clock brings the cfg registers 120 ps earlier and removes the core to cfg hold
 misses. The routed arrivals are about 80 ps earlier than the tree stage's estimate
 (462.1 to 560.4 ps). The remaining misses are the ones that the changes of top-23 address. The
-hand-off views written from top-21 pass ``flow/check_handoff.py``. Scan shift and DRC were
-not run on top-21.
+hand-off views written from top-21 pass ``flow/check_handoff.py``, and scan shift passes on its
+routed netlists (16 of 16 chains, 42,236 flops, ``make scan-shift``). DRC was not run on
+top-21.
 
 Top-23
 ------
