@@ -1,7 +1,7 @@
 Ioran-PSF integration notes
 ===========================
 
-Ioran-PSF is a hard block of 618.82 x 200.82 um (psf_top) for ASAP7 that runs at 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows, a 60 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
+Ioran-PSF is a hard block of 618.82 x 185.82 um (psf_top) for ASAP7 that runs at 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows on a 77.76 um column pitch, a 45 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
 
 We name the run behind every figure. Top-20 is the latest routed top (commit ``4a4f4f6``) and tile-10 the signed-off tile. Top-21 changes the cfg clock and the scan order and is not routed yet, so where the two differ we say so.
 
@@ -44,7 +44,7 @@ Every signal pin is on the west, south or east edge. West and east pins use M4 a
 
 .. include:: integration_pins.inc
 
-The map can be written again from any routed top with ``make pin-map PIN_MAP_DEF=... PIN_MAP_RUN=...``. The abstract of top-18 in ``build/handoff`` gives the same table, so the pins have not moved between top-18 and top-20.
+The map can be written again from any top with ``make pin-map PIN_MAP_DEF=... PIN_MAP_RUN=...``. The pins are placed with the floor plan and do not move in later stages, so the table above comes from the floor plan of top-23, the first run with the 45 um spine. The west and east pins of top-21 and earlier runs, on the 60 um spine, lie at other heights.
 
 Clocks
 ------
@@ -156,8 +156,8 @@ Supplies
 
 The block has one supply pair, VDD and VSS, with their pins on the M9 straps of its mesh.
 
-- M9 straps are 1.6 um wide, and each net repeats every 20 um, with VSS and VDD 10 um apart (``flow/top_pdn.tcl``). The fragment above lists the straps of top-20.
-- M8 straps are 1.0 um wide and repeat every 10 um for each net, so every SRAM is crossed by both nets.
+- M9 straps are 1.6 um wide, and each net repeats every 20 um, with VSS and VDD 10 um apart (``flow/top_pdn.tcl``). The supply pins are the M9 straps.
+- M8 straps are 1.0 um wide and repeat every 8 um for each net (10 um up to top-21), so every SRAM is crossed by both nets.
 - Via stacks from M8 reach the tiles' M5 straps, the spine's M5 grid and the SRAMs' M4 supply pins. Each stack has at most eight cuts a layer at a 78 nm pitch.
 - The static IR figures assume a bump on every 40 um of each rail's M9 straps in both directions, each a 16 um pad (``flow/bump_sources.tcl``, from the plan's Floorplan section). Sign-off feeds each bump as nine points 2 um apart along the strap. The bumps it used are listed in ``signoff/psf_top.sources.toml``.
 - Of the 3% static drop allowed per rail, 1% is given to the tile and 2% to the top. The chip's package must feed the straps at least as densely for these figures to hold.
@@ -168,10 +168,10 @@ Scan
 - Full scan with 16 chains, from scan_in[k] to scan_out[k] on the south edge, each through tile k and a segment of the top's flops. Shift runs at 100 MHz on core_clk.
 - test_mode opens the cfg clock gate, so the cfg domain runs on core_clk, and bypasses the reset synchronizers. It changes only with the clocks stopped.
 - scan_en drives the scan multiplexers and the test enables of the clock gates. It must be low in functional mode. The shift mode's SDC leaves it free, so shift and capture are both timed.
-- There are no lockup latches where a chain crosses between the top and a tile. Both levels shift on core_clk from the same column tap, and the flow's hold repair pads those links like any other scan link.
+- There are no lockup latches where a chain crosses between the top and a tile. Both levels shift on core_clk from the same column tap, and the flow's hold repair pads those links like any other scan link. Lockups in their place are an open item.
 - The reset synchronizers' three stages are the only flops that are not scan flops.
 
-The chain lengths below come from the scan shift check on the routed netlists of top-20 (16 of 16 chains pass, 42,236 scan flops, 2,183 in each tile). In top-20 each chain runs through its top segment first. From top-21 it runs through the tile first, so the split between top and tile segments may change.
+The chain lengths below come from the scan shift check on the routed netlists of top-21 (16 of 16 chains pass, 42,236 scan flops, 2,183 in each tile). Each chain runs through its tile first and then its segment of the top. Later runs place the top's flops anew, so the split may change.
 
 .. list-table::
    :header-rows: 1
@@ -180,55 +180,55 @@ The chain lengths below come from the scan shift check on the routed netlists of
      - flops
      - of them in the top
    * - 0
-     - 2,660
-     - 477
+     - 2,622
+     - 439
    * - 1
-     - 2,380
-     - 197
+     - 2,494
+     - 311
    * - 2
-     - 2,519
-     - 336
+     - 2,493
+     - 310
    * - 3
-     - 2,414
-     - 231
+     - 2,373
+     - 190
    * - 4
-     - 2,410
-     - 227
+     - 2,439
+     - 256
    * - 5
-     - 2,686
-     - 503
+     - 2,857
+     - 674
    * - 6
-     - 2,732
-     - 549
+     - 2,687
+     - 504
    * - 7
-     - 3,227
-     - 1,044
+     - 3,124
+     - 941
    * - 8
-     - 3,385
-     - 1,202
+     - 3,380
+     - 1,197
    * - 9
-     - 2,741
-     - 558
+     - 2,773
+     - 590
    * - 10
-     - 2,651
-     - 468
+     - 2,656
+     - 473
    * - 11
-     - 2,462
-     - 279
+     - 2,411
+     - 228
    * - 12
-     - 2,465
-     - 282
+     - 2,458
+     - 275
    * - 13
-     - 2,724
-     - 541
+     - 2,671
+     - 488
    * - 14
-     - 2,471
-     - 288
+     - 2,489
+     - 306
    * - 15
      - 2,309
      - 126
 
-The longest chain (chain 8) takes 3,385 shift cycles, 33.9 us at 100 MHz.
+The longest chain (chain 8) takes 3,380 shift cycles, 33.8 us at 100 MHz.
 
 SRAMs
 -----
@@ -246,45 +246,45 @@ The eight macros are the kit's fakeram_256x128 and fakeram7_256x256, single-port
    * - u_kernel_sram_0.u_macro
      - fakeram_256x128
      - R90
-     - 87.384, 83.160
+     - 87.384, 75.624
      - south
    * - u_kernel_sram_2.u_macro
      - fakeram_256x128
      - MYR90
-     - 87.384, 100.160
+     - 87.384, 92.864
      - north
    * - u_line_bank_0_wide.u_macro
      - fakeram7_256x256
      - R90
-     - 177.384, 83.448
+     - 177.384, 75.864
      - south
    * - u_line_bank_0_narrow.u_macro
      - fakeram_256x128
      - R90
-     - 267.336, 83.160
+     - 267.336, 75.624
      - south
    * - u_line_bank_1_narrow.u_macro
      - fakeram_256x128
      - MYR90
-     - 267.336, 100.160
+     - 267.336, 92.864
      - north
    * - u_line_bank_1_wide.u_macro
      - fakeram7_256x256
      - MYR90
-     - 357.384, 83.438
+     - 357.384, 75.854
      - north
    * - u_kernel_sram_1.u_macro
      - fakeram_256x128
      - R90
-     - 447.384, 83.160
+     - 447.384, 75.624
      - south
    * - u_kernel_sram_3.u_macro
      - fakeram_256x128
      - MYR90
-     - 447.384, 100.160
+     - 447.384, 92.864
      - north
 
-Positions are from the DEF of top-20 (orientations W and FE there).
+Positions are from the floor plan of top-23 (the DEF writes the orientations as W and FE).
 
 - The top and its sign-off read mended copies of the kit's SRAM abstracts (``flow/mend_sram_lef.py``). Their M4 supply straps start 0.144 um and their M4 blockage 0.1 um in from the pin edge, where the kit's start at 0.048 um and 0 um. Rotated, the pins can only be reached by a via from M5, and the kit's abstracts left no legal via beside a strap's end. This assumes that the real memories keep that band free of M4, which the shipped abstracts do not state.
 - Rotated, the macros' M4 pins run across M4's preferred direction. The supply pins exceed M4's maximum width across that direction, and the signal pins are narrower than the minimum width in any orientation. Sign-off takes the SRAMs as black boxes, but a real memory placed this way needs pins drawn for that orientation.
@@ -322,7 +322,6 @@ The block is not signed off. What is open at the top is listed in ``signoff/pend
 - cfg_clk insertion delay and skew and core_clk skew over both levels, against the targets above
 - static IR drop on VSS of the top
 - LVS of the routed top
-- the equivalence and RTL comparisons of the tiles' scan inputs, which the chain order of top-21 addresses
 - the SRAM abstract assumption and the pin widths of the rotated SRAMs (Known weaknesses, in the same section)
 
-The hand-off views in ``build/handoff`` at the time of writing are those of top-18 and tile-10, so they predate top-20 and the gated cfg clock. They pass ``flow/check_handoff.py``. Views of a later top are written by ``make handoff`` after its routing.
+The latest hand-off views were written from top-21 and tile-10, and pass ``flow/check_handoff.py``. Top-21 has the gated cfg clock but the 60 um spine, so its outline and pin heights differ from the table above. Views of a later top are written by ``make handoff`` after its routing.

@@ -197,5 +197,29 @@ Top-23
 Top-23 (commit ``5dd322d``, with the RTL of ``08fb8dd``) has every change above. It reached
 global routing without overflow (wire length 1,188,517 um against 1,014,723 um for top-21's
 60 um spine), with 39,832 cells and 7,219 hold buffers. The detailed router's first pass ended
-with 17,004 violations (top-21: 11,082). Detailed routing, the ECO stage and sign-off had not
-finished when this record was written.
+with 17,004 violations (top-21: 11,082), and its second pass ran at about 48 minutes. Detailed
+routing, the ECO stage and sign-off had not finished when this record was written.
+
+Its tree stage, with the repair sessions' buffers and placement parasitics, gives at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, tree stage (estimate)
+     - top-21
+     - top-23
+   * - core_clk sinks over both levels
+     - 90.0 to 683.4 ps
+     - 462.9 to 594.6 ps
+   * - core_clk skew
+     - 593.4 ps
+     - 131.8 ps
+   * - spine registers, widest column
+     - column 4, 444.6 ps
+     - column 4, 123.2 ps
+   * - cfg_clk
+     - 462.1 to 560.4 ps, skew 98.3 ps
+     - 447.0 to 552.5 ps, skew 105.5 ps
+
+Columns 0 and 1 now lie within 65 and 106 ps. The latest sinks are in columns 4 and 5 at about
+594 ps. Top-21's routed arrivals came out about 80 ps earlier than its tree-stage estimate.
