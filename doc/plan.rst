@@ -164,7 +164,7 @@ Clock tree
 - The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. Every gate is an ICGx4, because the tree builder sizes no gate and an ICGx1 put its registers up to 100 ps behind the tile flops. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
 - After the build, every spine register or SRAM that clocks more than 80 ps before the tile flops' latest arrival (the tile clock pins plus the tile view's max_clock_tree_path) moves behind a delay buffer on its clock net, a round at a time (``flow/top_clock_after.tcl``). The top-22 trial took 37 buffers in four rounds.
 - The tile's tree is a plain tree from its pin, on M4 and M5. Its insertion delay at the slow corner is about 200 ps (tile-9), more than the 150 ps first assumed.
-- core_clk budget: 595 ps from the block pin to any flop and 100 ps of skew over both levels. In the top-22 trial at the tree stage (SS, placement parasitics) the tile pins are at about 304 ps and the tile flops at 484 to 539 ps. The spine registers of columns 2 to 7 lie at 466 to 568 ps, but column 1's kernel loader registers reach 653 ps and column 0's 598 ps, so the skew is 188 ps (estimates, ``runs/top_closure.rst``, to be replaced by the routed report).
+- core_clk budget: 595 ps from the block pin to any flop and 100 ps of skew over both levels. At the tree stage of top-23 (SS, placement parasitics) the tile pins are at about 303 ps, and the sinks of both levels lie at 463 to 595 ps, a skew of 132 ps, the latest in the spine of columns 4 and 5 (estimates, ``runs/top_closure.rst``, to be replaced by the routed report). Routed arrivals of top-21 came out about 80 ps earlier than its estimate.
 - cfg_clk: the divider's gate and its phase register stand FIRM beside the root, with the inverter between them. The gate is clocked from the root and the phase register from its column's tap, like the registers that it feeds. The register's output reaches the gate's enable while the gate's clock is high, when the gate's latch is closed, so the gate takes it at the next rising edge. The register's other loads, the cfg phase logic, hang behind a buffer of their own. Neither is on the clock path, so repair may buffer them. A chain of buffers at most 100 um apart carries the gate's output straight to the middle of the cfg registers, where the tree builder starts. The trial of the gate through the tree stage put the cfg registers at 381 to 482 ps at SS with placement parasitics, about 240 ps earlier than top-18 and level with the core registers at the west end (mean 468 against 474 ps). The root is at about 90 ps, the gate adds about 35 ps, the trunk about 200 ps and the cfg tree with its clock gates about 190 ps, so the 420 ps limit is still not met. A gate fed from the west column's tap would gain only about 25 ps, because the H-tree takes nearly as long to the west end as the trunk.
 
 Timing budgets
