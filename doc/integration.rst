@@ -70,7 +70,7 @@ Clocks
 - In test mode the gate passes every core pulse, so cfg_clk follows core_clk.
 - The clock targets are 595 ps of insertion delay and 100 ps of skew for core_clk over both levels, and 420 ps and 80 ps for cfg_clk. The SDCs set no clock-pin slew limit.
 - ``flow/checks/clock_report.py --rst`` writes a clock report for each run, with the insertion delay to the flops and to the SRAM clock pins, the skew, the slew at the clock pins, and the cfg_clk pin's offset from the cfg registers' mean arrival and its duty cycle at every corner. The pin's offset matters because the AXI ports are timed against the pin, not against the registers.
-- On top-20, which still divides core_clk by two with a register (50% duty cycle), the cfg_clk pin rises 57.2 ps before the cfg registers' mean arrival at the slow corner (523.5 against 580.8 ps), and its high time is 965.0 ps of 1,882.36 ps (51.3%). These figures will change with the gated clock of top-21.
+- On the routed top-21, with the gated cfg clock, the cfg_clk pin rises 60.8 ps before the cfg registers' mean arrival at the slow corner (399.1 against 459.9 ps), and its high time is 494.9 ps of 1,882.36 ps (26.3%). The full report of that run is the clock report (``doc/clock_report.rst``).
 
 Resets
 ------
