@@ -41,6 +41,20 @@ proc clock_domain {flop} {
   return core
 }
 
+# Flops behind one clock gate follow each other in a chain, in the order that the placement
+# gave them, and the groups follow in the order of their first flop. A scan link between two
+# gates' branches crosses their skew, and in top-23 about 3,800 of the 7,219 hold buffers sat
+# on such links.
+proc by_clock_gate {flops} {
+  set groups {}
+  foreach flop $flops {
+    set driver [clock_driver [[$flop findITerm CLK] getNet]]
+    set gate [expr {$driver == "NULL" ? "" : [$driver getName]}]
+    dict lappend groups $gate $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 set moved 0
 for {set chain 0} {$chain < 16} {incr chain} {
   # Walk the chain back from the tile's scan input to its head.
@@ -77,7 +91,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set tile_input [$tile findITerm scan_in]
   $tile_input disconnect
   $tile_input connect $head
-  set last [link_flops $block $tile_net [concat $core_flops $cfg_flops]]
+  set last [link_flops $block $tile_net [concat [by_clock_gate $core_flops] [by_clock_gate $cfg_flops]]]
   foreach iterm $port_loads {
     if {[$iterm isInputSignal] && [$iterm getInst] != $tile} {
       $iterm disconnect

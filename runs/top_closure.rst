@@ -129,9 +129,36 @@ placement (top-22). The repair now runs after the tree in sessions of one corner
 
 Of top-23's 7,219 hold buffers, 3,848 lead to a scan input, 286 to a data input and 3,141 to
 a logic input on the way to one (traced through the buffers on the tree stage's database).
-The scan links join registers of different clock-gate branches, because the chains are stitched
-by place, not by branch. Fewer than 2,000 hold buffers needs chains stitched by leaf net or
-lockup latches, and the remaining spread of the spine's branches.
+The scan links join registers of different clock-gate branches, because the chains were
+stitched by place, not by branch.
+
+A trial took top-23's placement inputs again with the top's flops of each chain grouped by
+their clock gate, in placement order within a group (``flow/top_scan_stitch.tcl``), through
+placement, the tree and both repair sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - top-23
+     - trial, chains by clock gate
+   * - hold buffers at SS / FF
+     - 1,422 / 5,797
+     - 1,022 / 3,728
+   * - hold buffers in all
+     - 7,219
+     - 4,750
+   * - of them leading to a scan input
+     - 3,848
+     - 1,444
+   * - SS setup / hold after repair
+     - -0.8 / +9.7 ps
+     - +3.2 / +9.4 ps
+
+The grouping is in the flow from commit that follows top-23, so top-23 itself keeps the old
+order. The remaining 2,920 buffers that lead to logic inputs sit on functional paths at FF,
+most between the tiles and the spine registers beside them. Fewer than 2,000 needs the spine's
+branches closer to the tile flops at FF as well as at SS.
 
 Kernel SRAM write port
 ----------------------
