@@ -155,7 +155,7 @@ placement, the tree and both repair sessions:
      - -0.8 / +9.7 ps
      - +3.2 / +9.4 ps
 
-The grouping is in the flow from commit that follows top-23, so top-23 itself keeps the old
+The grouping is in the flow from commit ``8775336``, after top-23, which keeps the old
 order. The remaining 2,920 buffers that lead to logic inputs sit on functional paths at FF,
 most between the tiles and the spine registers beside them. Fewer than 2,000 needs the spine's
 branches closer to the tile flops at FF as well as at SS.
