@@ -156,9 +156,8 @@ placement, the tree and both repair sessions:
      - +3.2 / +9.4 ps
 
 The grouping is in the flow from commit ``8775336``, after top-23, which keeps the old
-order. The remaining 2,920 buffers that lead to logic inputs sit on functional paths at FF,
-most between the tiles and the spine registers beside them. Fewer than 2,000 needs the spine's
-branches closer to the tile flops at FF as well as at SS.
+order. The other 2,920 buffers lead to logic inputs on functional paths; which paths they
+serve was not traced. Fewer than 2,000 hold buffers is not reached.
 
 Kernel SRAM write port
 ----------------------
