@@ -51,12 +51,19 @@ proc edge_pins {names edge layers low high} {
 }
 
 # WEST AND EAST
-# The region input, AXI, cfg_clk and the resets on the west edge and the illumination output
-# on the east edge, all within the height of the spine.
+# The region input, AXI, cfg_clk and the resets on the west edge within the height of the
+# spine, and the illumination output on the east edge.
 set spine_low [expr {$core_y + $side + 1.0}]
 set spine_high [expr {$core_y + $side + $spine - 1.0}]
 edge_pins [block_ports {core_rst_n cfg_rst_n cfg_clk s_axi_* rgn_*}] west {M4 M6} $spine_low $spine_high
-edge_pins [block_ports {ill_*}] east {M4 M6} $spine_low $spine_high
+# The east edge holds 258 pins. Within the 45 um spine alone its M6 pins stood 0.33 um apart,
+# and top-23 ended detailed routing with 107 M6 spacing violations at them (top-21, 0.45 um
+# apart on a 60 um spine: none). They spread 8 um beyond the spine on each side, with the
+# handshake pins in the middle, beside the output register and the east reset synchronizer.
+set east_data [block_ports {ill_data*}]
+set east_half [expr {[llength $east_data] / 2}]
+edge_pins [concat [lrange $east_data 0 [expr {$east_half - 1}]] [block_ports {ill_valid ill_ready}] \
+  [lrange $east_data $east_half end]] east {M4 M6} [expr {$spine_low - 9.0}] [expr {$spine_high + 9.0}]
 
 # SOUTH
 # core_clk comes up the channel between tiles 3 and 4, so the tree root sits at the centre of
