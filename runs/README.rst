@@ -421,12 +421,12 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-23
      - psf_top, 618.8 x 185.8 um
      - commit 5dd322d
-     - global route, detailed route started
-     - -0.8 (tree stage, SS)
-     - not recorded
-     - +9.7 (tree stage, SS and FF)
+     - routed to GDS without the ECO stage, sign-off of some groups
+     - -177.9 (sign-off, SS)
+     - -2,126
+     - -19.6 (SS), -54.7 (FF)
      - 0
-     - not routed
+     - 115
      - 5,917
      - 39,832
      - top_closure.rst
@@ -442,8 +442,10 @@ Current state
   run through the tiles first, and misses setup (-119.7 ps at SS), hold (-7.1 ps at SS, -65.5 ps
   at FF), slew, port register skew, clock slew, IR drop on VSS (2.10%), LVS (67 shorts) and the
   routing check (5 M4 minimum-area marks) (``top_closure.rst``, ``signoff/pending``).
-- Top-23 carries the fixes of those misses and the 45 um spine (114,989 um2, aspect 3.33). It
-  routes globally without overflow and was in detailed routing when this record was written.
+- Top-23 carries the fixes of those misses and the 45 um spine (114,990 um2, aspect 3.33). It
+  was routed to GDS with 115 router violations at the east pins and without the ECO stage.
+  Sign-off of some of its groups finds no LVS short, and misses setup (-177.9 ps at the kernel
+  loader's word gate enables), hold, slew and port skew (``top_closure.rst``).
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of

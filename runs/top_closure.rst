@@ -222,9 +222,48 @@ Top-23
 
 Top-23 (commit ``5dd322d``, with the RTL of ``08fb8dd``) has every change above. It reached
 global routing without overflow (wire length 1,188,517 um against 1,014,723 um for top-21's
-60 um spine), with 39,832 cells and 7,219 hold buffers. The detailed router's first pass ended
-with 17,004 violations (top-21: 11,082), and its second pass ran at about 48 minutes. Detailed
-routing, the ECO stage and sign-off had not finished when this record was written.
+60 um spine), with 39,832 cells and 7,219 hold buffers. Detailed routing took 2 h 03 min at 8 threads and
+ended after 20 passes with 115 violations (first pass 17,004; top-21: 11,082 and 0). 107 of
+them are M6 spacing and 8 M4 spacing at the east edge's pins, which stood 0.33 um apart on the
+45 um spine; from commit ``01f9b52`` the east pins spread 8 um beyond the spine. The ECO stage
+was not run. Finish wrote the GDS, and a sign-off run of some groups read it (from a checkout
+of top-23's commit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top-21
+     - top-23 (no ECO)
+   * - lvs
+     - 67 shorts
+     - no short (passes)
+   * - routing
+     - 5 M4 minimum area
+     - 104 M6 and 8 M4 spacing, 3 M6 rect-only, all at the east pins
+   * - setup at SS
+     - -119.7 ps (window registers into the kernel SRAMs)
+     - -177.9 ps, 31 endpoints (window_sram into the enables of the kernel loader's word gates)
+   * - hold at SS / FF
+     - -7.1 / -65.5 ps
+     - -19.6 ps (8 endpoints) / -54.7 ps (752 endpoints, scan links such as u_column_3.adv to bc_swap)
+   * - slew pins over at SS
+     - 189
+     - 391 (worst 0.75 ns at the kernel loader's kernel_address registers)
+   * - port register skew at SS
+     - 57.6 ps
+     - 68.0 ps (the kernel loader's word_load copies, 5 of 354)
+   * - clock slew at TT
+     - 85.2 ps, 1 pin
+     - 97.3 ps, 28 pins (the new kernel_write_data registers)
+   * - die area
+     - 124,270 um2
+     - 114,990 um2 (goal met)
+
+The LVS shorts and the minimum-area marks are gone. The kernel window's write registers moved
+the worst setup path to the enables of the word gates, which still come from the central
+window_sram register, and their 512 write data registers brought slew on long nets and on the
+clock pins. Drc, IR, equivalence and the rest were not run on top-23.
 
 Its tree stage, with the repair sessions' buffers and placement parasitics, gives at SS:
 
