@@ -221,7 +221,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - The top's M5 pin lanes over the tiles took their lower end from every M5 pin of the abstract, the supply straps too, so 222 lanes a tile stayed open over the whole tile, and on odd columns the tiles' M5 tracks lay 24 nm beside the top's. Top wires ran over and beside the tiles' own M5: 75 LVS shorts and 195 M5.AUX.3 markers in top-20.
      - critical
      - Lanes over signal pins only, at most 0.5 um deep (FLW-968), and a column pitch of 77.76 um, a multiple of the site and of the M5 to M7 track pitches (``flow/top_macros.tcl``).
-     - sign-off lvs and drc of run top-23
+     - sign-off lvs of run top-23: no short (top-21: 67). Its drc was not run
    * - CR-10
      - The spine's clock gates were ICGx1, which the tree builder does not size, and drove their branch over up to 36 um. The cfg gate's phase register clocked at the root at 90 ps, the upper tiles 28 ps after the lower ones. core_clk skew over both levels was 593.4 ps at the tree stage of top-21, and the top needed 8,563 hold buffers.
      - critical
@@ -231,7 +231,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - The window write of the kernel SRAMs ran from central registers through a 128-bit merge to macros at both ends of the spine: -128.2 ps at SS in top-20.
      - major
      - Port registers beside each kernel SRAM, with the merge local to the macro and the write one cycle later (RTL). Bench, coverage and mutants pass as before.
-     - sign-off slack of run top-23
+     - sign-off slack of run top-23: the window write paths meet, and the worst path moved to the word gates' enables from the central window_sram register (-177.9 ps at SS). Open
    * - CR-12
      - A 45 um spine, needed for the outline goal, overflowed by 6 gcells after ten extra global-route iterations (top-22 trial), between the upper narrow line-buffer SRAM and the upper tiles.
      - major
