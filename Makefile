@@ -60,7 +60,7 @@ TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top
   flow/top_anchor.tcl)
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl \
   flow/top_cts_repair.tcl flow/corner_repair.tcl)
-TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl)
+TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
@@ -113,8 +113,12 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
 
+# The flow's own rule writes the merged GDS again on every call, with a new time stamp in it,
+# which changed the content that the top's finish key and the level check read. Finish runs
+# only when its key has cleared the results.
 tile-final: tile-route
-	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" finish
+	if [ ! -f $(TILE_RESULTS)/6_final.gds ]; then \
+	  $(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" finish && test -f $(TILE_RESULTS)/6_final.gds; fi
 
 # Views of the routed tile for the top, one corner to a session, because with several corners
 # loaded the fast view takes the slow clock-to-output.
@@ -171,8 +175,10 @@ top-stage-cts: top-stage-place
 	    RUN_LOG_NAME_STEM=4_3_repair_fast && test -f $(TOP_RESULTS)/4_3_repair_fast.odb && \
 	  cp $(TOP_RESULTS)/4_3_repair_fast.odb $(TOP_RESULTS)/4_cts.odb; fi
 
+# Global routing repairs slew and setup on its own wires at the slow corner alone
+# (flow/top_grt_repair.tcl).
 top-stage-grt: top-stage-cts
-	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" grt
+	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=slow grt
 
 top-stage-route: top-stage-grt
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
@@ -203,7 +209,9 @@ top-stage-eco: top-stage-route
 	$(call eco_stage,$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)",$(TOP_RESULTS),$(TOP_WORK)/keys/eco-$(TOP_KEY_eco))
 
 top-stage-final: top-stage-eco
-	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" ADDITIONAL_GDS=$(TILE_RESULTS)/6_final.gds finish
+	if [ ! -f $(TOP_RESULTS)/6_final.gds ]; then \
+	  $(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" ADDITIONAL_GDS=$(TILE_RESULTS)/6_final.gds finish && \
+	  test -f $(TOP_RESULTS)/6_final.gds; fi
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty for each corner, netlist, parasitics and the constraints of each mode,

@@ -379,6 +379,7 @@ while {[llength $pending]} {
 }
 utl::info FLW 951 "The tree builder gets [llength $tree_nets] clock nets."
 # The tree builder splits its net list at spaces, so the names go as one plain string. Leaf
-# clusters are kept within 30 um, because leaves of up to 45 um across left 22 clock pins of
-# top-18 at 78 ps of slew at TT against 60 ps.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 -clk_nets [join $tree_nets " "]]
+# clusters are kept within 20 um. Leaves of up to 45 um across left 22 clock pins of top-18
+# at 78 ps of slew at TT against 60 ps, and of up to 30 um 28 pins of top-23 at 97 ps (a leaf
+# buffer of the kernel SRAM write data with about 160 um of wire to ten registers).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 20 -clk_nets [join $tree_nets " "]]

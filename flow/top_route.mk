@@ -5,11 +5,14 @@
 # step stops on any overflow that remains.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(PSF_FLOW)/top_global_route.tcl
-# Timing repair on global-route wires made no progress on the top's setup misses, which lie on
-# ill_ready and AXI paths that repair cannot shorten (top-17: worst -209 ps after 2,000
-# iterations). The top goes to detailed routing without it, and its misses are to be repaired
-# on the routed database.
+# The flow's own repair after global routing takes setup and hold together in every loaded
+# corner, which mixes the corners (CR-5), so it is left out. flow/top_grt_repair.tcl repairs
+# slew and setup on the global routes at the slow corner instead, because the placement
+# estimate that the tree stage's repair reads fell short of the routed wires on long nets
+# (top-23: the kernel_address registers' inputs at 0.75 ns, setup -177.9 ps into the kernel
+# loader's word gates, both met at that estimate). Hold is left to the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PSF_FLOW)/top_grt_repair.tcl
 
 # DETAILED ROUTING
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -1,0 +1,27 @@
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 979 "Repair on the global routes takes one corner, not $::env(CORNERS)."
+}
+
+# PARASITICS OF THE GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# SLEW AND SETUP
+repair_design_helper
+repair_timing_helper -setup
+
+# LEGALISATION AND ROUTES OF THE CHANGED NETS
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators
