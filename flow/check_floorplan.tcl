@@ -96,8 +96,8 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin == "SI" && [string match SDF* [$master getName]] || [$master isBlock] && $pin == "scan_in"} {
         lappend found [list pin $iterm]
-      } elseif {[is_buffer $master]} {
-        set output [$inst findITerm Y]
+      } elseif {[is_buffer $master] || [string match DLL* [$master getName]] && $pin == "D"} {
+        set output [$inst findITerm [expr {[is_buffer $master] ? "Y" : "Q"}]]
         if {$output == "NULL" || [$output getNet] == "NULL" || [info exists seen([[$output getNet] getId])]} {
           continue
         }
@@ -151,14 +151,18 @@ proc follow_chain {block port_name} {
 }
 
 # The reset synchronizers assert without a clock, and no scan flop of the kit has an
-# asynchronous reset, so their three stages are the only plain flops allowed.
+# asynchronous reset, so their three stages are the only plain flops allowed. The top's scan
+# lockup latches are the only latches.
 set plain_flops 0
 set synchronizer_flops 0
 set scan_flops 0
+set lockup_latches 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match SDF* $name]} {
     incr scan_flops
+  } elseif {$level == "top" && [string match DLL* $name] && [string match scan_lockup_* [$inst getName]]} {
+    incr lockup_latches
   } elseif {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
     if {[string match *_reset_sync.stages* [$inst getName]]} {
       incr synchronizer_flops
@@ -344,11 +348,14 @@ if {$level == "tile"} {
   if {$chained != $scan_flops} {
     fail "the chains hold $chained of $scan_flops scan flops of the top"
   }
+  if {$lockup_latches != 16} {
+    fail "$lockup_latches scan lockup latches, not 16"
+  }
   if {$synchronizer_flops != 12} {
     fail "$synchronizer_flops reset synchronizer flops, not 12"
   }
-  set summary [format "%s top %.2f x %.2f um (aspect %.2f), channels %s um, utilization %.1f%%, %d SRAMs, %d scan flops in 16 chains" \
-    $stage $die_width $die_height $aspect [join $channels " "] $utilization $srams $scan_flops]
+  set summary [format "%s top %.2f x %.2f um (aspect %.2f), channels %s um, utilization %.1f%%, %d SRAMs, %d scan flops and %d lockup latches in 16 chains" \
+    $stage $die_width $die_height $aspect [join $channels " "] $utilization $srams $scan_flops $lockup_latches]
 }
 
 # ROUTING LAYERS

@@ -80,6 +80,10 @@ export ENABLE_DPO = 0
 export POST_RESIZE_TCL = $(PSF_FLOW)/place_repair.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSF_FLOW)/top_scan_stitch.tcl
+# Global placement leaves some 2,800 cells over the tiles and SRAMs. Legalisation searched
+# 27 um around each and found no site for one kernel word register 26.5 um inside tile 9
+# (top-24, first attempt); within 60 um the furthest move is 38.6 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
 # REPAIR MARGINS
 # Slew and capacitance are repaired with a margin, because the routed wires of long nets came

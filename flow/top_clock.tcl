@@ -341,6 +341,12 @@ foreach iterm [$core_net getITerms] {
     incr moved
     continue
   }
+  # A scan lockup latch clocks with its tile's pin (flow/top_scan_stitch.tcl).
+  if {[regexp {^scan_lockup_([0-9]+)$} [$inst getName] -> chain]} {
+    $iterm connect [$block findNet clock_tiles_${chain}_out]
+    incr moved
+    continue
+  }
   if {[string match fakeram* [[$inst getMaster] getName]]} {
     # The tree builder would put the SRAMs on the tiles' macro tree, far ahead of the
     # registers that they exchange data with. They wait on the root net during the build,

@@ -91,7 +91,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set tile_input [$tile findITerm scan_in]
   $tile_input disconnect
   $tile_input connect $head
-  set last [link_flops $block $tile_net [concat [by_clock_gate $core_flops] [by_clock_gate $cfg_flops]]]
+  set order [concat [by_clock_gate $core_flops] [by_clock_gate $cfg_flops]]
+
+  # LOCKUP LATCH
+  # The link from the tile's last flop to the top's first is a hold race between the levels.
+  # In top-23 it met hold at the fast corner in shift mode by -1.8 to 74.5 ps, flat through
+  # both levels. A latch beside the tile's scan output, open while the clock is low, takes the
+  # tile's clock pin (flow/top_clock.tcl keeps it there). It closes some 150 ps before the
+  # tile's flops launch, and passes their bit to the top half a period later.
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
+  set box [[$tile findITerm scan_out] getBBox]
+  $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$tile findITerm core_clk] getNet]
+  [$latch findITerm D] connect $tile_net
+  set latch_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+  [$latch findITerm Q] connect $latch_net
+  set last [link_flops $block $latch_net $order]
   foreach iterm $port_loads {
     if {[$iterm isInputSignal] && [$iterm getInst] != $tile} {
       $iterm disconnect
@@ -103,6 +119,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $bterm connect $last
   }
   incr moved [llength $order]
-  utl::info FLW 924 "Chain $chain: tile u_tile_$chain, then [llength $core_flops] core and [llength $cfg_flops] cfg flops."
+  utl::info FLW 924 "Chain $chain: tile u_tile_$chain, lockup latch, then [llength $core_flops] core and [llength $cfg_flops] cfg flops."
 }
 utl::info FLW 925 "Moved $moved top flops behind their tiles."

@@ -66,6 +66,11 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY (00) or SLVERR (10) only, so the low response bit is always 0"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one lockup latch a chain where it leaves its tile for the top's flops, added at scan stitching; it holds the tile's bit for half a period, because the tile's last flop clocks inside the tile, up to 180 ps after the top's"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register and kernel-window lane is a 32-bit word, so the byte offset is not decoded"

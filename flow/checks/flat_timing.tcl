@@ -72,6 +72,26 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# SCAN LINKS BETWEEN THE LEVELS
+# Each chain leaves its tile at scan_out for the top's flops. The hold slack of that link and
+# whether a repair cell sits on it decide whether a lockup latch is needed there.
+if {$mode == "shift"} {
+  for {set index 0} {$index < 16} {incr index} {
+    set link [get_pins u_tile_$index/scan_out]
+    set path [lindex [find_timing_paths -path_delay min -through $link -group_path_count 1] 0]
+    if {$path == ""} {
+      puts "FINDING: no hold path through u_tile_$index/scan_out"
+      set failed 1
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $link] -filter "direction == input"]
+    set cells [lsort -unique [lmap pin $loads {get_property [get_cells -of_objects $pin] ref_name}]]
+    set cells [lsearch -all -inline -not -exact $cells psf_tile]
+    puts [format "FLAT %s %s level_link u_tile_%d hold_slack_ps %.1f to %s loads %s" $mode $corner $index \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]] [join $cells ,]]
+  }
+}
+
 # HOLD BUFFERS OF THE TOP
 # Hold repair names its buffers holdN. Delay cells (HB*) are counted too, in case repair was
 # allowed to use them.
