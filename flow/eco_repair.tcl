@@ -89,14 +89,23 @@ report_tns -min
 # Unchanged cells are locked, so that only new and resized cells move. Where a new cell finds
 # no gap wide enough among them (DPL-0036 on ORFS's gcd, filled densely), all cells are
 # legalised again unlocked, and the cells that move count as changed.
+# New cells keep one site clear on each side. Hold buffers abutting a scan flop on both sides
+# left its SE pin without an access point, and the routing session stopped (DRT-1231, top-23
+# ECO trial).
 set locked {}
+set new_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] &&
+  if {![dict exists $before $name]} {
+    lappend new_insts $inst
+  } elseif {[lindex [dict get $before $name] 0] == [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {$new_insts != {}} {
+  set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
 }
 set failed [catch {detailed_placement} message]
 foreach inst $locked {
