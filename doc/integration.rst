@@ -168,7 +168,7 @@ Scan
 - Full scan with 16 chains, from scan_in[k] to scan_out[k] on the south edge, each through tile k and a segment of the top's flops. Shift runs at 100 MHz on core_clk.
 - test_mode opens the cfg clock gate, so the cfg domain runs on core_clk, and bypasses the reset synchronizers. It changes only with the clocks stopped.
 - scan_en drives the scan multiplexers and the test enables of the clock gates. It must be low in functional mode. The shift mode's SDC leaves it free, so shift and capture are both timed.
-- There are no lockup latches where a chain crosses between the top and a tile. Both levels shift on core_clk from the same column tap, and the flow's hold repair pads those links like any other scan link. Lockups in their place are an open item.
+- Each chain has one lockup latch (``scan_lockup_k``, transparent while the clock is low) where it leaves tile k for the top's flops. It sits beside the tile's scan output and takes the tile's clock pin, so it closes some 150 ps before the tile's flops launch and passes their bit to the top half a period later. Without it, that link met hold at the fast corner in shift mode by -1.8 to 74.5 ps on top-23, flat through both levels. The chain enters its tile straight from the scan input port, so there is no latch on that side. Runs from top-24 on carry the latches.
 - The reset synchronizers' three stages are the only flops that are not scan flops.
 
 The chain lengths below come from the scan shift check on the routed netlists of top-21 (16 of 16 chains pass, 42,236 scan flops, 2,183 in each tile). Each chain runs through its tile first and then its segment of the top. Later runs place the top's flops anew, so the split may change.

@@ -118,7 +118,7 @@ Clocks, resets and test
 - The core reset reaches the engine through one register for each part of the die (west end, middle, east end and each column), so every part leaves reset in the same cycle, and the tiles through one more register each. The control side, which sits beside the synchronizer, takes its output directly. ill_valid is gated by a second core reset synchronizer at the east end, because the gate from the west synchronizer crossed the die inside the output budget.
 - The three stages of each synchronizer are the only flops that are not scan flops, because every stage must clear without a clock and no scan flop of the kit has an asynchronous reset.
 - The divider's phase register is reset only while both resets are asserted, so cfg_clk stops only then.
-- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through tile k and then a segment of the top, so that each tile's scan input keeps its RTL driver. The top's flops join the chain of the nearest tile, and within a segment the core flops come first and the cfg flops last, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). There are no lockup latches. Both levels shift on core_clk from the same column tap, and the links between them get hold buffers in the flow's repair, so a chain crosses between levels like any other scan link. test_mode opens the divider's gate, so that the cfg domain runs on core_clk, and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
+- Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through tile k and then a segment of the top, so that each tile's scan input keeps its RTL driver. The top's flops join the chain of the nearest tile, and within a segment the core flops come first and the cfg flops last, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). Where a chain leaves its tile for the top's flops, a lockup latch on the tile's clock pin, transparent while the clock is low, holds the tile's bit for half a period, since the tile's last flop clocks inside the tile, up to 180 ps after its pin. test_mode opens the divider's gate, so that the cfg domain runs on core_clk, and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
 - Every register is a scan flop behind an integrated clock gate, except the reset synchronizers' own stages.
 
 Levels, modes and corners
