@@ -227,6 +227,63 @@ for {set round 0} {$round < 6} {incr round} {
 }
 utl::info FLW 973 "$early_buffers delay buffers ahead of early sinks."
 
+# EARLY CFG LEAVES
+# The cfg registers behind a gate with a few loads clock up to 105 ps before those of the
+# zone table, which take three buffer levels behind their gate (top-21, routed at SS). Sinks
+# more than 60 ps ahead of the latest cfg register move behind a delay buffer, a round at a
+# time, so that the cfg skew stays within 80 ps.
+set cfg_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach net $cfg_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] != "CLK"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match SDF* $master] && ![string match DFF* $master]} {
+        continue
+      }
+      set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+      if {$arrival != {}} {
+        lappend arrivals [list $iterm $arrival [$net getName]]
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set low [expr {$latest - 60.0}]
+  set early {}
+  foreach entry $arrivals {
+    lassign $entry iterm arrival name
+    if {$arrival < $low} {
+      dict lappend early $name $iterm
+    }
+  }
+  dict for {name sinks} $early {
+    set buffer [odb::dbInst_create $block $delay_master cfg_delay_$cfg_buffers]
+    $buffer setLocation {*}[centroid $sinks]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $name]
+    set delayed_net [odb::dbNet_create $block cfg_delay_${cfg_buffers}_out]
+    $delayed_net setSigType CLOCK
+    [$buffer findITerm Y] connect $delayed_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $delayed_net
+    }
+    lappend cfg_nets $delayed_net
+    incr cfg_buffers
+  }
+  utl::info FLW 980 [format "cfg round %d: registers at %.1f to %.1f ps, %d early groups delayed." \
+    $round $earliest $latest [dict size $early]]
+  if {![dict size $early]} {
+    break
+  }
+}
+utl::info FLW 981 "$cfg_buffers delay buffers ahead of early cfg registers."
+
 # ELECTRICAL REPAIR
 # The column copies of a clock gate share its enable and test-enable nets, which therefore
 # cross several columns after the gates are copied. In top-18 they kept slews of up to 1.9 ns,
