@@ -131,7 +131,7 @@ The top's clock structure changed from the plan during the first layout pass: a 
    * - CR-1
      - cfg registers clock at 572 to 689 ps (trial E): 152 to 269 ps over the 420 ps limit, and 117 ps of skew against 80 ps. The divider path alone takes the mux output to 310 ps.
      - critical
-     - cfg_clk is core_clk through one clock gate at the root, whose enable is a phase register that toggles every core cycle (25% duty cycle, stated in ``doc/interface.rst``). The divider register and the test-mode mux leave the clock path. At the tree stage of a trial with estimated wires the cfg registers clock at 381 to 482 ps with 100.5 ps of skew at SS, level with the core registers beside them, so the limits of 420 ps and 80 ps are still missed by about 60 ps and 20 ps. Run top-21 is the first full run with this change. Listed in ``signoff/pending``. After top-24, cfg registers more than 60 ps ahead of the latest cfg register move behind delay buffers at the tree stage (``flow/top_clock_after.tcl``): on top-24's placement that takes the estimated cfg skew from 113 ps to 53.8 ps, with the latest register unchanged at 553.3 ps, so insertion stays open.
+     - cfg_clk is core_clk through one clock gate at the root, whose enable is a phase register that toggles every core cycle (25% duty cycle, stated in ``doc/interface.rst``). The divider register and the test-mode mux leave the clock path. At the tree stage of a trial with estimated wires the cfg registers clock at 381 to 482 ps with 100.5 ps of skew at SS, level with the core registers beside them, so the limits of 420 ps and 80 ps are still missed by about 60 ps and 20 ps. Run top-21 is the first full run with this change. Listed in ``signoff/pending``. After top-24, cfg registers more than 60 ps ahead of the latest cfg register move behind delay buffers at the tree stage (``flow/top_clock_after.tcl``): on a copy of top-24's placement the clock report's estimate of cfg skew goes from 104.1 ps to 53.8 ps at SS, with the latest register unchanged at 553.3 ps, so insertion stays open.
      - routed insertion-delay and skew report (``flow/checks``)
    * - CR-2
      - In test mode the mux takes the root directly, so cfg registers clock about 185 ps earlier than in functional mode, and cfg-to-core paths need hold padding in shift mode only. The flow repairs hold with the functional clocks.
