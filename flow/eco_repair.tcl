@@ -139,6 +139,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# NEIGHBOURS OF NEW CELLS
+# The routing session stopped on a pin of a scan flop between two new hold buffers, whose net
+# kept its old wire (DRT-1231 at kernel_write_data[117]/SE in top-23's ECO trial, with or
+# without a free site beside the buffers). The signal nets of every cell within two sites of a
+# new cell are therefore routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set gap 108
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high other
+    if {$other == $inst || $high < [$box xMin] - $gap || $low > [$box xMax] + $gap} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+  }
+}
+utl::info FLW 982 "$neighbours cells beside new cells; their signal nets are routed again."
 utl::info FLW 972 "At the $corner corner: $new_cells new cells, [expr {$changed - $new_cells}] resized or\
   moved cells, wires of $unrouted nets removed."
 
