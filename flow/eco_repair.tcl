@@ -49,7 +49,9 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_room [expr {$::env(SETUP_SLACK_MARGIN) + 20}]
 set micron [$block getDbUnitsPerMicron]
 set mended 0
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
+# Only real misses are taken here, because the resizer leaves endpoints between 0 and the margin
+# (RSZ-0064), and inserting buffers for those crashed the timer (signal 6 in top-24's ECO stage).
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 \
   -endpoint_path_count 1] {
   set endpoint [get_property $path_end endpoint]
   for {set round 0} {$round < 16} {incr round} {

@@ -349,11 +349,22 @@ module psf_kernel_loader (
 
   // WORD REGISTERS
   // Read data are registered beside each macro. A window read lands in the word register of its
-  // own SRAM in a cycle in which no load data arrive.
+  // own SRAM in a cycle in which no load data arrive. The gate enable is registered beside the
+  // macro too, one cycle ahead, because from the central window_sram register it missed setup
+  // at the gates at both ends of the spine (top-24: -70.8 ps). window_sram holds from accept
+  // until the window returns to WINDOW_IDLE, so the registered enable equals the direct one.
   for (genvar k = 0; k < 4; k++) begin : g_word
-    assign word_capture[k] = output_load | (output_window & window_sram == 2'(k));
-
+    logic         capture;
     logic [127:0] value;
+
+    always_ff @(posedge control_clk) begin
+      if (reset)
+        capture <= 1'b0;
+      else
+        capture <= operation_load | (operation_window & window_sram == 2'(k));
+    end
+
+    assign word_capture[k] = capture;
 
     always_ff @(posedge word_clk[k]) begin
       value <= sram_read_data[k];
@@ -421,9 +432,24 @@ module psf_kernel_loader (
   // WINDOW_READ, registers the merged word at the end of WINDOW_MERGE and writes it in the next
   // cycle, in which kw_complete is high. The four address registers have the same inputs, so
   // synthesis must keep them apart.
+  // The operand and write gate enables are registered beside the macro in the cycle before
+  // WINDOW_READ and WINDOW_MERGE, from the same terms.
   for (genvar k = 0; k < 4; k++) begin : g_port
-    assign operand_capture[k] = window_state == WINDOW_READ & window_write & window_sram == 2'(k);
-    assign write_capture[k] = window_write_next & window_sram == 2'(k);
+    logic         operand_gate_enable;
+    logic         write_gate_enable;
+
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        operand_gate_enable <= 1'b0;
+        write_gate_enable <= 1'b0;
+      end else begin
+        operand_gate_enable <= accept & kw_write & kw_sram == 2'(k);
+        write_gate_enable <= window_state == WINDOW_WAIT & window_write & window_sram == 2'(k);
+      end
+    end
+
+    assign operand_capture[k] = operand_gate_enable;
+    assign write_capture[k] = write_gate_enable;
 
     logic         chip_enable;
     logic         write_enable;
@@ -579,6 +605,14 @@ module psf_kernel_loader (
       else $error("kernel window and loader read in one cycle");
       assert (!(operation_load & (|sram_write)))
       else $error("kernel window write and loader read in one cycle");
+      for (int k = 0; k < 4; k++) begin
+        assert (word_capture[k] == (output_load | (output_window & window_sram == 2'(k))))
+        else $error("registered word gate enable of SRAM %0d differs", k);
+        assert (operand_capture[k] == (window_state == WINDOW_READ & window_write & window_sram == 2'(k)))
+        else $error("registered operand gate enable of SRAM %0d differs", k);
+        assert (write_capture[k] == (window_write_next & window_sram == 2'(k)))
+        else $error("registered write gate enable of SRAM %0d differs", k);
+      end
     end
   end
 
