@@ -231,7 +231,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - The window write of the kernel SRAMs ran from central registers through a 128-bit merge to macros at both ends of the spine: -128.2 ps at SS in top-20.
      - major
      - Port registers beside each kernel SRAM, with the merge local to the macro and the write one cycle later (RTL). Bench, coverage and mutants pass as before.
-     - sign-off slack of run top-23: the window write paths meet, and the worst path moved to the word gates' enables from the central window_sram register (-177.9 ps at SS). Open
+     - sign-off slack of run top-23: the window write paths meet, and the worst path moved to the word gates' enables from the central window_sram register (-177.9 ps at SS; top-24, with repair on the global routes, -70.8 ps). After top-24 those enables are registered beside each SRAM (RTL ``ceed150``), not yet built. Open
    * - CR-12
      - A 45 um spine, needed for the outline goal, overflowed by 6 gcells after ten extra global-route iterations (top-22 trial), between the upper narrow line-buffer SRAM and the upper tiles.
      - major
