@@ -191,7 +191,8 @@ def read_netlist(path):
 
 # CELL KINDS
 def cell_kinds(model_path):
-    """Classifies the cell models written from Liberty: buffers, inverters and scan flops."""
+    """Classifies the cell models written from Liberty: buffers, inverters, scan flops and the
+    latches that serve as lockup latches on a chain (D in, one output)."""
     kinds = {}
     text = open(model_path).read()
     for match in re.finditer(r"^module (\S+)\((.*?)\);(.*?)^endmodule", text, re.M | re.S):
@@ -201,6 +202,9 @@ def cell_kinds(model_path):
         sequential = "always @(posedge" in body or "always @(negedge" in body
         if sequential and {"SI", "SE"} <= set(inputs) and len(outputs) == 1:
             kinds[name] = ("scan_flop", "SI", outputs[0], 1 if outputs[0].endswith("N") else 0)
+            continue
+        if "always @*" in body and set(inputs) == {"CLK", "D"} and len(outputs) == 1:
+            kinds[name] = ("latch", "D", outputs[0], 1 if outputs[0].endswith("N") else 0)
             continue
         if sequential or len(inputs) != 1 or len(outputs) != 1:
             continue
@@ -244,7 +248,8 @@ class Level:
         self.scan_flops = [i for i in module.instances if kinds.get(i.cell, ("",))[0] == "scan_flop"]
 
     def endpoints(self, net):
-        """Scan inputs and output ports reached from a net through buffers and inverters."""
+        """Scan inputs and output ports reached from a net through buffers, inverters and lockup
+        latches. A lockup latch passes its bit within the cycle, so it adds no length."""
         found = []
         seen = {net}
         pending = [(net, 0)]
@@ -255,7 +260,7 @@ class Level:
             following = [(target, parity) for target in self.aliases.get(current, ())]
             for instance, pin in self.loads.get(current, ()):
                 kind = self.kinds.get(instance.cell)
-                if kind and kind[0] in ("buffer", "inverter") and pin == kind[1]:
+                if kind and kind[0] in ("buffer", "inverter", "latch") and pin == kind[1]:
                     output = instance.pins.get(kind[2])
                     if output:
                         following.append((output[0], parity ^ kind[3]))
