@@ -20,6 +20,8 @@ def kind(cell):
         return ("inverter", "A", "Y", 1)
     if cell.startswith("SDFH"):
         return ("scan_flop", "SI", "QN", 1)
+    if cell.startswith("DLL"):
+        return ("latch", "D", "Q", 0)
     return None
 
 
