@@ -1,7 +1,7 @@
-Clock insertion delay and skew of psf_top, run top-21
+Clock insertion delay and skew of psf_top, run top-24
 =====================================================
 
-These figures come from run top-21 (commit ``7899e5a``). ``flow/checks/clock_latency.tcl`` read the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and wrote the clock arrivals at the slow, fast and typical corners. The document was written from them by ``flow/checks/clock_report.py``.
+These figures come from run top-24 (commit ``e615734``). ``flow/checks/clock_latency.tcl`` read the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and wrote the clock arrivals at the slow, fast and typical corners. The document was written from them by ``flow/checks/clock_report.py``.
 
 Each latency runs from the clock edge at the driving cell of the core_clk pin (the SDC's BUFx4) to a clock pin, and lies midway between the early and the late arrival, which differ by the 5% derates. cfg_clk is counted from the same pin. Skew is the spread from the earliest to the latest sink of a clock over both levels, flops and SRAMs together. The targets are judged at the slow corner, and the other corners are given for reference. The arrivals hold the functional mode only. In shift mode the same trees run at 100 MHz.
 
@@ -43,143 +43,143 @@ core_clk
      - max slew (ps)
    * - slow
      - flops of the top
-     - 6,983
-     - 61.1
-     - 444.2
-     - 581.1
-     - 519.9
-     - 621.7
-     - 88.2
+     - 7,671
+     - 396.2
+     - 456.9
+     - 522.5
+     - 126.3
+     - 559.1
+     - 151.9
    * - slow
      - flops of the tiles
      - 34,928
-     - 379.7
-     - 419.0
-     - 454.2
-     - 74.5
-     - 486.9
+     - 417.3
+     - 458.3
+     - 503.8
+     - 86.5
+     - 539.7
      - 39.6
    * - slow
      - flops of both levels
-     - 41,911
-     - 61.1
-     - 423.2
-     - 581.1
-     - 519.9
-     - 621.7
-     - 88.2
+     - 42,599
+     - 396.2
+     - 458.1
+     - 522.5
+     - 126.3
+     - 559.1
+     - 151.9
    * - slow
      - SRAM clock pins
      - 8
-     - 325.9
-     - 379.2
-     - 451.5
-     - 125.6
-     - 479.2
-     - 330.9
+     - 424.4
+     - 464.4
+     - 510.8
+     - 86.5
+     - 542.8
+     - 333.3
    * - slow
      - all sinks
-     - 41,919
-     - 61.1
-     - 423.2
-     - 581.1
-     - 519.9
-     - 621.7
-     - 330.9
+     - 42,607
+     - 396.2
+     - 458.1
+     - 522.5
+     - 126.3
+     - 559.1
+     - 333.3
    * - fast
      - flops of the top
-     - 6,983
-     - 36.0
-     - 293.8
-     - 383.4
-     - 347.4
-     - 410.3
-     - 84.2
+     - 7,671
+     - 256.7
+     - 307.3
+     - 364.3
+     - 107.6
+     - 389.7
+     - 146.6
    * - fast
      - flops of the tiles
      - 34,928
-     - 246.3
-     - 276.2
-     - 304.2
-     - 57.9
-     - 327.1
+     - 270.6
+     - 302.8
+     - 339.6
+     - 68.9
+     - 364.8
      - 34.9
    * - fast
      - flops of both levels
-     - 41,911
-     - 36.0
-     - 279.1
-     - 383.4
-     - 347.4
-     - 410.3
-     - 84.2
+     - 42,599
+     - 256.7
+     - 303.6
+     - 364.3
+     - 107.6
+     - 389.7
+     - 146.6
    * - fast
      - SRAM clock pins
      - 8
-     - 226.8
-     - 272.8
-     - 346.5
-     - 119.7
-     - 367.4
-     - 325.2
+     - 284.3
+     - 321.3
+     - 364.4
+     - 80.1
+     - 387.0
+     - 280.3
    * - fast
      - all sinks
-     - 41,919
-     - 36.0
-     - 279.1
-     - 383.4
-     - 347.4
-     - 410.3
-     - 325.2
+     - 42,607
+     - 256.7
+     - 303.6
+     - 364.4
+     - 107.7
+     - 389.7
+     - 280.3
    * - typical
      - flops of the top
-     - 6,983
-     - 44.3
-     - 347.5
-     - 454.5
-     - 410.2
-     - 486.4
-     - 85.2
+     - 7,671
+     - 307.2
+     - 361.1
+     - 421.2
+     - 114.0
+     - 450.6
+     - 147.7
    * - typical
      - flops of the tiles
      - 34,928
-     - 293.5
-     - 327.0
-     - 357.8
-     - 64.2
-     - 384.1
+     - 323.0
+     - 358.5
+     - 398.4
+     - 75.5
+     - 427.4
      - 36.0
    * - typical
      - flops of both levels
-     - 41,911
-     - 44.3
-     - 330.4
-     - 454.5
-     - 410.2
-     - 486.4
-     - 85.2
+     - 42,599
+     - 307.2
+     - 358.9
+     - 421.2
+     - 114.0
+     - 450.6
+     - 147.7
    * - typical
      - SRAM clock pins
      - 8
-     - 261.8
-     - 310.7
-     - 384.1
-     - 122.2
-     - 407.5
-     - 327.0
+     - 333.8
+     - 372.4
+     - 416.5
+     - 82.7
+     - 442.4
+     - 299.1
    * - typical
      - all sinks
-     - 41,919
-     - 44.3
-     - 330.4
-     - 454.5
-     - 410.2
-     - 486.4
-     - 327.0
+     - 42,607
+     - 307.2
+     - 359.0
+     - 421.2
+     - 114.0
+     - 450.6
+     - 299.1
 
-At the slow corner the insertion delay of 581.1 ps meets the target of 595 ps, and the skew of 519.9 ps misses the target of 100 ps.
+At the slow corner the insertion delay of 522.5 ps meets the target of 595 ps, and the skew of 126.3 ps misses the target of 100 ps.
 
-The largest clock-pin slew at the slow corner is 330.9 ps, at ``u_line_bank_1_narrow.u_macro/clk``.
+The largest clock-pin slew at the slow corner is 333.3 ps, at ``u_kernel_sram_3.u_macro/clk``.
 
 cfg_clk
 -------
@@ -199,90 +199,90 @@ cfg_clk
    * - slow
      - flops of the top
      - 337
-     - 371.5
-     - 459.9
-     - 477.0
-     - 105.5
-     - 512.1
-     - 30.5
+     - 431.8
+     - 522.1
+     - 539.4
+     - 107.6
+     - 577.6
+     - 32.8
    * - slow
      - flops of both levels
      - 337
-     - 371.5
-     - 459.9
-     - 477.0
-     - 105.5
-     - 512.1
-     - 30.5
+     - 431.8
+     - 522.1
+     - 539.4
+     - 107.6
+     - 577.6
+     - 32.8
    * - slow
      - all sinks
      - 337
-     - 371.5
-     - 459.9
-     - 477.0
-     - 105.5
-     - 512.1
-     - 30.5
+     - 431.8
+     - 522.1
+     - 539.4
+     - 107.6
+     - 577.6
+     - 32.8
    * - fast
      - flops of the top
      - 337
-     - 238.5
-     - 292.1
-     - 304.1
-     - 65.6
-     - 325.9
-     - 25.4
+     - 285.6
+     - 341.0
+     - 353.1
+     - 67.5
+     - 377.7
+     - 27.1
    * - fast
      - flops of both levels
      - 337
-     - 238.5
-     - 292.1
-     - 304.1
-     - 65.6
-     - 325.9
-     - 25.4
+     - 285.6
+     - 341.0
+     - 353.1
+     - 67.5
+     - 377.7
+     - 27.1
    * - fast
      - all sinks
      - 337
-     - 238.5
-     - 292.1
-     - 304.1
-     - 65.6
-     - 325.9
-     - 25.4
+     - 285.6
+     - 341.0
+     - 353.1
+     - 67.5
+     - 377.7
+     - 27.1
    * - typical
      - flops of the top
      - 337
-     - 286.0
-     - 352.0
-     - 365.7
-     - 79.6
-     - 392.3
-     - 26.4
+     - 338.6
+     - 406.4
+     - 420.3
+     - 81.7
+     - 449.7
+     - 28.4
    * - typical
      - flops of both levels
      - 337
-     - 286.0
-     - 352.0
-     - 365.7
-     - 79.6
-     - 392.3
-     - 26.4
+     - 338.6
+     - 406.4
+     - 420.3
+     - 81.7
+     - 449.7
+     - 28.4
    * - typical
      - all sinks
      - 337
-     - 286.0
-     - 352.0
-     - 365.7
-     - 79.6
-     - 392.3
-     - 26.4
+     - 338.6
+     - 406.4
+     - 420.3
+     - 81.7
+     - 449.7
+     - 28.4
 
 cfg_clk reaches no flops of the tiles and no SRAM clock pins.
 
-At the slow corner the insertion delay of 477.0 ps misses the target of 420 ps, and the skew of 105.5 ps misses the target of 80 ps.
+At the slow corner the insertion delay of 539.4 ps misses the target of 420 ps, and the skew of 107.6 ps misses the target of 80 ps.
 
-The largest clock-pin slew at the slow corner is 30.5 ps, at ``u_control.u_ctrl_regs.zone_table[93]$_SDFFE_PN1P_/CLK``.
+The largest clock-pin slew at the slow corner is 32.8 ps, at ``u_control.u_ctrl_regs.zone_table[22]$_SDFFE_PN0P_/CLK``.
 
 Forwarded cfg_clk
 -----------------
@@ -300,29 +300,29 @@ cfg_clk is defined in the SDC as edges {1 2 5} of core_clk (941.18 ps), so it ri
      - duty cycle
      - pin slew (ps)
    * - slow
-     - 399.1
-     - 459.9
-     - -60.8
-     - 494.9
-     - 26.3%
-     - 55.9
+     - 465.1
+     - 522.1
+     - -57.0
+     - 498.8
+     - 26.5%
+     - 58.6
    * - fast
-     - 253.5
-     - 292.1
-     - -38.5
-     - 483.2
-     - 25.7%
-     - 26.9
+     - 305.2
+     - 341.0
+     - -35.9
+     - 490.6
+     - 26.1%
+     - 28.8
    * - typical
-     - 305.7
-     - 352.0
-     - -46.3
-     - 487.5
-     - 25.9%
-     - 36.9
+     - 363.1
+     - 406.4
+     - -43.4
+     - 494.5
+     - 26.3%
+     - 39.1
 
 Sources
 -------
 
-- arrivals: ``build/checks_top21/clock``
+- arrivals: ``build/checks24n/clock``
 - constraints: ``constraints``

@@ -430,6 +430,18 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,917
      - 39,832
      - top_closure.rst
+   * - top-24
+     - psf_top, 618.8 x 185.8 um
+     - commit e615734
+     - routed to GDS (0 router violations), signed off without the ECO stage and drc; ECO routing not finished
+     - -70.8 (sign-off, SS)
+     - -564
+     - -14.7 (SS), -43.2 (FF)
+     - 0
+     - 0
+     - 5,955
+     - 38,866
+     - top_repair_eco.rst
 
 Current state
 -------------
@@ -437,17 +449,14 @@ Current state
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
   violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
   machine with the same figures. Its figures are recorded in ``signoff.csv``.
-- Top (top-21): 618.82 x 200.82 um (aspect 3.08), routed to GDS with no router violation. Its
-  sign-off run (drc left out) passes 18 groups, equiv and rtl among them now that the chains
-  run through the tiles first, and misses setup (-119.7 ps at SS), hold (-7.1 ps at SS, -65.5 ps
-  at FF), slew, port register skew, clock slew, IR drop on VSS (2.10%), LVS (67 shorts) and the
-  routing check (5 M4 minimum-area marks) (``top_closure.rst``, ``signoff/pending``).
-- Top-23 carries the fixes of those misses and the 45 um spine (114,990 um2, aspect 3.33). It
-  was routed to GDS with 115 router violations at the east pins and without the ECO stage.
-  Sign-off of some of its groups finds no LVS short, and misses setup (-177.9 ps at the kernel
-  loader's word gate enables), hold, slew and port skew (``top_closure.rst``).
+- Top (top-24): 618.82 x 185.82 um (aspect 3.33, 114,990 um2), routed to GDS with no router
+  violation. Its sign-off run without the ECO stage (drc in a run of its own, not finished)
+  passes 25 groups, routing, LVS, IR drop (1.92%), levels and record among them, and misses
+  setup (-70.8 ps at SS), hold (-14.7 ps at SS, -43.2 ps at FF), slew, port register skew and
+  clock-pin slew (``top_repair_eco.rst``, ``signoff/pending``). The ECO stage's repair sessions
+  take its timing misses within their margins; its routing session did not finish.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-21) and
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-24) and
 ``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.
