@@ -241,6 +241,6 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - The scan link from each tile's last flop to the top's first is a hold race between the levels: flat through both levels at the fast corner in shift mode, top-23 meets it by -1.8 ps (tile 0) to 74.5 ps, with no repair cell on the link.
      - major
      - A lockup latch a chain, beside the tile's scan output and on the tile's clock pin, transparent while the clock is low (``flow/top_scan_stitch.tcl``). Sign-off allows the sixteen latches, and the floor-plan check follows the chains through them.
-     - the level-link lines of the flat shift-mode check and the scan shift simulation of run top-24. Open
+     - the level-link lines of the flat shift-mode check and the scan shift simulation of run top-24: every link ends at its latch with at least 128.0 ps of hold slack at FF in shift mode, and 16 of 16 chains shift through the latches
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

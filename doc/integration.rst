@@ -70,7 +70,7 @@ Clocks
 - In test mode the gate passes every core pulse, so cfg_clk follows core_clk.
 - The clock targets are 595 ps of insertion delay and 100 ps of skew for core_clk over both levels, and 420 ps and 80 ps for cfg_clk. The SDCs set no clock-pin slew limit.
 - ``flow/checks/clock_report.py --rst`` writes a clock report for each run, with the insertion delay to the flops and to the SRAM clock pins, the skew, the slew at the clock pins, and the cfg_clk pin's offset from the cfg registers' mean arrival and its duty cycle at every corner. The pin's offset matters because the AXI ports are timed against the pin, not against the registers.
-- On the routed top-21, with the gated cfg clock, the cfg_clk pin rises 60.8 ps before the cfg registers' mean arrival at the slow corner (399.1 against 459.9 ps), and its high time is 494.9 ps of 1,882.36 ps (26.3%). The full report of that run is the clock report (``doc/clock_report.rst``).
+- On the routed top-24 the cfg_clk pin rises 57.0 ps before the cfg registers' mean arrival at the slow corner (465.1 against 522.1 ps), and its high time is 498.8 ps of 1,882.36 ps (26.5%). The full report of that run is the clock report (``doc/clock_report.rst``).
 
 Resets
 ------
@@ -171,7 +171,7 @@ Scan
 - Each chain has one lockup latch (``scan_lockup_k``, transparent while the clock is low) where it leaves tile k for the top's flops. It sits beside the tile's scan output and takes the tile's clock pin, so it closes some 150 ps before the tile's flops launch and passes their bit to the top half a period later. Without it, that link met hold at the fast corner in shift mode by -1.8 to 74.5 ps on top-23, flat through both levels. The chain enters its tile straight from the scan input port, so there is no latch on that side. Runs from top-24 on carry the latches.
 - The reset synchronizers' three stages are the only flops that are not scan flops.
 
-The chain lengths below come from the scan shift check on the routed netlists of top-21 (16 of 16 chains pass, 42,236 scan flops, 2,183 in each tile). Each chain runs through its tile first and then its segment of the top. Later runs place the top's flops anew, so the split may change.
+The chain lengths below come from the scan shift check on the routed netlists of top-24 (16 of 16 chains pass, 42,924 scan flops, 2,183 in each tile). Each chain runs through its tile first, then its lockup latch, then its segment of the top. Later runs place the top's flops anew, so the split may change.
 
 .. list-table::
    :header-rows: 1
@@ -180,53 +180,53 @@ The chain lengths below come from the scan shift check on the routed netlists of
      - flops
      - of them in the top
    * - 0
-     - 2,622
-     - 439
+     - 2,932
+     - 749
    * - 1
-     - 2,494
-     - 311
+     - 2,459
+     - 276
    * - 2
-     - 2,493
-     - 310
+     - 2,594
+     - 411
    * - 3
-     - 2,373
-     - 190
+     - 2,378
+     - 195
    * - 4
-     - 2,439
-     - 256
+     - 2,506
+     - 323
    * - 5
-     - 2,857
-     - 674
+     - 2,483
+     - 300
    * - 6
-     - 2,687
-     - 504
+     - 2,749
+     - 566
    * - 7
-     - 3,124
-     - 941
+     - 3,374
+     - 1,191
    * - 8
-     - 3,380
-     - 1,197
+     - 3,498
+     - 1,315
    * - 9
-     - 2,773
-     - 590
+     - 2,682
+     - 499
    * - 10
-     - 2,656
-     - 473
+     - 2,554
+     - 371
    * - 11
-     - 2,411
-     - 228
+     - 2,300
+     - 117
    * - 12
-     - 2,458
-     - 275
+     - 2,538
+     - 355
    * - 13
-     - 2,671
-     - 488
+     - 2,796
+     - 613
    * - 14
-     - 2,489
-     - 306
+     - 2,579
+     - 396
    * - 15
-     - 2,309
-     - 126
+     - 2,502
+     - 319
 
 The longest chain (chain 8) takes 3,380 shift cycles, 33.8 us at 100 MHz.
 
@@ -307,11 +307,11 @@ The figures are sign-off's power at the bench workload (``test=workload``, seed 
      - tile-10
      - one tile
    * - psf_top
-     - 97.56 mW
-     - top-20
-     - the top's own cells 26.51 mW, the SRAMs at their Liberty power 25.06 mW, and 5 mW for each fakeram_256x128 and 8 mW for each fakeram7_256x256 added by sign-off (46 mW in all)
+     - 201.19 mW
+     - top-24
+     - the whole block: 173.18 mW in the macros, which are the 16 tiles at their own run's power and the eight SRAMs with the 5 mW and 8 mW that sign-off adds, and 28.01 mW in the top's own cells
 
-Note that the tile's timing views carry no power, so the top-20 figure counts the 16 tiles as 0 mW. If every tile draws what tile-10 draws, the block takes about 97.56 + 16 x 6.38 = 199.6 mW at the workload. This is a sum of the two runs, not a run of its own. The figures of the top's parts come from sign-off's instance report of top-20.
+The top-24 figure is sign-off's power of the routed top without the ECO stage, at the bench workload. Top-20's run counted the tiles as 0 mW (97.56 mW); sign-off now counts each tile with its own run's power.
 
 Open items
 ----------
@@ -320,8 +320,7 @@ The block is not signed off. What is open at the top is listed in ``signoff/pend
 
 - top timing in both modes, electrical limits, the port register skew and the clock-pin slew
 - cfg_clk insertion delay and skew and core_clk skew over both levels, against the targets above
-- static IR drop on VSS of the top
-- LVS of the routed top
+- drc of the routed top, not finished for top-24
 - the SRAM abstract assumption and the pin widths of the rotated SRAMs (Known weaknesses, in the same section)
 
-The latest hand-off views were written from top-21 and tile-10, and pass ``flow/check_handoff.py``. Top-21 has the gated cfg clock but the 60 um spine, so its outline and pin heights differ from the table above. Views of a later top are written by ``make handoff`` after its routing.
+The latest hand-off views were written from top-21 and tile-10, and pass ``flow/check_handoff.py``. Top-21 has the gated cfg clock but the 60 um spine, so its outline and pin heights differ from the table above. Views of top-24 have not been written. Views of a later top are written by ``make handoff`` after its routing.
