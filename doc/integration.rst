@@ -311,7 +311,7 @@ The figures are sign-off's power at the bench workload (``test=workload``, seed 
      - top-24
      - the whole block: 173.18 mW in the macros, which are the 16 tiles at their own run's power and the eight SRAMs with the 5 mW and 8 mW that sign-off adds, and 28.01 mW in the top's own cells
 
-The top-24 figure is sign-off's power of the routed top without the ECO stage, at the bench workload. Top-20's run counted the tiles as 0 mW (97.56 mW); sign-off now counts each tile with its own run's power.
+The top-24 figure is sign-off's power of the routed top without the ECO stage, at the bench workload, with each tile at 6.383 mW (16 x 6.383 = 102.13 mW) and the SRAMs at 71.05 mW. It is an estimate, because the SRAMs' power is only their Liberty figure and the added 5 mW and 8 mW, and the activity comes from a simulation without cell delays. Top-20's run counted the tiles as 0 mW (97.56 mW); sign-off now counts each tile with its own run's power.
 
 Open items
 ----------
