@@ -61,7 +61,7 @@ The stages:
    * - ECO repair sessions
      - SS: setup -70.8 to +0.1 ps, hold -14.7 to +10.3 ps, 89 new cells. FF: hold -56.9 ps (1,206 endpoints) to +4.7 ps, 2,136 new cells, and the nets of 2,575 neighbours to route again
    * - ECO routing session
-     - running when this record was written (6,652 nets), not finished
+     - 6,652 nets to route; the router rips up every net in its first pass, which ended with 36,300 violations (the first routing's first pass: 24,699). Stopped in the second pass when this pass of work ended, so not finished
 
 The first ECO attempt on top-24 stopped in the fast session with signal 6 in the timer, in the
 stage's own loop for hold misses that the resizer leaves. The resizer had left endpoints between
