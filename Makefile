@@ -60,7 +60,8 @@ TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top
   flow/top_anchor.tcl)
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl \
   flow/top_cts_repair.tcl flow/corner_repair.tcl)
-TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl)
+TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl \
+  flow/top_grt_hold.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
@@ -175,10 +176,15 @@ top-stage-cts: top-stage-place
 	    RUN_LOG_NAME_STEM=4_3_repair_fast && test -f $(TOP_RESULTS)/4_3_repair_fast.odb && \
 	  cp $(TOP_RESULTS)/4_3_repair_fast.odb $(TOP_RESULTS)/4_cts.odb; fi
 
-# Global routing repairs slew and setup on its own wires at the slow corner alone
-# (flow/top_grt_repair.tcl).
+# Global routing repairs slew, setup and hold on its own wires at the slow corner
+# (flow/top_grt_repair.tcl), then hold at the fast corner in a session of its own
+# (flow/top_grt_hold.tcl), whose result takes the place of the stage's.
 top-stage-grt: top-stage-cts
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=slow grt
+	if [ ! -f $(TOP_RESULTS)/5_1_grt_fast.odb ]; then \
+	  $(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/top_grt_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_hold_fast && test -f $(TOP_RESULTS)/5_1_grt_fast.odb && \
+	  cp $(TOP_RESULTS)/5_1_grt_fast.odb $(TOP_RESULTS)/5_1_grt.odb; fi
 
 top-stage-route: top-stage-grt
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" route

@@ -124,12 +124,164 @@ if {$delayed != 24} {
   utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 24."
 }
 
+# LEAVES BY NEAREST DRIVER
+# Within one gated tree the leaf nets at equal depth have equal delay, but the tree builder
+# gave some leaves registers up to 115 um away that a sibling leaf's driver stands beside
+# (top-24: the write data registers of kernel SRAM 3). Each register moves to the sibling
+# leaf at its depth whose driver is nearest, when that saves more than 5 um.
+proc leaf_depths {root} {
+  set depths [dict create $root 0]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next != "NULL" && ![dict exists $depths $next]} {
+          dict set depths $next [expr {[dict get $depths $net] + 1}]
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $depths
+}
+
+proc driver_distance {iterm net} {
+  set output [$net getFirstOutput]
+  if {$output == "NULL"} {
+    return -1
+  }
+  lassign [inst_centre [$iterm getInst]] x y
+  lassign [inst_centre [$output getInst]] driver_x driver_y
+  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+}
+
+set tree_roots {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated != "NULL"} {
+      lappend tree_roots $gated
+    }
+  }
+}
+foreach column {0 1 2 3 4 5 6 7} {
+  lappend tree_roots [$block findNet clock_tap_${column}_out]
+}
+set moved_registers 0
+set saving [ord::microns_to_dbu 5]
+foreach root $tree_roots {
+  set by_depth {}
+  dict for {net depth} [leaf_depths $root] {
+    # The reset synchronizers keep their own delay chains.
+    if {[drives_register $net] && ![string match clock_delay_* [$net getName]]} {
+      dict lappend by_depth $depth $net
+    }
+  }
+  dict for {depth nets} $by_depth {
+    if {[llength $nets] < 2} {
+      continue
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match SDF* $master] || [string match DFF* $master])} {
+          continue
+        }
+        set best $net
+        set best_distance [driver_distance $iterm $net]
+        foreach sibling $nets {
+          set distance [driver_distance $iterm $sibling]
+          if {$distance >= 0 && $distance < $best_distance - $saving} {
+            set best $sibling
+            set best_distance $distance
+          }
+        }
+        if {$best != $net} {
+          $iterm disconnect
+          $iterm connect $best
+          incr moved_registers
+        }
+      }
+    }
+  }
+}
+utl::info FLW 986 "$moved_registers registers moved to the nearest leaf of their tree."
+
+# WIDE LEAVES
+# The tree builder left leaf nets up to 134 um across in top-24 (the kernel SRAM write data
+# registers of SRAM 3 on one BUFx24 net of 115 um), and their clock pins saw up to 147.7 ps of
+# slew at TT against 60 ps and clocked 49 ps after the mean. The registers of such a net are
+# split into groups no wider than 20 um, each behind a buffer at its centre.
+proc split_group {iterms} {
+  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || $width + $height <= [ord::microns_to_dbu 20]} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [inst_centre [$iterm getInst]] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set leaf_buffers 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || [string match clock_tiles_* [$net getName]]} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 2} {
+    continue
+  }
+  set xs [lmap iterm $registers {lindex [inst_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $registers {lindex [inst_centre [$iterm getInst]] 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= [ord::microns_to_dbu 40]} {
+    continue
+  }
+  foreach group [split_group $registers] {
+    set buffer [odb::dbInst_create $block $leaf_master leaf_split_$leaf_buffers]
+    $buffer setLocation {*}[centroid $group]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set group_net [odb::dbNet_create $block leaf_split_${leaf_buffers}_out]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr leaf_buffers
+  }
+  incr split_nets
+}
+utl::info FLW 983 "$split_nets leaf nets wider than 40 um split behind $leaf_buffers buffers."
+
 # EARLY LEAVES
 # A spine register that clocks well ahead of the tile flops needs hold buffers on every path
-# into a tile. Registers and SRAMs of core_clk that clock more than 80 ps before the tile
+# into a tile. Registers and SRAMs of core_clk that clock more than 70 ps before the tile
 # flops' latest arrival (the tile clock pins plus the view's max_clock_tree_path) move behind a
 # delay buffer on their clock net, a round at a time, until none is early. Late sinks are
-# reported, since nothing here can make them earlier.
+# reported, since nothing here can make them earlier. With 80 ps, routed top-24 kept spine
+# flops up to 108 ps ahead of its latest tile flop, against 100 ps of skew.
 set view [open $::env(PSF_TILE_VIEWS)/psf_tile_slow.lib]
 set text [read $view]
 close $view
@@ -165,6 +317,32 @@ while {[llength $pending]} {
   }
 }
 
+# Port registers
+# Registers on functional port paths must clock within 47 ps of their mean arrival at
+# sign-off, and top-24 had one 54 ps early (u_column_3.tile_reset_lower). They keep within
+# 30 ps of the mean here. The scan, test and reset ports reach nearly every register, and
+# sign-off's functional mode holds them still.
+set port_registers {}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_|test_mode|core_rst_n|cfg_rst_n)} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+    [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  if {![$pin is_top_level_port]} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+utl::info FLW 984 "[dict size $port_registers] registers on port paths."
+
 set_propagated_clock [all_clocks]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set early_buffers 0
@@ -175,8 +353,21 @@ for {set round 0} {$round < 6} {incr round} {
     lappend tile_arrivals [pin_arrival $pin]
   }
   set tile_pin [tcl::mathfunc::max {*}$tile_arrivals]
-  set low [expr {$tile_pin + $tile_max - 80.0}]
+  set low [expr {$tile_pin + $tile_max - 70.0}]
   set high [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $tile_min + 100.0}]
+  set port_arrivals {}
+  dict for {name flag} $port_registers {
+    set inst [$block findInst $name]
+    if {$inst == "NULL" || [$inst findITerm CLK] == "NULL" ||
+        [lsearch -exact $cfg_nets [[$inst findITerm CLK] getNet]] >= 0} {
+      continue
+    }
+    set arrival [pin_arrival [get_pins $name/CLK]]
+    if {$arrival != {}} {
+      lappend port_arrivals $arrival
+    }
+  }
+  set port_low [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] - 30.0}]
 
   # Early sinks by clock net
   set early {}
@@ -200,7 +391,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     if {$arrival > $high} {
       incr late
-    } elseif {$arrival < $low} {
+    } elseif {$arrival < $low || ([dict exists $port_registers [$inst getName]] && $arrival < $port_low)} {
       dict lappend early [$net getName] $clock_pin
     }
   }
@@ -219,8 +410,8 @@ for {set round 0} {$round < 6} {incr round} {
     }
     incr early_buffers
   }
-  utl::info FLW 972 [format "Round %d: tile clock pins up to %.1f ps, window %.1f to %.1f ps, %d early groups delayed, %d sinks late." \
-    $round $tile_pin $low $high [dict size $early] $late]
+  utl::info FLW 972 [format "Round %d: tile clock pins up to %.1f ps, window %.1f to %.1f ps, port registers from %.1f ps, %d early groups delayed, %d sinks late." \
+    $round $tile_pin $low $high $port_low [dict size $early] $late]
   if {![dict size $early]} {
     break
   }

@@ -8,9 +8,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 
-# SLEW AND SETUP
+# SLEW, SETUP AND HOLD
 repair_design_helper
 repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 40
 
 # LEGALISATION AND ROUTES OF THE CHANGED NETS
 global_route -start_incremental

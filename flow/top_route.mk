@@ -7,10 +7,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_GLOBAL_ROUTE_TCL = $(PSF_FLOW)/top_global_route.tcl
 # The flow's own repair after global routing takes setup and hold together in every loaded
 # corner, which mixes the corners (CR-5), so it is left out. flow/top_grt_repair.tcl repairs
-# slew and setup on the global routes at the slow corner instead, because the placement
+# slew, setup and hold on the global routes at the slow corner instead, because the placement
 # estimate that the tree stage's repair reads fell short of the routed wires on long nets
 # (top-23: the kernel_address registers' inputs at 0.75 ns, setup -177.9 ps into the kernel
-# loader's word gates, both met at that estimate). Hold is left to the ECO stage.
+# loader's word gates, both met at that estimate). Hold at the fast corner follows in a
+# session of its own (flow/top_grt_hold.tcl): top-24's global routes showed -48.3 ps on 1,300
+# endpoints there after the tree stage's repair had met it on its estimate, and routed top-24
+# kept -43.2 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PSF_FLOW)/top_grt_repair.tcl
 

@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 985 "Hold repair on the global routes takes one corner, not $::env(CORNERS)."
+}
+
+# CONSTRAINTS AND PARASITICS OF THE GLOBAL ROUTES
+# The database keeps the global routes as guides, which the estimate reads.
+set ::clock_tree_built 1
+source $::env(PSF_SDC_FLOW)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# HOLD
+repair_timing_helper -hold -max_buffer_percent 40
+
+# LEGALISATION AND ROUTES OF THE CHANGED NETS
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_fast.odb
