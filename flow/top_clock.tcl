@@ -361,11 +361,13 @@ foreach iterm [$core_net getITerms] {
 utl::info FLW 950 "Moved $moved sinks of core_clk to the column taps and tile branches."
 
 # NETS FOR THE TREE BUILDER
-# The tree builder gets the tap nets, the cfg_clk net and every net behind a clock gate, so
-# that it builds below the taps and leaves the trunk as drawn.
+# The tree builder gets the tap nets and every net behind a clock gate below them, so that it
+# builds below the taps and leaves the trunk as drawn.
 set tree_nets {}
+# The cfg tree is left out: the builder put two buffer levels below the cfg trunk and two or
+# three behind each cfg gate, for 337 registers (top-25 trial), and top_clock_after.tcl builds
+# its leaves instead.
 set pending [lmap name [lsort -dictionary [lmap net $taps {$net getName}]] {$block findNet $name}]
-lappend pending $cfg_net
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]

@@ -124,6 +124,75 @@ if {$delayed != 24} {
   utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 24."
 }
 
+# Halves a list of clock pins along its longer side until each part is at most 20 um across.
+proc split_group {iterms} {
+  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || $width + $height <= [ord::microns_to_dbu 20]} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [inst_centre [$iterm getInst]] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
+}
+
+# CFG LEAVES
+# The tree builder leaves the cfg tree alone (top_clock.tcl). The cfg gates are sized up and
+# hang on the cfg trunk's last net with the free-running cfg registers, and a gate with more
+# than 16 registers, or with registers over more than 30 um, drives groups of at most 20 um,
+# each behind one buffer.
+proc spread_of {iterms} {
+  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+set cfg_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set cfg_group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set cfg_gates 0
+set cfg_groups 0
+foreach net [buffered_nets [[$divider_gate findITerm GCLK] getNet]] {
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    if {[$gate getMaster] != $cfg_gate_master} {
+      $gate swapMaster $cfg_gate_master
+    }
+    incr cfg_gates
+    set gated [[$gate findITerm GCLK] getNet]
+    set registers [lsearch -all -inline -not [lmap load [$gated getITerms] {
+      expr {[$load isInputSignal] ? $load : ""}
+    }] {}]
+    if {[llength $registers] <= 16 && [spread_of $registers] <= [ord::microns_to_dbu 30]} {
+      continue
+    }
+    foreach group [split_group $registers] {
+      set buffer [odb::dbInst_create $block $cfg_group_master cfg_leaf_$cfg_groups]
+      $buffer setLocation {*}[centroid $group]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $gated
+      set group_net [odb::dbNet_create $block cfg_leaf_${cfg_groups}_out]
+      $group_net setSigType CLOCK
+      [$buffer findITerm Y] connect $group_net
+      foreach load $group {
+        $load disconnect
+        $load connect $group_net
+      }
+      incr cfg_groups
+    }
+  }
+}
+utl::info FLW 987 "$cfg_gates cfg gates sized to ICGx4, $cfg_groups register groups behind buffers."
+
 # LEAVES BY NEAREST DRIVER
 # Within one gated tree the leaf nets at equal depth have equal delay, but the tree builder
 # gave some leaves registers up to 115 um away that a sibling leaf's driver stands beside
@@ -216,23 +285,6 @@ utl::info FLW 986 "$moved_registers registers moved to the nearest leaf of their
 # registers of SRAM 3 on one BUFx24 net of 115 um), and their clock pins saw up to 147.7 ps of
 # slew at TT against 60 ps and clocked 49 ps after the mean. The registers of such a net are
 # split into groups no wider than 20 um, each behind a buffer at its centre.
-proc split_group {iterms} {
-  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
-  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 2 || $width + $height <= [ord::microns_to_dbu 20]} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
-    list $iterm [lindex [inst_centre [$iterm getInst]] $axis]
-  }]]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
-    [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
-}
-
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set leaf_buffers 0
 set split_nets 0
