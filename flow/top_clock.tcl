@@ -361,28 +361,36 @@ foreach iterm [$core_net getITerms] {
 utl::info FLW 950 "Moved $moved sinks of core_clk to the column taps and tile branches."
 
 # NETS FOR THE TREE BUILDER
-# The tree builder gets the tap nets and every net behind a clock gate below them, so that it
-# builds below the taps and leaves the trunk as drawn.
+# The tree builder gets the tap nets and the nets behind clock gates below them with more
+# than 64 registers, so that it builds below the taps and leaves the trunk as drawn. It put two
+# to five buffer levels behind gates with 16 registers or fewer (top-25 trial), whose
+# registers then clocked up to 120 ps after the tile flops, so top_clock_after.tcl builds the
+# leaves of the smaller gated nets, and of the whole cfg tree, itself.
 set tree_nets {}
-# The cfg tree is left out: the builder put two buffer levels below the cfg trunk and two or
-# three behind each cfg gate, for 337 registers (top-25 trial), and top_clock_after.tcl builds
-# its leaves instead.
+set visited {}
 set pending [lmap name [lsort -dictionary [lmap net $taps {$net getName}]] {$block findNet $name}]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  if {[lsearch -exact $tree_nets [$net getName]] >= 0} {
+  if {[lsearch -exact $visited [$net getName]] >= 0} {
     continue
   }
-  lappend tree_nets [$net getName]
+  lappend visited [$net getName]
+  set registers 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
     if {[string match ICG* [$master getName]] && [$iterm getMTerm] == [$master findMTerm CLK]} {
       set gated [[[$iterm getInst] findITerm GCLK] getNet]
       if {$gated != "NULL"} {
         lappend pending $gated
       }
     }
+  }
+  if {[lsearch -exact $taps $net] >= 0 || $registers > 64} {
+    lappend tree_nets [$net getName]
   }
 }
 utl::info FLW 951 "The tree builder gets [llength $tree_nets] clock nets."

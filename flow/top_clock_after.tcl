@@ -142,11 +142,11 @@ proc split_group {iterms} {
     [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
 }
 
-# CFG LEAVES
-# The tree builder leaves the cfg tree alone (top_clock.tcl). The cfg gates are sized up and
-# hang on the cfg trunk's last net with the free-running cfg registers, and a gate with more
-# than 16 registers, or with registers over more than 30 um, drives groups of at most 20 um,
-# each behind one buffer.
+# GATED LEAVES
+# The tree builder leaves the cfg tree and the smaller gated nets alone (top_clock.tcl). The
+# cfg gates are sized up like the core gates. A gate left alone with more than 16 registers,
+# or with registers over more than 30 um, drives groups of at most 20 um, each behind one
+# buffer.
 proc spread_of {iterms} {
   set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
   set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
@@ -154,44 +154,58 @@ proc spread_of {iterms} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-set cfg_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set cfg_group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set cfg_gates 0
-set cfg_groups 0
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach net [buffered_nets [[$divider_gate findITerm GCLK] getNet]] {
   foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    if {[$gate getMaster] != $cfg_gate_master} {
-      $gate swapMaster $cfg_gate_master
-    }
-    incr cfg_gates
-    set gated [[$gate findITerm GCLK] getNet]
-    set registers [lsearch -all -inline -not [lmap load [$gated getITerms] {
-      expr {[$load isInputSignal] ? $load : ""}
-    }] {}]
-    if {[llength $registers] <= 16 && [spread_of $registers] <= [ord::microns_to_dbu 30]} {
-      continue
-    }
-    foreach group [split_group $registers] {
-      set buffer [odb::dbInst_create $block $cfg_group_master cfg_leaf_$cfg_groups]
-      $buffer setLocation {*}[centroid $group]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $gated
-      set group_net [odb::dbNet_create $block cfg_leaf_${cfg_groups}_out]
-      $group_net setSigType CLOCK
-      [$buffer findITerm Y] connect $group_net
-      foreach load $group {
-        $load disconnect
-        $load connect $group_net
-      }
-      incr cfg_groups
+    if {[$iterm isInputSignal] && [string match ICG* [[$gate getMaster] getName]] &&
+        [$gate getMaster] != $gate_master} {
+      $gate swapMaster $gate_master
     }
   }
 }
-utl::info FLW 987 "$cfg_gates cfg gates sized to ICGx4, $cfg_groups register groups behind buffers."
+
+set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set own_gates 0
+set groups 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate == $divider_gate} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated == "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach load [$gated getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    if {[$load isInputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
+      lappend registers $load
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  incr own_gates
+  if {[llength $registers] <= 16 && [spread_of $registers] <= [ord::microns_to_dbu 30]} {
+    continue
+  }
+  foreach group [split_group $registers] {
+    set buffer [odb::dbInst_create $block $group_master gated_leaf_$groups]
+    $buffer setLocation {*}[centroid $group]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set group_net [odb::dbNet_create $block gated_leaf_${groups}_out]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach load $group {
+      $load disconnect
+      $load connect $group_net
+    }
+    incr groups
+  }
+}
+utl::info FLW 987 "$own_gates gated nets built here, $groups register groups behind buffers."
 
 # LEAVES BY NEAREST DRIVER
 # Within one gated tree the leaf nets at equal depth have equal delay, but the tree builder
