@@ -361,11 +361,11 @@ foreach iterm [$core_net getITerms] {
 utl::info FLW 950 "Moved $moved sinks of core_clk to the column taps and tile branches."
 
 # NETS FOR THE TREE BUILDER
-# The tree builder gets the tap nets and the nets behind clock gates below them with more
-# than 64 registers, so that it builds below the taps and leaves the trunk as drawn. It put two
-# to five buffer levels behind gates with 16 registers or fewer (top-25 trial), whose
-# registers then clocked up to 120 ps after the tile flops, so top_clock_after.tcl builds the
-# leaves of the smaller gated nets, and of the whole cfg tree, itself.
+# The tree builder gets the nets behind clock gates with more than 200 registers, so that it
+# builds below the gates and leaves the trunk as drawn. It put three buffer levels under each
+# tap and two to five behind gates with 16 registers or fewer (top-25 trial), whose registers
+# then clocked up to 120 ps after the tile flops, so top_clock_after.tcl builds the tap nets,
+# the smaller gated nets and the whole cfg tree itself.
 set tree_nets {}
 set visited {}
 set pending [lmap name [lsort -dictionary [lmap net $taps {$net getName}]] {$block findNet $name}]
@@ -389,7 +389,7 @@ while {[llength $pending]} {
       }
     }
   }
-  if {[lsearch -exact $taps $net] >= 0 || $registers > 64} {
+  if {[lsearch -exact $taps $net] < 0 && $registers > 200} {
     lappend tree_nets [$net getName]
   }
 }
