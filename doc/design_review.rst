@@ -245,8 +245,8 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-14
      - The cfg trunk's six stages of routed top-24 took 45 to 68 ps each, of which the buffers at their loads account for about 30 ps, and cfg_clk reached its registers at up to 539.4 ps at SS. The trunk's double-width rule was gone: global routing removed the rule from every clock net (the workaround for GRT-0273 of CR-6), the drawn trunk included.
      - major
-     - The tree builder's rules are still removed before global routing, and the twelve drawn trunk nets keep theirs (``flow/top_global_route.tcl``).
-     - routed insertion-delay and skew report of run top-25
+     - Top-25 kept the rule on the twelve drawn trunk nets. Its detailed routing did not converge, for a cause elsewhere in the spine (CR-18). Top-26 went without the rule before that was traced; the flow keeps it again, as in top-25.
+     - routed insertion-delay and skew report of a run that keeps the rule
    * - CR-15
      - Routed top-24 missed hold at FF by 43.2 ps on 556 endpoints, although the tree stage's hold repair had met it on its placement estimate. On top-24's global routes the fast corner already showed -48.3 ps on 1,300 endpoints.
      - major
@@ -255,12 +255,17 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-16
      - The tree builder's trees below the column taps: leaf nets up to 134 um across (top-24's kernel SRAM 3 write data registers, 147.7 ps of clock-pin slew at TT against 60 ps), three buffer levels under each tap for a few dozen clock gates and registers, and two to five behind gates with 16 registers or fewer. Registers behind small gates clocked up to 120 ps after the tile flops, out of reach of the early-sink delay buffers, and core_clk skew over both levels was 161.6 ps at the tree stage of top-25 (clock report estimate).
      - major
-     - Top-25 moves registers to the nearest sibling leaf and splits leaves wider than 40 um. After top-25 the tree builder gets only gated nets with more than 200 registers, and ``flow/top_clock_after.tcl`` builds the rest: each tap drives its gates and registers in groups of at most 20 um behind one buffer, the smaller gated nets and the cfg gates drive their registers directly or in such groups, each SRAM has a buffer of its own at its clock pin, and early groups get a chain of delay buffers sized to their shortfall. Tree-stage trials on top-25's placement (clock report estimate at SS): core_clk skew over both levels 161.6 to 95.8 ps, latest sink 626.5 to 558.7 ps, and cfg_clk at most 549.9 to 485.4 ps.
+     - Top-25 moves registers to the nearest sibling leaf and splits leaves wider than 40 um. After top-25 the tree builder gets only gated nets with more than 200 registers, and ``flow/top_clock_after.tcl`` builds the rest: each tap drives its gates and registers in groups of at most 20 um behind one buffer, the smaller gated nets and the cfg gates drive their registers directly or in such groups, each SRAM has a buffer of its own at its clock pin, and early groups get a chain of delay buffers sized to their shortfall. Tree-stage trials on top-25's placement (clock report estimate at SS): core_clk skew over both levels 161.6 to 95.8 ps, latest sink 626.5 to 558.7 ps, and cfg_clk at most 549.9 to 485.4 ps. Run top-26 took these leaves (``bb5ebd3``) to global routing, where setup at SS after repair was -71.6 ps (top-25: -32.1 ps) and the fast corner's hold took 4,253 repair buffers (top-25: 1,809), so the flow went back to top-25's clock scripts. Open.
      - routed insertion-delay and skew report of the next run
    * - CR-17
      - Of the 1,284 endpoints within 10 ps of a hold miss at FF after top-25's slow-corner repair, 579 are SRAM write data pins, whose timing view holds 50 ps of hold at every corner against registers clocked with the SRAM.
-     - minor
+     - major
      - None yet. Each costs a hold buffer or two; clocking the SRAMs ahead of their write data registers would do without them, but moves the SRAM clock pins out of the tile window that the plan sets for them.
      - the top's hold buffer count after each run
+   * - CR-18
+     - Top-25's detailed routing kept 12,873 violations after six passes (top-24: 13), 11,616 of them in the 6.5 um strip between the pin edge of the upper wide line-buffer SRAM (256 write data and 256 read data pins along 84 um) and the upper tiles. The strip held 2,129 cells with 495 hold buffers (top-24: 2,104 with 383, which routed).
+     - critical
+     - Open. Fewer cells in the strips above the upper SRAMs: the SRAM clocks at the tile window's lower edge so that their input registers need no hold buffers (CR-17), and a placement density limit or padding there.
+     - detailed routing of the next run
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

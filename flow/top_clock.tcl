@@ -361,36 +361,26 @@ foreach iterm [$core_net getITerms] {
 utl::info FLW 950 "Moved $moved sinks of core_clk to the column taps and tile branches."
 
 # NETS FOR THE TREE BUILDER
-# The tree builder gets the nets behind clock gates with more than 200 registers, so that it
-# builds below the gates and leaves the trunk as drawn. It put three buffer levels under each
-# tap and two to five behind gates with 16 registers or fewer (top-25 trial), whose registers
-# then clocked up to 120 ps after the tile flops, so top_clock_after.tcl builds the tap nets,
-# the smaller gated nets and the whole cfg tree itself.
+# The tree builder gets the tap nets, the cfg_clk net and every net behind a clock gate, so
+# that it builds below the taps and leaves the trunk as drawn.
 set tree_nets {}
-set visited {}
 set pending [lmap name [lsort -dictionary [lmap net $taps {$net getName}]] {$block findNet $name}]
+lappend pending $cfg_net
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  if {[lsearch -exact $visited [$net getName]] >= 0} {
+  if {[lsearch -exact $tree_nets [$net getName]] >= 0} {
     continue
   }
-  lappend visited [$net getName]
-  set registers 0
+  lappend tree_nets [$net getName]
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![string match ICG* [$master getName]]} {
-      incr registers
-    }
     if {[string match ICG* [$master getName]] && [$iterm getMTerm] == [$master findMTerm CLK]} {
       set gated [[[$iterm getInst] findITerm GCLK] getNet]
       if {$gated != "NULL"} {
         lappend pending $gated
       }
     }
-  }
-  if {[lsearch -exact $taps $net] < 0 && $registers > 200} {
-    lappend tree_nets [$net getName]
   }
 }
 utl::info FLW 951 "The tree builder gets [llength $tree_nets] clock nets."

@@ -55,32 +55,6 @@ proc hang_on_nearest {iterm candidates} {
     [ord::dbu_to_microns $best_distance] um from its driver."
 }
 
-# Halves a list of clock pins along its longer side until each part is at most 20 um across.
-proc split_group {iterms} {
-  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
-  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 2 || $width + $height <= [ord::microns_to_dbu 20]} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
-    list $iterm [lindex [inst_centre [$iterm getInst]] $axis]
-  }]]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
-    [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
-}
-
-# Half-perimeter of the box around a list of clock pins.
-proc spread_of {iterms} {
-  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
-  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
 set block [ord::get_db_block]
 
 # FORWARDED CLOCK
@@ -90,41 +64,9 @@ set pin_buffer [$block findInst [lindex $::cfg_pin_buffer 0]]
 set divider_gate [$block findInst u_clock_reset.u_clock_divider.u_clock_gate]
 hang_on_nearest [$pin_buffer findITerm A] [buffered_nets [[$divider_gate findITerm GCLK] getNet]]
 
-# TAP LEAVES
-# The tree builder leaves the column taps alone (top_clock.tcl): under each tap it had built
-# three levels of buffers for a few dozen clock gates and registers. Each tap drives its
-# gates and free-running registers in groups of at most 20 um, each behind one buffer.
-set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tap_groups 0
-for {set column 0} {$column < 8} {incr column} {
-  set tap_net [$block findNet clock_tap_${column}_out]
-  set loads [lsearch -all -inline -not [lmap iterm [$tap_net getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : ""}
-  }] {}]
-  foreach group [split_group $loads] {
-    set buffer [odb::dbInst_create $block $tap_master tap_leaf_$tap_groups]
-    $buffer setLocation {*}[centroid $group]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $tap_net
-    set group_net [odb::dbNet_create $block tap_leaf_${tap_groups}_out]
-    $group_net setSigType CLOCK
-    [$buffer findITerm Y] connect $group_net
-    foreach load $group {
-      $load disconnect
-      $load connect $group_net
-    }
-    incr tap_groups
-  }
-}
-utl::info FLW 988 "Column taps drive $tap_groups groups of clock gates and registers."
-
 # SRAM CLOCKS
 # Each SRAM goes on the nearest net of its column's register tree, which feeds the column's
-# clock gates and its free-running registers, through a buffer of its own beside its clock
-# pin. The pin takes 25 fF, and on a group net or behind a BUFx4f delay buffer it saw up to
-# 183 ps of slew and clocked 30 ps after every flop (top-25 trial).
-set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_buffers 0
+# clock gates and its free-running registers.
 foreach parked $::parked_srams {
   lassign $parked name column
   set candidates {}
@@ -136,19 +78,7 @@ foreach parked $::parked_srams {
   if {![llength $candidates]} {
     utl::error FLW 955 "Column $column has no register tree for $name."
   }
-  set clock_pin [[$block findInst $name] findITerm clk]
-  hang_on_nearest $clock_pin $candidates
-  set buffer [odb::dbInst_create $block $sram_master sram_clock_$sram_buffers]
-  incr sram_buffers
-  set box [$clock_pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$clock_pin getNet]
-  set sram_net [odb::dbNet_create $block [$buffer getName]_out]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_net
-  $clock_pin disconnect
-  $clock_pin connect $sram_net
+  hang_on_nearest [[$block findInst $name] findITerm clk] $candidates
 }
 
 # RELEASE
@@ -193,64 +123,6 @@ foreach inst [$block getInsts] {
 if {$delayed != 24} {
   utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 24."
 }
-
-# GATED LEAVES
-# The tree builder leaves the cfg tree and the smaller gated nets alone (top_clock.tcl). The
-# cfg gates are sized up like the core gates. A gate left alone with more than 16 registers,
-# or with registers over more than 30 um, drives groups of at most 20 um, each behind one
-# buffer.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-foreach net [buffered_nets [[$divider_gate findITerm GCLK] getNet]] {
-  foreach iterm [$net getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ICG* [[$gate getMaster] getName]] &&
-        [$gate getMaster] != $gate_master} {
-      $gate swapMaster $gate_master
-    }
-  }
-}
-
-set group_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set own_gates 0
-set groups 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || $gate == $divider_gate} {
-    continue
-  }
-  set gated [[$gate findITerm GCLK] getNet]
-  if {$gated == "NULL"} {
-    continue
-  }
-  set registers {}
-  foreach load [$gated getITerms] {
-    set master [[[$load getInst] getMaster] getName]
-    if {[$load isInputSignal] && ([string match SDF* $master] || [string match DFF* $master])} {
-      lappend registers $load
-    }
-  }
-  if {![llength $registers]} {
-    continue
-  }
-  incr own_gates
-  if {[llength $registers] <= 16 && [spread_of $registers] <= [ord::microns_to_dbu 30]} {
-    continue
-  }
-  foreach group [split_group $registers] {
-    set buffer [odb::dbInst_create $block $group_master gated_leaf_$groups]
-    $buffer setLocation {*}[centroid $group]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $gated
-    set group_net [odb::dbNet_create $block gated_leaf_${groups}_out]
-    $group_net setSigType CLOCK
-    [$buffer findITerm Y] connect $group_net
-    foreach load $group {
-      $load disconnect
-      $load connect $group_net
-    }
-    incr groups
-  }
-}
-utl::info FLW 987 "$own_gates gated nets built here, $groups register groups behind buffers."
 
 # LEAVES BY NEAREST DRIVER
 # Within one gated tree the leaf nets at equal depth have equal delay, but the tree builder
@@ -344,6 +216,23 @@ utl::info FLW 986 "$moved_registers registers moved to the nearest leaf of their
 # registers of SRAM 3 on one BUFx24 net of 115 um), and their clock pins saw up to 147.7 ps of
 # slew at TT against 60 ps and clocked 49 ps after the mean. The registers of such a net are
 # split into groups no wider than 20 um, each behind a buffer at its centre.
+proc split_group {iterms} {
+  set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || $width + $height <= [ord::microns_to_dbu 20]} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [inst_centre [$iterm getInst]] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]] \
+    [split_group [lmap entry [lrange $sorted $half end] {lindex $entry 0}]]]
+}
+
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set leaf_buffers 0
 set split_nets 0
@@ -482,7 +371,6 @@ for {set round 0} {$round < 6} {incr round} {
 
   # Early sinks by clock net
   set early {}
-  set shortfall {}
   set late 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -501,44 +389,26 @@ for {set round 0} {$round < 6} {incr round} {
     if {$arrival == {}} {
       continue
     }
-    set floor $low
-    if {[dict exists $port_registers [$inst getName]] && $port_low > $floor} {
-      set floor $port_low
-    }
     if {$arrival > $high} {
       incr late
-    } elseif {$arrival < $floor} {
+    } elseif {$arrival < $low || ([dict exists $port_registers [$inst getName]] && $arrival < $port_low)} {
       dict lappend early [$net getName] $clock_pin
-      set short [expr {$floor - $arrival}]
-      if {![dict exists $shortfall [$net getName]] || $short < [dict get $shortfall [$net getName]]} {
-        dict set shortfall [$net getName] $short
-      }
     }
   }
 
-  # A group takes one delay buffer for each 18 ps that its least early sink lacks, up to six,
-  # since the registers behind the tap groups start up to 110 ps early (top-25 trial).
   dict for {name sinks} $early {
-    set net [$block findNet $name]
-    set chain [expr {max(1, min(6, int([dict get $shortfall $name] / 18.0)))}]
-    set master $delay_master
-    if {[lsearch -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] fakeram*] >= 0} {
-      set master $sram_master
-    }
-    for {set step 0} {$step < $chain} {incr step} {
-      set buffer [odb::dbInst_create $block $master early_delay_$early_buffers]
-      $buffer setLocation {*}[centroid $sinks]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block early_delay_${early_buffers}_out]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      incr early_buffers
-    }
+    set buffer [odb::dbInst_create $block $delay_master early_delay_$early_buffers]
+    $buffer setLocation {*}[centroid $sinks]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $name]
+    set delayed_net [odb::dbNet_create $block early_delay_${early_buffers}_out]
+    $delayed_net setSigType CLOCK
+    [$buffer findITerm Y] connect $delayed_net
     foreach iterm $sinks {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect $delayed_net
     }
+    incr early_buffers
   }
   utl::info FLW 972 [format "Round %d: tile clock pins up to %.1f ps, window %.1f to %.1f ps, port registers from %.1f ps, %d early groups delayed, %d sinks late." \
     $round $tile_pin $low $high $port_low [dict size $early] $late]

@@ -442,6 +442,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,955
      - 38,866
      - top_repair_eco.rst
+   * - top-25
+     - psf_top, 618.8 x 185.8 um
+     - commit ``04279fd`` (RTL ``ceed150``)
+     - detailed routing stopped, not converged: 12,873 violations after six passes (top-24: 13)
+     - -32.1 (global routes, SS)
+     - -52
+     - +4.0 (global routes, FF)
+     - 0
+     - 12,873 after six passes
+     - 6,105
+     - 40,761
+     - top_clock_leaves.rst
+   * - top-26
+     - psf_top, 618.8 x 185.8 um
+     - commit ``f9015da`` (RTL ``ceed150``)
+     - global routing; stopped before detailed routing
+     - -71.6 (global routes, SS)
+     - -582
+     - -25.9 (global routes, FF)
+     - 0
+     - not routed
+     - 5,996
+     - 43,291
+     - top_clock_leaves.rst
 
 Current state
 -------------
@@ -454,7 +478,9 @@ Current state
   passes 25 groups, routing, LVS, IR drop (1.92%), levels and record among them, and misses
   setup (-70.8 ps at SS), hold (-14.7 ps at SS, -43.2 ps at FF), slew, port register skew and
   clock-pin slew (``top_repair_eco.rst``, ``signoff/pending``). The ECO stage's repair sessions
-  take its timing misses within their margins; its routing session did not finish.
+  take its timing misses within their margins; its routing session did not finish. Top-25 and
+  top-26 were not routed to the end (``top_clock_leaves.rst``), so top-24 stays the latest
+  signed-off layout of the top.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of

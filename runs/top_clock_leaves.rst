@@ -1,5 +1,5 @@
 Top-25: hold on the global routes, the trunk's routing rule and the top's own clock leaves
-=========================================================================================
+==========================================================================================
 
 Top-24 left four classes open that the reports traced to the clock tree and to the repair
 order: the fast corner's hold after routing, the cfg insertion delay, clock-pin slew at TT and
@@ -52,11 +52,26 @@ their routing rule, and hold is repaired on the global routes at both corners.
      - first pass 46,299 violations (top-24: 24,699) in 36.7 min at 12 threads
 
 Detailed routing of top-25 converged far more slowly than top-24's: 46,299 violations after the
-first pass, 23,314 after the second and 21,262 after the third (top-24: 24,699, 4,551 and 3,738).
-Two inputs differ from top-24 near the spine's routing: the twelve trunk nets with their
-double-width rule, which run along the lower tiles' pin edge, and 2,265 more hold buffers
-(7,924 in all at global routing against 5,659), most of them at the SRAM write data pins
-(CR-17). The cell area at global routing is 6,105.1 um2 against 5,936.2 um2 in top-24.
+first pass, 23,314, 21,262, 14,927, 13,607 and 12,873 after the next five (top-24: 24,699, 4,551,
+3,738, 308, 64 and 13). It was stopped in its seventh pass, so
+top-25 has no routed database and no sign-off run. Its cell area at global routing is 6,105.1
+um2 against 5,936.2 um2 in top-24, with 7,924 hold buffers against 5,659.
+
+The router's report after its fifth pass places 11,616 of the 12,873 violations at y 110 to 120
+um, and most of them at x 350 to 450 um on M2 and M4 (end-of-line keep-out 4,836, shorts 4,639,
+spacing 1,149). That is the 6.5 um strip between the pin edge of the upper wide line-buffer
+SRAM (u_line_bank_1_wide, top edge at 109.1 um, 256 write data and 256 read data pins along 84
+um) and the bottom of the upper tiles 12 and 13 (115.6 um). Its read data nets alone have 1,785
+violations. The trunk runs at y 71 um and is not among them, so the trunk's routing rule is not
+the cause; commit ``f9015da`` had already taken it back out for top-26 on the first suspicion,
+and the rule can return. In a 6 um band along each SRAM's pin edge the cell area at global routing
+is 30 to 57% of the band in both runs; along u_line_bank_1_wide it held 2,104 cells in top-24
+(383 hold buffers) and 2,129 in top-25 (495), and along u_line_bank_1_narrow 1,537 and 1,770
+(147 and 316). The strip was at the edge of what routes in top-24, and the extra hold buffers
+at the SRAM pins of top-25 (CR-17) took it over. The next run needs fewer cells in the strips
+above the upper SRAMs: the SRAM clocks at the tile window's lower edge with their input
+registers later, so that the write data pins need no hold buffers, and a placement density
+limit or padding in those strips.
 
 Trials on top-25's placement
 ----------------------------
@@ -119,3 +134,50 @@ the 1,284 endpoints within 10 ps of a hold miss at FF after top-25's slow-corner
 at SRAM write data pins (CR-17), 339 at scan inputs of spine flops, 141 at data inputs of spine
 flops from spine flops and 137 at data inputs from ports. Why the scan links between spine
 flops miss hold at FF has not been traced yet.
+
+Trial j held the registers that drive SRAM inputs (968 of them, paths through logic included)
+at least 60 ps after their SRAM's clock, inside the tile window. The fast corner's repair then
+found 2,522 endpoints and inserted 4,980 buffers (trial i: 2,517 and 5,009), and setup at SS
+before repair fell from -14.7 to -61.4 ps. The SRAM clock pins of trial i sit at 500 to 552 ps,
+in the upper half of the window, so the registers behind them had little room to clock later.
+The change was not kept. Clocking the SRAMs at the window's lower edge comes first.
+
+
+Top-26
+------
+
+Run top-26 (commit ``f9015da``: the clock scripts of trial i, the trunk without its routing rule)
+started from top-25's placement and was stopped before detailed routing, since its routing would
+meet the strip above u_line_bank_1_wide unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-26
+     - top-25
+   * - tree: delay buffers ahead of early sinks
+     - 834
+     - 82
+   * - hold repair after the tree, SS and FF
+     - 755 and 5,009 buffers
+     - 1,037 and 4,269
+   * - global routing
+     - no overflow, 1,168,332 um
+     - no overflow, 1,185,445 um
+   * - setup at SS on the global routes, before and after repair
+     - -103.8 and -71.6 ps (TNS -582.0 ps)
+     - -73.8 and -32.1 ps (TNS -52.3 ps)
+   * - hold at SS on the global routes, before and after repair
+     - -32.0 and -16.1 ps
+     - -36.2 and +9.8 ps
+   * - hold at FF on the global routes, before and after repair
+     - -109.6 ps on 1,609 endpoints (TNS -33,115.7 ps), 4,253 buffers, -25.9 ps after the changed nets were routed again
+     - -61.4 ps on 1,565 endpoints (TNS -9,958.9 ps), 1,809 buffers, +4.0 ps
+
+The trials' gain in skew was judged at SS on placement estimates. On the global routes the new
+leaves cost about 40 ps of setup at SS and more than doubled the fast corner's hold repair. Why
+has not been traced; the sinks moved behind chains of up to six BUFx4f delay buffers are the
+first suspects, since their delay was sized at SS. The flow's clock scripts went back to
+top-25's (``04279fd``) in the commit that records this run, with the trunk's routing rule.
+``bb5ebd3`` keeps the new leaves for a later attempt.
