@@ -65,21 +65,30 @@ set divider_gate [$block findInst u_clock_reset.u_clock_divider.u_clock_gate]
 hang_on_nearest [$pin_buffer findITerm A] [buffered_nets [[$divider_gate findITerm GCLK] getNet]]
 
 # SRAM CLOCKS
-# Each SRAM goes on the nearest net of its column's register tree, which feeds the column's
-# clock gates and its free-running registers.
+# Each SRAM gets a buffer of its own at its clock pin, fed from its column's tap, so that it
+# can clock at the early edge of the tile window (EARLY LEAVES below). Its write data,
+# address and enable registers clock later in the window, which meets the macro's 50 ps hold
+# at the fast corner without hold buffers in the strip beside its pins. On the register tree,
+# as up to top-26, 579 of the 1,284 near hold misses at the fast corner were SRAM inputs
+# (top-25).
+set sram_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set sram_nets {}
 foreach parked $::parked_srams {
   lassign $parked name column
-  set candidates {}
-  foreach net [buffered_nets [$block findNet clock_tap_${column}_out]] {
-    if {[drives_register $net]} {
-      lappend candidates $net
-    }
-  }
-  if {![llength $candidates]} {
-    utl::error FLW 955 "Column $column has no register tree for $name."
-  }
-  hang_on_nearest [[$block findInst $name] findITerm clk] $candidates
+  set clock_pin [[$block findInst $name] findITerm clk]
+  set buffer [odb::dbInst_create $block $sram_master sram_clock_[llength $sram_nets]]
+  set box [$clock_pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet clock_tap_${column}_out]
+  set net [odb::dbNet_create $block sram_clock_[llength $sram_nets]_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  lappend sram_nets $net
 }
+utl::info FLW 955 "[llength $sram_nets] SRAMs on buffers of their own at the column taps."
 
 # RELEASE
 # The trunk and divider cells were FIRM only for the tree build. Repair may resize them, so
@@ -277,11 +286,12 @@ utl::info FLW 983 "$split_nets leaf nets wider than 40 um split behind $leaf_buf
 
 # EARLY LEAVES
 # A spine register that clocks well ahead of the tile flops needs hold buffers on every path
-# into a tile. Registers and SRAMs of core_clk that clock more than 70 ps before the tile
-# flops' latest arrival (the tile clock pins plus the view's max_clock_tree_path) move behind a
-# delay buffer on their clock net, a round at a time, until none is early. Late sinks are
-# reported, since nothing here can make them earlier. With 80 ps, routed top-24 kept spine
-# flops up to 108 ps ahead of its latest tile flop, against 100 ps of skew.
+# into a tile. Registers of core_clk that clock more than 70 ps before the tile flops' latest
+# arrival (the tile clock pins plus the view's max_clock_tree_path), and SRAMs more than
+# 95 ps before it, move behind a delay buffer on their clock net, a round at a time, until
+# none is early. Late sinks are reported, since nothing here can make them earlier. With
+# 80 ps, routed top-24 kept spine flops up to 108 ps ahead of its latest tile flop, against
+# 100 ps of skew.
 set view [open $::env(PSF_TILE_VIEWS)/psf_tile_slow.lib]
 set text [read $view]
 close $view
@@ -346,7 +356,7 @@ utl::info FLW 984 "[dict size $port_registers] registers on port paths."
 set_propagated_clock [all_clocks]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set early_buffers 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set tile_arrivals {}
   foreach pin [get_pins u_tile_*/core_clk] {
@@ -354,6 +364,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set tile_pin [tcl::mathfunc::max {*}$tile_arrivals]
   set low [expr {$tile_pin + $tile_max - 70.0}]
+  set sram_low [expr {$low - 25.0}]
   set high [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $tile_min + 100.0}]
   set port_arrivals {}
   dict for {name flag} $port_registers {
@@ -391,6 +402,10 @@ for {set round 0} {$round < 6} {incr round} {
     }
     if {$arrival > $high} {
       incr late
+    } elseif {[string match fakeram* $master]} {
+      if {$arrival < $sram_low} {
+        dict lappend early [$net getName] $clock_pin
+      }
     } elseif {$arrival < $low || ([dict exists $port_registers [$inst getName]] && $arrival < $port_low)} {
       dict lappend early [$net getName] $clock_pin
     }

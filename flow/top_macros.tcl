@@ -72,7 +72,12 @@ place u_kernel_sram_2.u_macro [lindex $column_x 0] $upper_stack_y MYR90
 place u_line_bank_0_wide.u_macro [lindex $column_x 1] [expr {$middle_y - $wide / 2.0}] R90
 place u_line_bank_0_narrow.u_macro [lindex $column_x 2] $lower_y R90
 place u_line_bank_1_narrow.u_macro [lindex $column_x 2] $upper_stack_y MYR90
-place u_line_bank_1_wide.u_macro [lindex $column_x 3] [expr {$middle_y - $wide / 2.0}] MYR90
+
+# Bank 1's wide SRAM stands four rows below the middle. Its pin edge faces the upper tiles
+# with 512 data pins, and the strip there was the spine's fullest (top-25: 2,145 cells, rows
+# at 75 to 90%, 11,616 routing violations left), against 39% on its other side.
+set bank_1_drop [expr {4 * $row_height}]
+place u_line_bank_1_wide.u_macro [lindex $column_x 3] [expr {$middle_y - $wide / 2.0 - $bank_1_drop}] MYR90
 place u_kernel_sram_1.u_macro [lindex $column_x 4] $lower_y R90
 place u_kernel_sram_3.u_macro [lindex $column_x 4] $upper_stack_y MYR90
 
