@@ -260,12 +260,12 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-17
      - Of the 1,284 endpoints within 10 ps of a hold miss at FF after top-25's slow-corner repair, 579 are SRAM write data pins, whose timing view holds 50 ps of hold at every corner against registers clocked with the SRAM.
      - major
-     - None yet. Each costs a hold buffer or two; clocking the SRAMs ahead of their write data registers would do without them, but moves the SRAM clock pins out of the tile window that the plan sets for them.
+     - Each SRAM has a buffer of its own at its clock pin, fed from its column's tap, and clocks at most 95 ps before the latest tile flop, ahead of its input registers, which stay within 70 ps of that flop (``7aa69ea``). In top-27 the fast corner's hold repair after the tree took 2,490 buffers against top-25's 4,269, and the top held 5,182 hold buffers on its global routes against 7,924. The aim of fewer than 2,000 is not met.
      - the top's hold buffer count after each run
    * - CR-18
      - Top-25's detailed routing kept 12,873 violations after six passes (top-24: 13), 11,616 of them in the 6.5 um strip between the pin edge of the upper wide line-buffer SRAM (256 write data and 256 read data pins along 84 um) and the upper tiles. The strip held 2,129 cells with 495 hold buffers (top-24: 2,104 with 383, which routed).
      - critical
-     - Open. Fewer cells in the strips above the upper SRAMs: the SRAM clocks at the tile window's lower edge so that their input registers need no hold buffers (CR-17), and a placement density limit or padding there.
-     - detailed routing of the next run
+     - Top-27 moved the SRAM 1.08 um toward its other side and took the SRAM input hold buffers out (CR-17): 281 hold buffers in the strip and its rows near the pins at 51 to 74% on the global routes. Its detailed routing still kept 20,323 violations after two passes (top-25: 23,314, top-24: 4,551) and was stopped, so the strip does not explain the gap to top-24 alone (``runs/top_spine_strip.rst``). Open.
+     - detailed routing of top-27 (not converged)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

@@ -150,7 +150,7 @@ Top
 ~~~
 
 - Two rows of eight tiles. The lower row (tiles 0 to 7, west to east) is placed R0 and the upper row (tiles 8 to 15) MX, so tile r+8 sits above tile r and every tile's pins face the spine. The column pitch is 77.76 um, a multiple of the site width and of the M5 to M7 track pitches, so every tile's M5 tracks line up with the top's, and the channels between tiles are 9.76 um.
-- The spine between the rows is 45 um tall. Runs top-15 to top-21 had 60 um, because a 45 um spine overflowed in global routing while the router still counted the tile abstract's M5 blockage against M6 (``runs/top_routing.rst``). With that fixed, the 45 um spine of the top-22 trial kept 6 overflows after ten of the router's extra iterations, near the narrow line-buffer SRAMs below the upper tiles (``runs/top_closure.rst``). The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds.
+- The spine between the rows is 45 um tall. Runs top-15 to top-21 had 60 um, because a 45 um spine overflowed in global routing while the router still counted the tile abstract's M5 blockage against M6 (``runs/top_routing.rst``). With that fixed, the 45 um spine of the top-22 trial kept 6 overflows after ten of the router's extra iterations, near the narrow line-buffer SRAMs below the upper tiles (``runs/top_closure.rst``). The macros are 84 um tall unrotated, so they stand rotated by 90 degrees (84 um wide, 16.7 or 33.3 um tall). West to east: kernel SRAMs 0 and 2, line-buffer bank 0, bank 1, kernel SRAMs 1 and 3. The line buffer is central to the columns that it serves, and each kernel SRAM sits on the side of the tiles that it feeds. Bank 1's wide SRAM stands 1.08 um (four rows) below the middle of the spine, because its 512 data pins face the upper tiles and the strip on that side was the spine's fullest in top-25, where detailed routing failed (``runs/top_spine_strip.rst``).
 - With a 68.0 um tile, 10 um channels, a 45 um spine and a 2.16 um margin, the die is 8 x 68.0 + 7 x 10 + 4.3 = 618.8 um wide and 2 x 68.0 + 45 + 4.3 = 185.8 um tall (each with half a micron for snapping to rows and sites), 114,989 um2 with an aspect of 3.33. The tiles on their 77.76 um pitch leave 2.2 um more at the east end than at the west.
 - The top logic lies in the spine beside the macros: input, AXI and control at the west end, output packing at the east end, and each column's broadcast, seed and retire registers beside that column.
 - Layers: top signals route up to M7 and cross the tiles on M6 and M7. M8 and M9 carry the top's power mesh. West and east pins use M4 and M6, south pins M5 and M7.
@@ -161,7 +161,7 @@ Clock tree
 
 - At the top, a built H-tree of BUFx16f cells runs from the root, which stands in the spine above core_clk's pin, through two levels to eight column taps in the row just above the lower tiles (``flow/top_clock.tcl``). Its branches are equal by construction, and the taps arrive within 2 ps of each other. The trunk nets have double width and spacing.
 - Beside each tap a branch of two buffers drives the column's two tile clock pins alone, the second stage one buffer beside each tile's clock pin. The tiles therefore clock one buffer after the tap, and the lower and upper tile of a column within 14 ps of each other (top-22 trial, 28 ps with one buffer beside the lower tile).
-- The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. Every gate is an ICGx4, because the tree builder sizes no gate and an ICGx1 put its registers up to 100 ps behind the tile flops. The SRAM clock pins are left out of the tree build and hung afterwards on the nearest net of their column's tree.
+- The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. Every gate is an ICGx4, because the tree builder sizes no gate and an ICGx1 put its registers up to 100 ps behind the tile flops. The SRAM clock pins are left out of the tree build. Afterwards each SRAM gets a buffer of its own at its clock pin, fed from its column's tap, and delay buffers ahead of it until it clocks at most 95 ps before the latest tile flop. Its input registers clock within 70 ps of that flop, so the macro's 50 ps of hold is met at the fast corner with few hold buffers.
 - After the build, every spine register or SRAM that clocks more than 80 ps before the tile flops' latest arrival (the tile clock pins plus the tile view's max_clock_tree_path) moves behind a delay buffer on its clock net, a round at a time (``flow/top_clock_after.tcl``). The top-22 trial took 37 buffers in four rounds.
 - The tile's tree is a plain tree from its pin, on M4 and M5. Its insertion delay at the slow corner is about 200 ps (tile-9), more than the 150 ps first assumed.
 - core_clk budget: 595 ps from the block pin to any flop and 100 ps of skew over both levels. At the tree stage of top-23 (SS, placement parasitics) the tile pins are at about 303 ps, and the sinks of both levels lie at 463 to 595 ps, a skew of 132 ps, the latest in the spine of columns 4 and 5 (estimates, ``runs/top_closure.rst``, to be replaced by the routed report). Routed arrivals of top-21 came out about 80 ps earlier than its estimate.

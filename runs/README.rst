@@ -466,6 +466,18 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,996
      - 43,291
      - top_clock_leaves.rst
+   * - top-27
+     - psf_top, 618.8 x 185.8 um
+     - commit ``7aa69ea`` (RTL ``ceed150``)
+     - detailed routing stopped, not converged: 20,323 violations after two passes (top-24: 4,551)
+     - -48.0 (global routes, SS, after the fast corner's hold session)
+     - -715
+     - -31.5 (global routes, FF)
+     - 0
+     - 20,323 after two passes
+     - 5,916
+     - 38,053
+     - top_spine_strip.rst
 
 Current state
 -------------
@@ -478,9 +490,9 @@ Current state
   passes 25 groups, routing, LVS, IR drop (1.92%), levels and record among them, and misses
   setup (-70.8 ps at SS), hold (-14.7 ps at SS, -43.2 ps at FF), slew, port register skew and
   clock-pin slew (``top_repair_eco.rst``, ``signoff/pending``). The ECO stage's repair sessions
-  take its timing misses within their margins; its routing session did not finish. Top-25 and
-  top-26 were not routed to the end (``top_clock_leaves.rst``), so top-24 stays the latest
-  signed-off layout of the top.
+  take its timing misses within their margins; its routing session did not finish. Top-25,
+  top-26 and top-27 were not routed to the end (``top_clock_leaves.rst``,
+  ``top_spine_strip.rst``), so top-24 stays the latest signed-off layout of the top.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of

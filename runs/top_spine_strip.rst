@@ -1,0 +1,125 @@
+Spine strip above the upper line-buffer SRAM
+=============================================
+
+Run top-25's detailed routing stopped with 12,873 violations after six passes, 11,616 of them
+at y 110 to 120 um and x 350 to 450 um. That is the strip between the pin edge of
+u_line_bank_1_wide (MYR90, 256 write data and 256 read data pins along 84 um) and the upper
+tiles. Top-24, with the same floorplan, reached 13 violations there.
+
+Diagnosis
+---------
+
+From the router's report after its fifth pass (``5_route_drc.rpt-5.rpt`` of top-25), counted
+over that window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+   * - Short
+     - 3,831
+   * - Lef58EolKeepOut
+     - 3,678
+   * - Metal Spacing
+     - 878
+   * - Lef58SpacingEndOfLine
+     - 782
+   * - Lef58CutSpacingTable
+     - 605
+
+Most sit on M2 (3,792) and M4 (3,339), in the first four microns above the pin edge. Of the
+nets named in them, 9,149 entries are repair buffers' nets (``netNNNN``), 1,780 the SRAM's read
+data and 424 its write data. The strip's usable height is four microns (15 rows, between the
+1.08 um macro halos), and on top-25's global routes those rows were 75 to 90% full, with 495
+hold buffers. Top-24 had the same rows at 78 to 92% with 384 hold buffers and routed, so the
+strip was at its limit in both runs. Top-25 added its fast-corner hold repair on the global
+routes (1,809 buffers in all), placed wherever the rows had room after global routing.
+
+Over the whole spine, the strip above u_line_bank_1_wide was the fullest (51% of its area on
+top-25's global routes, 542 um2), while the strip on the SRAM's other side held 39%. The
+narrow and kernel SRAMs carry 256 data pins each on a strip of the same height.
+
+Of the 1,284 endpoints within 10 ps of a hold miss at the fast corner after top-25's tree
+stage, 579 were SRAM write data pins (review row CR-17). The SRAM hung on the register tree
+of its column and clocked with its input registers, so the macro's 50 ps of hold at every
+corner fell on those pins.
+
+Fix (commit ``7aa69ea``)
+------------------------
+
+- u_line_bank_1_wide stands 1.08 um (four rows) below the middle of the spine, so that the
+  strip at its pins is 7.51 um tall and the other 4.64 um.
+- Each SRAM gets a BUFx4f of its own at its clock pin, fed from its column's tap, and delay
+  buffers ahead of it until it clocks at most 95 ps before the latest tile flop. The spine
+  registers stay within 70 ps of that flop, so the SRAMs clock ahead of their input
+  registers.
+
+Run top-27
+----------
+
+Top-27 started from top-25's synthesis (the same netlist) with the new floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-27
+     - top-25
+   * - setup at placement (SS, ideal clocks)
+     - +52.5 ps
+     - +65.6 ps
+   * - rows 4 to 14 above u_line_bank_1_wide, placed
+     - 29 to 60% (mostly 44 to 50%)
+     - 46 to 62%
+   * - cells in the pin strip of u_line_bank_1_wide, placed
+     - 1,693 (236.6 um2 of 631.0)
+     - 1,548 (208.7 um2 of 542.3)
+   * - SRAM clock pins at the tree stage (clock report estimate, SS)
+     - 452.2 to 495.4 ps (trial on top-25's placement)
+     - 500 to 552 ps
+   * - hold repair after the tree, SS and FF
+     - 856 and 2,490 buffers
+     - 1,037 and 4,269
+   * - endpoints with hold misses at FF before that repair
+     - 1,923 (worst -26.5 ps)
+     - 2,458 (worst -44.9 ps)
+   * - setup at SS after the tree stage's repair
+     - +7.0 ps
+     - +38.2 ps
+   * - global routing
+     - no overflow, 1,179,678 um
+     - no overflow, 1,185,445 um
+   * - setup at SS on the global routes, before and after repair
+     - -180.2 and -21.8 ps (TNS -379.2 ps)
+     - -73.8 and -32.1 ps (TNS -52.3 ps)
+   * - hold at FF on the global routes, before and after its session
+     - -62.4 ps on 1,075 endpoints, 1,813 buffers, -31.5 ps after the changed nets were routed again (8 kl_data registers)
+     - -61.4 ps on 1,565 endpoints, 1,809 buffers, +4.0 ps
+   * - setup at SS after the fast corner's hold session
+     - -48.0 ps (TNS -714.9 ps, the kernel loader's word capture and kernel_address registers)
+     - not measured
+   * - cells, area, hold buffers on the global routes
+     - 38,053, 5,915.5 um2, 5,182
+     - 40,761, 6,105.1 um2, 7,924
+   * - rows 4 to 14 above u_line_bank_1_wide on the global routes
+     - 51 to 74%, 281 hold buffers in the strip
+     - 70 to 82%, 503 hold buffers in the strip
+   * - detailed routing, violations after passes 0 and 1 (12 threads)
+     - 42,324 and 20,323; stopped
+     - 46,299 and 23,314 (top-24: 24,699 and 4,551)
+
+The SRAM clocks did what was asked of them: the tree stage's fast-corner hold repair took
+2,490 buffers against 4,269, and the pin strip of u_line_bank_1_wide held 281 hold buffers
+against 503. The strip's rows near the pins came out 10 to 20 points emptier. Detailed routing
+was no better for it. After its second pass top-27 kept 20,323 violations, close to top-25's
+23,314 and far from top-24's 4,551, so the strip alone does not explain why top-25 and
+top-27 route so much worse than top-24. The run was stopped after that pass.
+
+Setup at SS after the tree stage's repair was 31 ps worse than top-25's, and on the global
+routes -180.2 ps before repair. After the fast corner's hold session, which sees only the fast
+corner, the slow corner read -48.0 ps again (-21.8 ps after its own repair). The worst path
+then is the synchronous reset from reset_middle to the kernel loader's word capture register
+of SRAM 3: 879 ps of buffered wire and gates, with the capture register clocked 52.8 ps
+before the launch (427.8 against 480.6 ps). The other failing endpoints (kernel_address and
+the word load copies) were listed but their paths were not read.
