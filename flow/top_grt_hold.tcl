@@ -20,13 +20,17 @@ report_tns -min
 # HOLD
 repair_timing_helper -hold -max_buffer_percent 40
 
-# LEGALISATION AND ROUTES OF THE CHANGED NETS
-global_route -start_incremental
+# LEGALISATION AND GLOBAL ROUTES OF THE WHOLE TOP
+# The top is routed globally again from the start, not only the changed nets. With the
+# incremental routes of top-25 and top-27 (about 1,800 new hold buffers after global routing)
+# detailed routing kept 20,323 violations after two passes, against 4,551 for top-24, which
+# had no buffers added after global routing. On top-27 without those buffers the router's
+# first pass came back to top-24's count (runs/top_spine_strip.rst).
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
 global_connect
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
