@@ -123,3 +123,56 @@ then is the synchronous reset from reset_middle to the kernel loader's word capt
 of SRAM 3: 879 ps of buffered wire and gates, with the capture register clocked 52.8 ps
 before the launch (427.8 against 480.6 ps). The other failing endpoints (kernel_address and
 the word load copies) were listed but their paths were not read.
+
+Cause: incremental global routes of the late hold buffers
+----------------------------------------------------------
+
+Top-27's global routes and cells looked no worse than top-24's: pin counts per 5 um bin were
+alike, the strip's composition was alike, and global routing of top-27's final netlist from
+the start gave no overflow (1,831,210 of 9,078,440 tracks). Three trial runs of the router's
+first pass on top-27's global-routing database, each on 6 threads, separated the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass, violations at
+     - 20%
+     - 30%
+     - 40%
+     - 80%
+   * - top-24 (8 threads, as routed)
+     - 2,884
+     - 6,125
+     - 8,791
+     - 14,429
+   * - top-27 (12 threads, as run)
+     - 5,902
+     - 12,537
+     - 19,092
+     - 30,175
+   * - top-27 without the trunk's double-width rule
+     - 5,801
+     - 12,312
+     - not run
+     - not run
+   * - top-27 without the 1,836 hold buffers added after global routing, routed globally again
+     - 3,031
+     - 6,095
+     - 9,206
+     - 14,909
+   * - top-27 with every cell, routed globally again from the start
+     - 3,218
+     - 6,335
+     - not run
+     - not run
+
+The trunk's routing rule makes no difference. The buffers themselves do not either, once the
+whole top is routed globally again: the router then starts as well as it did on top-24. What
+the router could not use were the incremental global routes that the fast corner's hold
+session gave its 1,813 buffers (and the slow corner's repair its 632 cells). Top-24 had no
+such session, which is why it routed and top-25 and top-27 did not. The trials were stopped
+after their first pass had shown this, so no trial has a finished route.
+
+Since commit ``dc4ee13`` the fast corner's hold session legalizes its buffers and routes the
+whole top globally again, with the flow's own arguments, in place of the incremental step.
+Run top-28 takes this from top-27's tree stage.
