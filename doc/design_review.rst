@@ -265,7 +265,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-18
      - Top-25's detailed routing kept 12,873 violations after six passes (top-24: 13), 11,616 of them in the 6.5 um strip between the pin edge of the upper wide line-buffer SRAM (256 write data and 256 read data pins along 84 um) and the upper tiles. The strip held 2,129 cells with 495 hold buffers (top-24: 2,104 with 383, which routed).
      - critical
-     - Top-27 moved the SRAM 1.08 um toward its other side and took the SRAM input hold buffers out (CR-17): 281 hold buffers in the strip and its rows near the pins at 51 to 74% on the global routes. Its detailed routing still kept 20,323 violations after two passes (top-25: 23,314, top-24: 4,551) and was stopped, so the strip does not explain the gap to top-24 alone (``runs/top_spine_strip.rst``). Open.
-     - detailed routing of top-27 (not converged)
+     - Top-27 moved the SRAM 1.08 um toward its other side and took the SRAM input hold buffers out (CR-17): 281 hold buffers in the strip and its rows near the pins at 51 to 74% on the global routes. Its detailed routing still kept 20,323 violations after two passes (top-25: 23,314, top-24: 4,551) and was stopped, so the strip does not explain the gap to top-24 alone. Trial first passes on top-27's database traced the gap to the incremental global routes of the 2,445 cells added after global routing, most of them the fast corner's hold buffers: routed globally again from the start, the same netlist started as well as top-24 (``runs/top_spine_strip.rst``). Since ``dc4ee13`` the fast corner's hold session routes the whole top globally again.
+     - detailed routing of run top-28
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

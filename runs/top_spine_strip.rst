@@ -168,9 +168,10 @@ first pass on top-27's global-routing database, each on 6 threads, separated the
 
 The trunk's routing rule makes no difference. The buffers themselves do not either, once the
 whole top is routed globally again: the router then starts as well as it did on top-24. What
-the router could not use were the incremental global routes that the fast corner's hold
-session gave its 1,813 buffers (and the slow corner's repair its 632 cells). Top-24 had no
-such session, which is why it routed and top-25 and top-27 did not. The trials were stopped
+the router could not use were the incremental global routes of the 2,445 cells added after
+global routing, 1,813 of them the fast corner's hold buffers. Top-24 had no fast-corner
+session and only the slow corner's repair cells on incremental routes, and it routed; top-25
+and top-27 did not. The trials were stopped
 after their first pass had shown this, so no trial has a finished route.
 
 Since commit ``dc4ee13`` the fast corner's hold session legalizes its buffers and routes the
