@@ -177,3 +177,8 @@ after their first pass had shown this, so no trial has a finished route.
 Since commit ``dc4ee13`` the fast corner's hold session legalizes its buffers and routes the
 whole top globally again, with the flow's own arguments, in place of the incremental step.
 Run top-28 takes this from top-27's tree stage.
+
+The ECO stage's routing session gives its changed nets incremental global routes in the same
+way (``flow/eco_route.tcl``). On top-24 its first pass ended with 36,300 violations against
+24,699 for the first routing (``top_repair_eco.rst``), which fits the same cause; that was
+not tried.
