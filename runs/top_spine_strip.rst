@@ -182,3 +182,17 @@ The ECO stage's routing session gives its changed nets incremental global routes
 way (``flow/eco_route.tcl``). On top-24 its first pass ended with 36,300 violations against
 24,699 for the first routing (``top_repair_eco.rst``), which fits the same cause; that was
 not tried.
+
+Run top-28
+----------
+
+Top-28 (commit ``dc4ee13``) took top-27's tree stage unchanged. Its global routing and the
+slow corner's repair on it repeated top-27's figures exactly (setup -21.8 ps and hold +9.7 ps
+at SS after repair). The fast corner's session again inserted 1,813 hold buffers on 1,075
+failing endpoints (worst -62.4 ps), then routed the whole top globally from the start: no
+overflow (1,832,361 of 9,078,440 tracks). Hold at FF on the new global routes read -39.1 ps
+(TNS -1,219.9 ps), against -31.5 ps (TNS -133.9 ps) on top-27's incremental ones, since every
+net took a new route after the session's repair. That is left to the ECO stage.
+
+The router's first pass then tracked top-24's: 6,192 violations at 30% and 9,110 at 40%
+(top-24: 6,125 and 8,791; top-27: 12,537 and 19,092).
