@@ -245,7 +245,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-14
      - The cfg trunk's six stages of routed top-24 took 45 to 68 ps each, of which the buffers at their loads account for about 30 ps, and cfg_clk reached its registers at up to 539.4 ps at SS. The trunk's double-width rule was gone: global routing removed the rule from every clock net (the workaround for GRT-0273 of CR-6), the drawn trunk included.
      - major
-     - Top-25 kept the rule on the twelve drawn trunk nets. Its detailed routing did not converge, for a cause elsewhere in the spine (CR-18). Top-26 went without the rule before that was traced; the flow keeps it again, as in top-25.
+     - Top-25 kept the rule on the twelve drawn trunk nets. Its detailed routing did not converge, for a cause elsewhere in the spine (CR-18). Top-26 went without the rule before that was traced; the flow keeps it again, as in top-25. In top-28, 90 of the 94 violations left after the router's tenth pass were Rect Only on double-width M4 and M5 pieces of the trunk nets, so since then the rule covers M6 and M7 only (not yet run).
      - routed insertion-delay and skew report of a run that keeps the rule
    * - CR-15
      - Routed top-24 missed hold at FF by 43.2 ps on 556 endpoints, although the tree stage's hold repair had met it on its placement estimate. On top-24's global routes the fast corner already showed -48.3 ps on 1,300 endpoints.

@@ -98,8 +98,10 @@ foreach half {0 1} {
 set taps [lsort -dictionary $taps]
 
 # TRUNK ROUTING RULE
-# Double width and spacing on the trunk's own nets, as on the tree's root nets.
-create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064} -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# Double width and spacing on the trunk's own nets, on M6 and M7 only. Double-width M4 and M5
+# pieces near the trunk buffers broke the Rect Only rule: 90 of the 94 violations left after
+# top-28's tenth routing pass, all on the trunk nets.
+create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
 foreach name {clock_root_out clock_trunk_0_out clock_trunk_1_out clock_trunk_0_0_out clock_trunk_0_1_out \
     clock_trunk_1_0_out clock_trunk_1_1_out} {
   assign_ndr -ndr clock_trunk -net $name
