@@ -481,12 +481,12 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-28
      - psf_top, 618.8 x 185.8 um
      - commit ``dc4ee13`` (RTL ``ceed150``)
-     - detailed routing, 24,620 violations after the first pass (top-24: 24,699) and 70 after fourteen, nearly all Rect Only on the clock trunk; still running when this row was written
+     - detailed routing ended with 90 violations after twenty passes (first pass 24,620, top-24: 24,699), all Rect Only on the clock trunk
      - -21.8 (global routes, SS, before the fast corner's session)
      - -379
      - -39.1 (global routes, FF)
      - 0
-     - 70 after fourteen passes
+     - 90 after twenty passes
      - not counted
      - not counted
      - top_spine_strip.rst

@@ -197,8 +197,9 @@ net took a new route after the session's repair. That is left to the ECO stage.
 The router's first pass then tracked top-24's: 6,192 violations at 30% and 9,110 at 40%
 (top-24: 6,125 and 8,791; top-27: 12,537 and 19,092).
 
-The passes that followed: 4,900, 3,874, 423, 179, 137, 126, 126, 118, 118, 94, 76, 76 and 70
-violations (top-24 reached 13 after its fifth pass and none after its ninth). After the tenth
-pass 90 of the 94 were Rect Only on M4 and M5, all on the twelve trunk nets that keep their
-double-width rule (CR-14), which top-24 routed without. The rule now covers M6 and M7 only
+The passes that followed: 4,900, 3,874, 423, 179, 137, 126, 126, 118, 118, 94, 76, 76, 70,
+70, 70, 68, 143, 99, 91 and 90 violations, the last after the twentieth pass, where the router
+stops (top-24 reached 13 after its fifth pass and none after its ninth). After the tenth pass
+90 of the 94 were Rect Only on M4 and M5, and the final 90 are all Rect Only, all on the
+twelve trunk nets that keep their double-width rule (CR-14), which top-24 routed without. The rule now covers M6 and M7 only
 (commit after ``02c0bd4``, not yet run).
