@@ -17,23 +17,32 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# HOLD
-repair_timing_helper -hold -max_buffer_percent 40
+# HOLD, LEGALISATION AND GLOBAL ROUTES OF THE WHOLE TOP
+# The top is routed globally again from the start after each repair, not only the changed
+# nets. With the incremental routes of top-25 and top-27 (about 1,800 new hold buffers after
+# global routing) detailed routing kept 20,323 violations after two passes, against 4,551 for
+# top-24, which had no buffers added after global routing. On top-27 without those buffers the
+# router's first pass came back to top-24's count (runs/top_spine_strip.rst).
+# The new global routes move every net, so hold is repaired a second time on them: top-28
+# read -39.1 ps at this corner after a single round.
+set block [ord::get_db_block]
+foreach round {1 2} {
+  set cells [llength [$block getInsts]]
+  repair_timing_helper -hold -max_buffer_percent 40
+  if {$round > 1 && [llength [$block getInsts]] == $cells} {
+    break
+  }
 
-# LEGALISATION AND GLOBAL ROUTES OF THE WHOLE TOP
-# The top is routed globally again from the start, not only the changed nets. With the
-# incremental routes of top-25 and top-27 (about 1,800 new hold buffers after global routing)
-# detailed routing kept 20,323 violations after two passes, against 4,551 for top-24, which
-# had no buffers added after global routing. On top-27 without those buffers the router's
-# first pass came back to top-24's count (runs/top_spine_strip.rst).
-detailed_placement
-check_placement -verbose
-global_connect
-source $::env(FASTROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold_$round.rpt
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+}
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_fast.odb
