@@ -276,6 +276,7 @@ set ::column_boundaries $boundaries
 # serves. A copy has the same enable and test enable, so every register keeps its function.
 # Every gate then stands in the middle of its registers and takes the tap of that column.
 set copies 0
+set tie_copies 0
 foreach iterm [$core_net getITerms] {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]] || [$gate isFixed]} {
@@ -304,6 +305,20 @@ foreach iterm [$core_net getITerms] {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    # A tied enable gets a tie cell of its own beside the copy. In top-28 one tie cell drove
+    # the enables of five copies across 348 um of the spine, at 0.55 ns of slew.
+    set enable [[$gate findITerm ENA] getNet]
+    set tie [$enable getFirstOutput]
+    if {$tie != "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      set tie_copy [odb::dbInst_create $block [[$tie getInst] getMaster] "[$copy getName]_tie"]
+      set tie_net [odb::dbNet_create $block "[$copy getName]_enable"]
+      [$tie_copy findITerm [[$tie getMTerm] getName]] connect $tie_net
+      [$copy findITerm ENA] disconnect
+      [$copy findITerm ENA] connect $tie_net
+      $tie_copy setLocation {*}[centroid $sinks]
+      $tie_copy setPlacementStatus PLACED
+      incr tie_copies
+    }
     set copy_net [odb::dbNet_create $block "[$gated getName]_column_$column"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
@@ -315,8 +330,17 @@ foreach iterm [$core_net getITerms] {
     $copy setPlacementStatus PLACED
     incr copies
   }
+
+  # A tie cell left to the gate alone follows it.
+  set enable [[$gate findITerm ENA] getNet]
+  set tie [$enable getFirstOutput]
+  if {$tie != "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]] &&
+      [llength [$enable getITerms]] == 2} {
+    [$tie getInst] setLocation {*}[$gate getLocation]
+    [$tie getInst] setPlacementStatus PLACED
+  }
 }
-utl::info FLW 956 "Copied clock gates into $copies further columns."
+utl::info FLW 956 "Copied clock gates into $copies further columns, $tie_copies of them with a tie cell of their own."
 
 # SINKS TO TAPS
 # Every other sink of core_clk moves to the tap of the column that it lies in. The divider's

@@ -71,7 +71,9 @@ hang_on_nearest [$pin_buffer findITerm A] [buffered_nets [[$divider_gate findITe
 # at the fast corner without hold buffers in the strip beside its pins. On the register tree,
 # as up to top-26, 579 of the 1,284 near hold misses at the fast corner were SRAM inputs
 # (top-25).
-set sram_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# The macro's clock pin is 25 fF, on which a BUFx4f gave 116 ps of slew at SS (tree-stage
+# estimate of a trial on top-29's placement).
+set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_nets {}
 foreach parked $::parked_srams {
   lassign $parked name column
@@ -220,17 +222,20 @@ foreach root $tree_roots {
 }
 utl::info FLW 986 "$moved_registers registers moved to the nearest leaf of their tree."
 
-# WIDE LEAVES
+# WIDE AND HEAVY LEAVES
 # The tree builder left leaf nets up to 134 um across in top-24 (the kernel SRAM write data
 # registers of SRAM 3 on one BUFx24 net of 115 um), and their clock pins saw up to 147.7 ps of
-# slew at TT against 60 ps and clocked 49 ps after the mean. The registers of such a net are
-# split into groups no wider than 20 um, each behind a buffer at its centre.
+# slew at TT against 60 ps and clocked 49 ps after the mean. It clusters only nets of about 200
+# registers or more, so the leaves of smaller gated nets drove up to 72 registers (top-28: 218
+# clock pins over 60 ps at TT, worst 136.9 ps at the kernel loader's word registers). The
+# registers of a leaf wider than 40 um or with more than 40 registers are split into groups no
+# wider than 20 um and of at most 24 registers, each behind a buffer at its centre.
 proc split_group {iterms} {
   set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
   set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 2 || $width + $height <= [ord::microns_to_dbu 20]} {
+  if {[llength $iterms] < 2 || ($width + $height <= [ord::microns_to_dbu 20] && [llength $iterms] <= 24)} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -263,7 +268,7 @@ foreach net [$block getNets] {
   set ys [lmap iterm $registers {lindex [inst_centre [$iterm getInst]] 1}]
   set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$spread <= [ord::microns_to_dbu 40]} {
+  if {$spread <= [ord::microns_to_dbu 40] && [llength $registers] <= 40} {
     continue
   }
   foreach group [split_group $registers] {
@@ -282,7 +287,7 @@ foreach net [$block getNets] {
   }
   incr split_nets
 }
-utl::info FLW 983 "$split_nets leaf nets wider than 40 um split behind $leaf_buffers buffers."
+utl::info FLW 983 "$split_nets wide or heavy leaf nets split behind $leaf_buffers buffers."
 
 # EARLY LEAVES
 # A spine register that clocks well ahead of the tile flops needs hold buffers on every path
@@ -403,8 +408,11 @@ for {set round 0} {$round < 8} {incr round} {
     if {$arrival > $high} {
       incr late
     } elseif {[string match fakeram* $master]} {
+      # The delay goes ahead of the SRAM's own buffer, which keeps driving the macro's pin.
       if {$arrival < $sram_low} {
-        dict lappend early [$net getName] $clock_pin
+        set sram_buffer [[$net getFirstOutput] getInst]
+        set buffer_input [$sram_buffer findITerm A]
+        dict lappend early [[$buffer_input getNet] getName] $buffer_input
       }
     } elseif {$arrival < $low || ([dict exists $port_registers [$inst getName]] && $arrival < $port_low)} {
       dict lappend early [$net getName] $clock_pin
