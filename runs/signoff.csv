@@ -9,7 +9,7 @@ psf_tile,excepted_endpoints,0
 psf_tile,exceptions,3
 psf_tile,hold_slack_ns,0.011205
 psf_tile,period_ns,0.94118
-psf_tile,power_mw,6.38341
+psf_tile,power_mw,6.38337
 psf_tile,setup_slack_ns,0.069509
 psf_tile,synth_cells,13696
 psf_tile,timed_endpoints,11213
