@@ -250,8 +250,8 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-15
      - Routed top-24 missed hold at FF by 43.2 ps on 556 endpoints, although the tree stage's hold repair had met it on its placement estimate. On top-24's global routes the fast corner already showed -48.3 ps on 1,300 endpoints.
      - major
-     - Global routing repairs hold at the slow corner beside slew and setup, and a session of its own repairs hold at the fast corner on the global routes (``flow/top_grt_hold.tcl``). On top-25 it took -61.4 ps (1,565 endpoints) to +4.0 ps with 1,809 buffers.
-     - sign-off hold of run top-25
+     - Global routing repairs hold at the slow corner beside slew and setup, and a session of its own repairs hold at the fast corner on the global routes (``flow/top_grt_hold.tcl``). On top-25 it took -61.4 ps (1,565 endpoints) to +4.0 ps with 1,809 buffers. Since ``dc4ee13`` the session routes the whole top globally again after its repair (CR-18), which moved every net: top-28 read -39.1 ps after it. Since ``6e31768`` the session repairs and routes globally a second time: top-29 went from -37.7 ps (TNS -1,220.4 ps) to -11.8 ps (TNS -18.8 ps) with 11 more buffers.
+     - sign-off hold of run top-29
    * - CR-16
      - The tree builder's trees below the column taps: leaf nets up to 134 um across (top-24's kernel SRAM 3 write data registers, 147.7 ps of clock-pin slew at TT against 60 ps), three buffer levels under each tap for a few dozen clock gates and registers, and two to five behind gates with 16 registers or fewer. Registers behind small gates clocked up to 120 ps after the tile flops, out of reach of the early-sink delay buffers, and core_clk skew over both levels was 161.6 ps at the tree stage of top-25 (clock report estimate).
      - major
@@ -262,6 +262,16 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - major
      - Each SRAM has a buffer of its own at its clock pin, fed from its column's tap, and clocks at most 95 ps before the latest tile flop, ahead of its input registers, which stay within 70 ps of that flop (``7aa69ea``). In top-27 the fast corner's hold repair after the tree took 2,490 buffers against top-25's 4,269, and the top held 5,182 hold buffers on its global routes against 7,924. The aim of fewer than 2,000 is not met.
      - the top's hold buffer count after each run
+   * - CR-19
+     - Every column copy of a clock gate took the gate's enable net, and for a tied enable that meant one tie cell for up to five gates across 348 um of the spine. Routed top-28 read 0.55 ns of slew at the kernel loader's gate enables and 0.42 ns at the reset gates', at every corner, against 0.32 ns.
+     - minor
+     - Each copy of a gate with a tied enable gets a tie cell of its own beside it, and a gate's own tie cell moves with the gate (``f81ec76``). The tree stage of a trial on top-29's placement made 9 such tie cells.
+     - sign-off slew of run top-30
+   * - CR-20
+     - The tree builder clusters only nets of about 200 registers or more, so the leaves of smaller gated nets drove up to 72 registers from one BUFx24, and each SRAM's own BUFx4f (CR-17) drove the macro's 25 fF clock pin. Routed top-28 had 218 clock pins over 60 ps at TT, worst 136.9 ps at the kernel loader's word registers, and the tree-stage estimate put the SRAM clock pins at 116 ps at SS.
+     - major
+     - Leaves with more than 40 registers are split into groups of at most 24, and each SRAM clock pin is driven by a BUFx12f, with its delay buffers ahead of that buffer (``f81ec76``). On top-29's placement at the tree stage (estimate at SS) the clock pins over 60 ps fell from 183 to 5 and the SRAM clock pins to 26 ps; core_clk skew over both levels went from 159.5 to 145.1 ps.
+     - sign-off clock slew of run top-30
    * - CR-18
      - Top-25's detailed routing kept 12,873 violations after six passes (top-24: 13), 11,616 of them in the 6.5 um strip between the pin edge of the upper wide line-buffer SRAM (256 write data and 256 read data pins along 84 um) and the upper tiles. The strip held 2,129 cells with 495 hold buffers (top-24: 2,104 with 383, which routed).
      - critical

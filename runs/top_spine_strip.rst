@@ -202,4 +202,53 @@ The passes that followed: 4,900, 3,874, 423, 179, 137, 126, 126, 118, 118, 94, 7
 stops (top-24 reached 13 after its fifth pass and none after its ninth). After the tenth pass
 90 of the 94 were Rect Only on M4 and M5, and the final 90 are all Rect Only, all on the
 twelve trunk nets that keep their double-width rule (CR-14), which top-24 routed without. The rule now covers M6 and M7 only
-(commit after ``02c0bd4``, not yet run).
+(``a3c93e4``).
+
+Sign-off of top-28 without the ECO stage
+----------------------------------------
+
+A copy of routed top-28, with its 90 trunk violations, went through the flow's finish and
+``signoff`` without drc. It passes 21 groups, LVS and equivalence among them, and fails routing
+(the 90 Rect Only marks), IR drop and levels (the tile's report predated the current RTL; the
+tile's sign-off, repeated at ``6e31768``, passes with the same figures). Against top-24's run
+without the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top-24
+     - top-28
+   * - setup at SS
+     - -70.8 ps, 26 endpoints
+     - -99.4 ps, 37 endpoints (adv_line into kernel_address[14], over about 150 um of wire)
+   * - hold at SS / TT / FF
+     - -14.7 ps / not read / -43.2 ps (556 endpoints)
+     - -1.1 ps / -19.6 ps / -39.8 ps (169 endpoints)
+   * - slew pins over at SS
+     - 95, worst 0.52 ns
+     - 99, worst 0.61 ns; 0.55 ns at the kernel loader's gate enables at every corner
+   * - port register skew at SS
+     - 54.0 ps
+     - 64.7 ps (seed[327], 1 of 355)
+   * - clock-pin slew at TT
+     - 147.7 ps, 55 pins
+     - 136.9 ps, 218 pins (the kernel loader's word registers)
+   * - static IR drop, worse rail
+     - 1.92%
+     - 2.01% (VDD, at sixteen BUFx24 of column 3's tree at one spot beside an SRAM)
+   * - LVS
+     - passes
+     - passes
+
+The slew at the gate enables has one cause: a tie cell drove the enables of every column copy
+of a clock gate, across up to 348 um of the spine, since the copies took the gate's tied enable
+net. The clock-pin slew came from leaf nets that the tree builder does not cluster (it clusters
+only nets of about 200 registers or more), which drove up to 72 registers, and from the SRAMs'
+own BUFx4f on the macros' 25 fF clock pins. Commit ``f81ec76`` gives each copy a tie cell of its
+own, splits leaves with more than 40 registers into groups of at most 24, and drives each SRAM
+clock pin from a BUFx12f, with its delay buffers ahead of that buffer. On top-29's placement at
+the tree stage (clock report estimate at SS) clock pins over 60 ps fell from 183 to 5 (the
+forwarded cfg_clk pin at 63.7 ps and four registers at 60.3 ps), SRAM clock pins from 116 ps
+to 26 ps, and core_clk went from 453.3 to 612.7 ps (skew 159.5 ps) to 457.6 to 602.7 ps (skew
+145.1 ps). Run top-30 takes this.
