@@ -159,7 +159,7 @@ Top
 Clock tree
 ~~~~~~~~~~
 
-- At the top, a built H-tree of BUFx16f cells runs from the root, which stands in the spine above core_clk's pin, through two levels to eight column taps in the row just above the lower tiles (``flow/top_clock.tcl``). Its branches are equal by construction, and the taps arrive within 2 ps of each other. The trunk nets have double width and spacing.
+- At the top, a built H-tree of BUFx16f cells runs from the root, which stands in the spine above core_clk's pin, through two levels to eight column taps in the row just above the lower tiles (``flow/top_clock.tcl``). Its branches are equal by construction, and the taps arrive within 2 ps of each other. The trunk nets are 0.16 um wide on M6 and M7, the next width of those layers' width table, since double width is an even multiple of the minimum width and illegal there.
 - Beside each tap a branch of two buffers drives the column's two tile clock pins alone, the second stage one buffer beside each tile's clock pin. The tiles therefore clock one buffer after the tap, and the lower and upper tile of a column within 14 ps of each other (top-22 trial, 28 ps with one buffer beside the lower tile).
 - The tap itself feeds the column's clock gates, free-running registers and SRAMs. Below the taps the tree builder builds the rest. A clock gate whose registers lie in several columns is copied into each further column, with the same enable and test enable, and every gate stands in the middle of its registers. Every gate is an ICGx4, because the tree builder sizes no gate and an ICGx1 put its registers up to 100 ps behind the tile flops. The SRAM clock pins are left out of the tree build. Afterwards each SRAM gets a buffer of its own at its clock pin, fed from its column's tap, and delay buffers ahead of it until it clocks at most 95 ps before the latest tile flop. Its input registers clock within 70 ps of that flop, so the macro's 50 ps of hold is met at the fast corner with few hold buffers.
 - After the build, every spine register or SRAM that clocks more than 80 ps before the tile flops' latest arrival (the tile clock pins plus the tile view's max_clock_tree_path) moves behind a delay buffer on its clock net, a round at a time (``flow/top_clock_after.tcl``). The top-22 trial took 37 buffers in four rounds.

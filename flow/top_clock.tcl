@@ -98,10 +98,13 @@ foreach half {0 1} {
 set taps [lsort -dictionary $taps]
 
 # TRUNK ROUTING RULE
-# Double width and spacing on the trunk's own nets, on M6 and M7 only. Double-width M4 and M5
-# pieces near the trunk buffers broke the Rect Only rule: 90 of the 94 violations left after
-# top-28's tenth routing pass, all on the trunk nets.
-create_ndr -name clock_trunk -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+# A wide rule on the trunk's own nets, on M6 and M7 only. Double-width M4 and M5 pieces near
+# the trunk buffers broke the Rect Only rule: 90 of the 94 violations left after top-28's tenth
+# routing pass, all on the trunk nets. Double width itself is illegal on M6 and M7, whose
+# widths may not be even multiples of the minimum (M6.W.3, 18 markers on routed top-29), so the
+# rule takes the next width of the layers' width table, 0.16 um, at the spacing that the
+# spacing table asks of wide wires.
+create_ndr -name clock_trunk -spacing {M6 0.072 M7 0.072} -width {M6 0.16 M7 0.16}
 foreach name {clock_root_out clock_trunk_0_out clock_trunk_1_out clock_trunk_0_0_out clock_trunk_0_1_out \
     clock_trunk_1_0_out clock_trunk_1_1_out} {
   assign_ndr -ndr clock_trunk -net $name

@@ -481,7 +481,7 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-28
      - psf_top, 618.8 x 185.8 um
      - commit ``dc4ee13`` (RTL ``ceed150``)
-     - detailed routing ended with 90 violations after twenty passes (first pass 24,620, top-24: 24,699), all Rect Only on the clock trunk
+     - detailed routing ended with 90 violations after twenty passes (first pass 24,620, top-24: 24,699), all Rect Only on the clock trunk; finish and sign-off without the ECO stage and drc
      - -21.8 (global routes, SS, before the fast corner's session)
      - -379
      - -39.1 (global routes, FF)
@@ -489,6 +489,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 90 after twenty passes
      - not counted
      - not counted
+     - top_spine_strip.rst
+   * - top-29
+     - psf_top, 618.8 x 185.8 um
+     - commit ``6e31768`` (RTL ``ceed150``)
+     - routed with no violation after eight passes (first pass 16,999); finish and sign-off without the ECO stage: 24 groups pass, drc in a run of its own; the ECO stage's repair sessions ran
+     - -182.6 (routed, SS, before the ECO stage)
+     - -2,739
+     - -9.2 (routed, FF, before the ECO stage)
+     - 0
+     - 0 router violations
+     - 5,995
+     - 39,170
+     - top_spine_strip.rst
+   * - top-30
+     - psf_top, 618.8 x 185.8 um
+     - commit ``f81ec76`` (RTL ``ceed150``)
+     - global routing with both corners' repairs, from top-29's placement
+     - -38.0 (global routes, SS, after repair)
+     - -125
+     - -10.4 (global routes, FF, after the second round)
+     - 0
+     - not routed
+     - 5,885
+     - 37,896
      - top_spine_strip.rst
 
 Current state

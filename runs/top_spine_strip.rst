@@ -252,3 +252,138 @@ the tree stage (clock report estimate at SS) clock pins over 60 ps fell from 183
 forwarded cfg_clk pin at 63.7 ps and four registers at 60.3 ps), SRAM clock pins from 116 ps
 to 26 ps, and core_clk went from 453.3 to 612.7 ps (skew 159.5 ps) to 457.6 to 602.7 ps (skew
 145.1 ps). Run top-30 takes this.
+
+Run top-29
+----------
+
+Top-29 (commit ``6e31768``) took top-28's placement, with the trunk's routing rule on M6 and
+M7 only, and a second round in the fast corner's hold session: repair, legalization and a
+global route of the whole top, twice. Its tree stage's repairs matched top-27's (856 and 2,490
+hold buffers). On its global routes the slow corner's repair left setup at -11.9 ps and hold at
++4.3 ps (top-27: -21.8 and +9.7 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fast corner's session on the global routes
+     - top-28 (one round)
+     - top-29 (two rounds)
+   * - before repair
+     - -62.4 ps
+     - -55.1 ps (TNS -10,198.2 ps)
+   * - first round
+     - 1,813 buffers, then -39.1 ps (TNS -1,219.9 ps) on the new global routes
+     - 2,512 buffers, then -37.7 ps (TNS -1,220.4 ps)
+   * - second round
+     - none
+     - 11 buffers, then -11.8 ps (TNS -18.8 ps)
+
+The second round's repair took 38 minutes, most of it spent on one endpoint
+(u_kernel_loader.hold[2][6]) that it could not bring above -2.8 ps.
+
+Detailed routing converged with no violation after eight passes (16,999, 3,945, 3,077, 311,
+61, 8, 8 and 0), in 1 h 30 min at 12 threads, with 1,058,326 um of wire and 570,960 vias. The
+trunk's Rect Only marks of top-28 did not come back.
+
+Sign-off of top-29 without the ECO stage
+----------------------------------------
+
+A copy of routed top-29 went through the flow's finish, and ``signoff`` ran every group but
+drc on it, with drc in a run of its own. It gives ``SIGNOFF PARTIAL``: 24 groups pass, routing,
+LVS, IR drop, equivalence, the RTL match and the level check among them, and slack, clocks
+and electrical are open. The project's own checks and the scan shift simulation ran on the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-24 (no ECO stage)
+     - top-29 (no ECO stage)
+   * - setup at SS
+     - -70.8 ps, 26 endpoints
+     - -182.6 ps, 47 endpoints (the kernel window's lane registers into the merge registers beside the west kernel SRAMs)
+   * - hold at SS / FF
+     - -14.7 ps / -43.2 ps (556 endpoints)
+     - met / -9.2 ps (16 endpoints, line-buffer SRAM write enables)
+   * - slew pins over at SS
+     - 95, worst 0.52 ns
+     - 98, worst 0.64 ns
+   * - port register skew at SS
+     - 54.0 ps
+     - 62.5 ps (seed[327], 1 of 355)
+   * - clock-pin slew at TT
+     - 147.7 ps, 55 pins
+     - 140.5 ps, 221 pins
+   * - static IR drop, worse rail
+     - 1.92%
+     - 1.81% (VSS; VDD 1.80%)
+   * - core_clk over both levels at SS (own clock report)
+     - 396.2 to 522.5 ps, skew 126.3 ps
+     - 387.4 to 525.6 ps, skew 138.2 ps
+   * - cfg_clk at SS (own clock report)
+     - 431.8 to 539.4 ps, skew 107.6 ps
+     - 418.1 to 473.3 ps, skew 55.2 ps
+   * - hold buffers in the top
+     - 5,659
+     - 6,428
+   * - scan shift
+     - 16 of 16 chains
+     - 16 of 16 chains, 42,935 flops
+
+The drc run checked 236 of the die's 1,178 windows and found one class that a stock block does
+not break::
+
+    fail rule/M6.W.3: 18 of 'M6 vertical width may not be an even integer multiple of its
+    minimum width' at (82.49, 71.38) in psf_top, (82.61, 71.38) in psf_top, ...
+
+These are the clock trunk's M6 wires, 0.064 um wide under the trunk rule of CR-14, twice the
+layer's 0.032 um. The technology's width table for M6 and M7 allows 0.032, 0.16, 0.288, 0.416
+and 0.544 um, so the rule now takes 0.16 um with the 0.072 um spacing that the spacing table
+asks of wires wider than 0.032 um. A tree stage on top-29's placement built the trunk with it;
+its global routing was not finished when this was written, and no run has routed it.
+
+The setup miss is new against top-28's -99.4 ps on another path: the window lane registers feed
+all four kernel SRAMs' merge registers, two at each end of the spine, through repair buffer
+chains with up to 0.25 ns of slew. The slow corner's repair on the global routes had met it.
+
+ECO stage on top-29
+-------------------
+
+The ECO stage ran on the routed top-29 (``make top-final``, 6 threads). On the routed
+parasitics the slow corner's session took setup from -182.6 ps (TNS -2,738.8 ps) to +0.5 ps and
+repaired 57 slew misses with 19 buffers and 11 resized cells; the fast corner's session took
+hold from -17.9 ps (TNS -134.0 ps) to +10.0 ps with 125 hold buffers. With their neighbours'
+nets, 900 nets were routed again (top-24's trial: 6,652). The router's first pass ended with
+5,490 violations (top-24's trial: 36,300).
+
+Run top-30
+----------
+
+Top-30 (commit ``f81ec76``) took top-29's placement with the clock leaf changes of CR-19 and
+CR-20 and went through global routing with both corners' repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-29
+     - top-30
+   * - hold repair after the tree, SS and FF
+     - 856 and 2,490 buffers
+     - 917 and 2,223
+   * - setup at SS on the global routes, before and after repair
+     - -142.8 and -11.9 ps (TNS -98.1 ps)
+     - -144.7 and -38.0 ps (TNS -125.0 ps)
+   * - hold at FF on the global routes, before repair
+     - -55.1 ps (TNS -10,198.2 ps)
+     - -30.9 ps (TNS -3,865.5 ps)
+   * - fast corner's two rounds
+     - 2,512 and 11 buffers, -11.8 ps after
+     - 1,501 and 40 buffers, -10.4 ps after
+   * - hold buffers before detailed routing
+     - 5,888
+     - 4,687
+
+Top-30 carries the trunk's 0.064 um rule, so it is rebuilt from its tree stage with the 0.16 um
+rule and not routed as it stands.
