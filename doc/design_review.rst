@@ -245,8 +245,8 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-14
      - The cfg trunk's six stages of routed top-24 took 45 to 68 ps each, of which the buffers at their loads account for about 30 ps, and cfg_clk reached its registers at up to 539.4 ps at SS. The trunk's double-width rule was gone: global routing removed the rule from every clock net (the workaround for GRT-0273 of CR-6), the drawn trunk included.
      - major
-     - Top-25 kept the rule on the twelve drawn trunk nets. Its detailed routing did not converge, for a cause elsewhere in the spine (CR-18). Top-26 went without the rule before that was traced; the flow keeps it again, as in top-25. In top-28, 90 of the 94 violations left after the router's tenth pass were Rect Only on double-width M4 and M5 pieces of the trunk nets, so since then the rule covers M6 and M7 only (not yet run).
-     - routed insertion-delay and skew report of a run that keeps the rule
+     - Top-25 kept the rule on the twelve drawn trunk nets. Its detailed routing did not converge, for a cause elsewhere in the spine (CR-18). Top-26 went without the rule before that was traced; the flow keeps it again, as in top-25. In top-28, 90 of the 94 violations left after the router's tenth pass were Rect Only on double-width M4 and M5 pieces of the trunk nets, so since then the rule covers M6 and M7 only. Top-29 routed with it and no violation, and cfg_clk reached its registers at 418.1 to 473.3 ps at SS (own clock report). Its drc found the 0.064 um width illegal on M6 (18 M6.W.3 markers, an even multiple of the minimum width), so the rule takes 0.16 um from the layers' width table at 0.072 um spacing (not yet routed). Open: 473.3 ps against 420 ps.
+     - routed insertion-delay and skew report and drc of a run that keeps the rule
    * - CR-15
      - Routed top-24 missed hold at FF by 43.2 ps on 556 endpoints, although the tree stage's hold repair had met it on its placement estimate. On top-24's global routes the fast corner already showed -48.3 ps on 1,300 endpoints.
      - major
@@ -275,7 +275,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-18
      - Top-25's detailed routing kept 12,873 violations after six passes (top-24: 13), 11,616 of them in the 6.5 um strip between the pin edge of the upper wide line-buffer SRAM (256 write data and 256 read data pins along 84 um) and the upper tiles. The strip held 2,129 cells with 495 hold buffers (top-24: 2,104 with 383, which routed).
      - critical
-     - Top-27 moved the SRAM 1.08 um toward its other side and took the SRAM input hold buffers out (CR-17): 281 hold buffers in the strip and its rows near the pins at 51 to 74% on the global routes. Its detailed routing still kept 20,323 violations after two passes (top-25: 23,314, top-24: 4,551) and was stopped, so the strip does not explain the gap to top-24 alone. Trial first passes on top-27's database traced the gap to the incremental global routes of the 2,445 cells added after global routing, most of them the fast corner's hold buffers: routed globally again from the start, the same netlist started as well as top-24 (``runs/top_spine_strip.rst``). Since ``dc4ee13`` the fast corner's hold session routes the whole top globally again.
-     - detailed routing of run top-28
+     - Top-27 moved the SRAM 1.08 um toward its other side and took the SRAM input hold buffers out (CR-17): 281 hold buffers in the strip and its rows near the pins at 51 to 74% on the global routes. Its detailed routing still kept 20,323 violations after two passes (top-25: 23,314, top-24: 4,551) and was stopped, so the strip does not explain the gap to top-24 alone. Trial first passes on top-27's database traced the gap to the incremental global routes of the 2,445 cells added after global routing, most of them the fast corner's hold buffers: routed globally again from the start, the same netlist started as well as top-24 (``runs/top_spine_strip.rst``). Since ``dc4ee13`` the fast corner's hold session routes the whole top globally again. Top-28's routing then kept only trunk violations (CR-14), and top-29 routed with no violation after eight passes.
+     - detailed routing of runs top-28 and top-29
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.
