@@ -386,8 +386,8 @@ CR-20 and went through global routing with both corners' repairs.
      - 4,687
 
 Of the 5,141 buffers in top-30's hold chains (cells named by the repair), 1,887 end at a
-register's scan input, 972 at a data input and 2,287 at the input of another buffer or gate,
-many of them the buffers ahead of the tile pins; 24 end at SRAM pins. The scan links need hold
+register's scan input, 972 at a data input and 2,287 at the input of a gate, mostly inverters
+and buffers; 24 end at SRAM pins. The scan links need hold
 only in shift mode, but the clocks are the same there, so these count.
 
 Top-30 carries the trunk's 0.064 um rule, so it is rebuilt from its tree stage with the 0.16 um
