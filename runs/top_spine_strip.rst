@@ -340,8 +340,9 @@ not break::
 These are the clock trunk's M6 wires, 0.064 um wide under the trunk rule of CR-14, twice the
 layer's 0.032 um. The technology's width table for M6 and M7 allows 0.032, 0.16, 0.288, 0.416
 and 0.544 um, so the rule now takes 0.16 um with the 0.072 um spacing that the spacing table
-asks of wires wider than 0.032 um. A tree stage on top-29's placement built the trunk with it;
-its global routing was not finished when this was written, and no run has routed it.
+asks of wires wider than 0.032 um. A tree stage on top-29's placement built the trunk with it,
+and a global route of that tree stage, without the repairs, ended with no overflow after ten
+extra iterations (1,814,635 of 9,078,402 tracks, 1,158,123 um). No run has routed it in detail.
 
 The setup miss is new against top-28's -99.4 ps on another path: the window lane registers feed
 all four kernel SRAMs' merge registers, two at each end of the spine, through repair buffer
