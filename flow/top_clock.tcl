@@ -207,10 +207,13 @@ foreach inst $divider_cells {
 }
 
 # CFG TRUNK
-# The divider's gate drives a chain of buffers at most 70 um apart, straight to the middle of
+# The divider's gate drives a chain of buffers at most 150 um apart, straight to the middle of
 # the cfg registers, and the tree builder starts from the last. A single long branch from the
 # root took about 300 ps to reach the first gate (estimate after the tree stage, top-15 trial),
-# and four buffers 100 um apart took 285 ps in a top-19 trial, against 230 ps for six in top-18.
+# and four buffers 100 um apart took 285 ps in a top-19 trial, against 230 ps for six in top-18,
+# all on plain wires. Routed top-29's six stages 70 um apart, on the trunk's rule, took 30 to
+# 38 ps each, 21 to 27 ps of it in the buffer, and 184 ps in all. The trunk's 0.16 um rule gives
+# a wire a fifth of a plain wire's resistance, so the chain takes fewer, longer stages.
 set cfg_sinks {}
 foreach iterm [$cfg_output getITerms] {
   if {[$iterm isInputSignal]} {
@@ -219,7 +222,7 @@ foreach iterm [$cfg_output getITerms] {
 }
 lassign [centroid $cfg_sinks] cfg_x cfg_y
 set start_x [expr {$centre_x + $offset + [ord::microns_to_dbu 2.0]}]
-set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 70.0])}]
+set stages [expr {2 + int(abs($start_x - $cfg_x) / [ord::microns_to_dbu 150.0])}]
 set cfg_net $cfg_output
 for {set stage 0} {$stage < $stages} {incr stage} {
   set x [expr {$start_x + ($cfg_x - $start_x) * $stage / ($stages - 1)}]
