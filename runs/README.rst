@@ -514,6 +514,18 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,885
      - 37,896
      - top_spine_strip.rst
+   * - top-31
+     - psf_top, 618.8 x 185.8 um
+     - commit ``b594ef8`` (RTL ``ceed150``)
+     - in global routing when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not counted
+     - not counted
+     - top_spine_strip.rst
 
 Current state
 -------------

@@ -393,3 +393,13 @@ only in shift mode, but the clocks are the same there, so these count.
 
 Top-30 carries the trunk's 0.064 um rule, so it is rebuilt from its tree stage with the 0.16 um
 rule and not routed as it stands.
+
+Run top-31
+----------
+
+Top-31 (commit ``b594ef8``) takes top-29's placement again, with the clock leaf changes of
+top-30, the trunk's 0.16 um rule and a cfg trunk of three stages up to 150 um apart in place of
+six 70 um apart. Routed top-29's six cfg stages took 30 to 38 ps each, 21 to 27 ps of it in the
+buffer, 184 ps in all. The tree stage's estimate puts the latest cfg register 23 ps later with
+three stages (576.1 against 552.8 ps), since it takes every wire at the plain width; the gain
+has to be read on the routed layout. Top-31 was in global routing when this was written.
