@@ -493,7 +493,7 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-29
      - psf_top, 618.8 x 185.8 um
      - commit ``6e31768`` (RTL ``ceed150``)
-     - routed with no violation after eight passes (first pass 16,999); finish and sign-off without the ECO stage: 24 groups pass, drc in a run of its own; the ECO stage's repair sessions ran
+     - routed with no violation after eight passes (first pass 16,999); finish and sign-off without the ECO stage: 24 groups pass, drc in a run of its own; the ECO stage's routing stopped on DRT-1231 in its third pass
      - -182.6 (routed, SS, before the ECO stage)
      - -2,739
      - -9.2 (routed, FF, before the ECO stage)

@@ -356,7 +356,14 @@ parasitics the slow corner's session took setup from -182.6 ps (TNS -2,738.8 ps)
 repaired 57 slew misses with 19 buffers and 11 resized cells; the fast corner's session took
 hold from -17.9 ps (TNS -134.0 ps) to +10.0 ps with 125 hold buffers. With their neighbours'
 nets, 900 nets were routed again (top-24's trial: 6,652). The router's first pass ended with
-5,490 violations (top-24's trial: 36,300).
+5,490 violations (top-24's trial: 36,300) and its second with 568. Its third stopped with the
+error that ended top-23's ECO trial::
+
+    [ERROR DRT-1231] Pin u_output.g_entry\[1\].data\[194\]$_DFF_P_/SE does not have access point
+
+The flop is not among the 185 cells beside new cells whose nets the stage routes again. The
+stage therefore has no routed result for top-29, and no finish or sign-off ran after it. Why
+the router loses the access point of an untouched pin in a later pass has not been traced.
 
 Run top-30
 ----------
