@@ -361,9 +361,9 @@ error that ended top-23's ECO trial::
 
     [ERROR DRT-1231] Pin u_output.g_entry\[1\].data\[194\]$_DFF_P_/SE does not have access point
 
-The flop is not among the 185 cells beside new cells whose nets the stage routes again. The
-stage therefore has no routed result for top-29, and no finish or sign-off ran after it. Why
-the router loses the access point of an untouched pin in a later pass has not been traced.
+The stage therefore has no routed result for top-29, and no finish or sign-off ran after it.
+Whether that flop stands beside one of the new cells, and why the router loses its pin's access
+point in a later pass, has not been traced.
 
 Run top-30
 ----------
