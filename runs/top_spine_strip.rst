@@ -362,8 +362,10 @@ error that ended top-23's ECO trial::
     [ERROR DRT-1231] Pin u_output.g_entry\[1\].data\[194\]$_DFF_P_/SE does not have access point
 
 The stage therefore has no routed result for top-29, and no finish or sign-off ran after it.
-Whether that flop stands beside one of the new cells, and why the router loses its pin's access
-point in a later pass, has not been traced.
+On the database that the routing session read, that flop has no new cell within 2 um, and its
+scan enable net (39 pins) kept its wires, so it was not among the nets to route. The router
+reached it in its third pass, when it rips up the nets round the violations left, which fits a
+pin access computed only for the cells of the nets to route. That has not been tried out.
 
 Run top-30
 ----------
