@@ -29,12 +29,26 @@ if {$route_nets != {}} {
   }
   global_route -end_incremental -allow_congestion
 
+  # WIRES
+  # The router stopped in its third pass on top-29's ECO with DRT-1231 (a pin without access
+  # point) on a net that the repairs had not touched and that it had ripped up round a
+  # violation. Every signal net therefore loses its wires and is routed again from its guides,
+  # as in the route stage.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 976 "$cleared nets cleared of their wires."
+
   # Incremental global routing gives no guides to a net whose pins share one routing cell, such
   # as a buffer beside its load, and the router then leaves the net unrouted without a word.
   # Such a net gets guides on M1 to M3 over its pins.
   set guided 0
-  foreach net $route_nets {
-    if {[llength [$net getGuides]] > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] < 2} {
       continue
     }
     set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
@@ -51,17 +65,12 @@ if {$route_nets != {}} {
   utl::info FLW 975 "$guided nets within one routing cell given guides over their pins."
 
   # DETAILED ROUTING
-  # On a routed database the router rips up and routes again every net in its first iteration,
-  # but it lays nearly all untouched nets back where they were as long as their wires are its
-  # own, never rewritten by an extraction: it changed 3 of 375 on ORFS's gcd and 265 of 15,789
-  # on the tile. Freezing those nets as special nets, with their guides set aside, did not
-  # hold them: 76 of 283 changed on gcd.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
   set open {}
-  foreach net $route_nets {
-    if {[$net getWire] == "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       lappend open [$net getName]
     }
   }
