@@ -412,3 +412,41 @@ six 70 um apart. Routed top-29's six cfg stages took 30 to 38 ps each, 21 to 27 
 buffer, 184 ps in all. The tree stage's estimate puts the latest cfg register 23 ps later with
 three stages (576.1 against 552.8 ps), since it takes every wire at the plain width; the gain
 has to be read on the routed layout. Top-31 was in global routing when this was written.
+
+Scan links and hold buffers
+---------------------------
+
+Ordering each chain's links by clock arrival after the tree was the next idea for the scan
+links' hold buffers. Before building it, top-30's tree stage was read at the fast corner
+(placement parasitics, propagated clocks): 400 of the top's 8,007 scan links miss hold there.
+Grouped by how much later the capturing flop is clocked than the launching one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture minus launch
+     - links
+     - missing hold
+     - least slack
+   * - -40 to -20 ps
+     - 77
+     - 0
+     - 4.1 ps
+   * - -20 to 0 ps
+     - 3,868
+     - 48
+     - -7.3 ps
+   * - 0 to 20 ps
+     - 3,913
+     - 257
+     - -32.9 ps
+   * - 20 ps and more
+     - 110
+     - 95
+     - -65.0 ps
+
+A direct link between flops clocked together thus has almost no hold margin against the 8 ps
+uncertainty, and with the repair's 10 ps margin every link whose capture is not about 20 ps
+early gets a buffer. A chain holds about 500 top flops within one column's 50 to 80 ps spread
+at the fast corner, so no order gives most links that step. The idea was dropped without a run,
+and the scan links' buffers stay in the count against the aim of 2,000.
