@@ -514,15 +514,27 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 5,885
      - 37,896
      - top_spine_strip.rst
+   * - top-29e
+     - psf_top, 618.8 x 185.8 um
+     - commit ``6e31768`` with the ECO routing of ``9464976`` (RTL ``ceed150``)
+     - top-29 after the ECO stage, every net routed again (no violation after nine passes), finished; sign-off without drc fails routing on one M3 corner spacing marker
+     - -114.1 (sign-off, SS)
+     - -1,631
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0 router violations, 1 at sign-off
+     - 6,013
+     - not counted
+     - top_spine_strip.rst
    * - top-31
      - psf_top, 618.8 x 185.8 um
      - commit ``b594ef8`` (RTL ``ceed150``)
-     - in global routing when recorded
-     - not read
-     - not read
-     - not read
-     - not read
-     - not routed
+     - routed with no violation after ten passes (first pass 23,797), from top-29's placement
+     - -98.9 (routed, SS, before the ECO stage)
+     - -302
+     - -57.0 (routed, FF, before the ECO stage)
+     - 0
+     - 0 router violations
      - not counted
      - not counted
      - top_spine_strip.rst

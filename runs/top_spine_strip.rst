@@ -411,7 +411,50 @@ top-30, the trunk's 0.16 um rule and a cfg trunk of three stages up to 150 um ap
 six 70 um apart. Routed top-29's six cfg stages took 30 to 38 ps each, 21 to 27 ps of it in the
 buffer, 184 ps in all. The tree stage's estimate puts the latest cfg register 23 ps later with
 three stages (576.1 against 552.8 ps), since it takes every wire at the plain width; the gain
-has to be read on the routed layout. Top-31 was in global routing when this was written.
+has to be read on the routed layout.
+
+At global routing the slow corner's session took setup from -116.0 ps to -23.3 ps (TNS
+-37.0 ps). The fast corner's first round found 966 endpoints at -37.6 ps and inserted 1,203
+buffers (-26.9 ps after); the second inserted one buffer in 28 minutes (RSZ-0064), and the
+global route that follows it read -50.3 ps (TNS -2,196.5 ps), worse than before that round.
+Hold buffers before detailed routing: 4,349 (top-29: 5,888). Detailed routing at 8 threads
+converged with no violation after ten passes (23,797, 4,134, 3,463, 291, 29, 4, 3, 2, 2, 0) in
+1 h 57 min, 1,050,550 um of wire.
+
+A finished copy of the routed top-31, without the ECO stage, was signed off without drc
+(SIGNOFF PARTIAL, 24 groups pass, routing and IR drop among them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top-29, route stage
+     - top-31, route stage
+   * - setup at SS
+     - -182.6 ps
+     - -98.9 ps, same window path, 17 endpoints
+   * - hold at SS and FF
+     - met and -9.2 ps
+     - -26.3 ps and -53.3 ps (100 endpoints at FF)
+   * - clock-pin slew at TT
+     - 140.5 ps, 221 pins
+     - 68.1 ps, 19 pins (u_column_1.bc_valid)
+   * - port register skew at SS
+     - 62.5 ps
+     - 90.6 ps, 4 of 355 registers, seed[327] at 529.3 ps against a mean of 438.7 ps
+   * - slew pins over the limit at SS
+     - 98, worst 0.64 ns
+     - 144, worst 0.45 ns; the kernel loader's gate enables are gone from the list
+   * - IR drop, worse rail
+     - 1.81%
+     - 1.90%
+
+The split leaves took the clock-pin slew from 140.5 to 68.1 ps. The late port registers are the
+seed registers of column 6, which stand beside the line buffer in column 4: their clock runs
+through column 4's tap, that column's copy of the stage gate, and two levels of buffers that
+the tree builder put below the gate, the last driving 27 registers with 63 ps of delay (a
+hold report at SS, with the late derate, puts seed[327]'s clock pin at 564.7 ps).
+
 
 Scan links and hold buffers
 ---------------------------
@@ -450,3 +493,85 @@ uncertainty, and with the repair's 10 ps margin every link whose capture is not 
 early gets a buffer. A chain holds about 500 top flops within one column's 50 to 80 ps spread
 at the fast corner, so no order gives most links that step. The idea was dropped without a run,
 and the scan links' buffers stay in the count against the aim of 2,000.
+
+ECO routing of every net on top-29
+----------------------------------
+
+The ECO stage's routing session now clears the wires of every signal net and routes them all
+again from their guides, with new guides from an incremental global route for the 900 nets that
+the repairs changed (commit ``9464976``). It ran on top-29's repaired database (the stage's
+``5_4_eco_fast.odb``), 6 threads, alongside top-31's global and detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - violations after each pass
+   * - route stage of top-29, 12 threads
+     - 16,999, 3,945, 3,077, 311, 61, 8, 8, 0
+   * - ECO routing, 6 threads
+     - 27,673, 5,080, 4,223, 312, 72, 20, 19, 19, 0
+
+It took 2 h 47 min and ended with no violation and no antenna violation, 1,058,592 um of wire
+against the route stage's 1,058,326 um. The DRT-1231 stop did not come back.
+
+The finished layout (top-29e: commit ``6e31768`` with the ECO routing of ``9464976``) was
+signed off without drc. Hold is met now, and setup is not::
+
+    slack setup/func/SS fail -0.11409 ns (at least 0), u_kernel_loader.window_lane[1]$_DFF_P_/QN
+      to u_kernel_loader.g_port[0].merge_lane[1]$_DFF_P_/D; 30 of 19473 endpoints miss
+    slack hold/func/FF pass 0.007952 ns (at least 0)
+    rules/Corner_Spacing/M3 fail 1: _06164_ and net14019 at 608.139 103.476 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - top-29, route stage
+     - top-29e, after the ECO stage
+   * - setup at SS
+     - -182.6 ps, 47 endpoints
+     - -114.1 ps, 30 endpoints
+   * - hold at FF
+     - -9.2 ps, 16 endpoints
+     - +8.0 ps
+   * - slew pins over the limit at SS
+     - 98, worst 0.64 ns
+     - 32, worst 0.74 ns (wire21260/A)
+   * - port register skew at SS
+     - 62.5 ps (seed[327])
+     - 65.3 ps (seed[327])
+   * - clock-pin slew at TT
+     - 140.5 ps, 221 pins
+     - 143.6 ps, 203 pins
+   * - routing
+     - pass
+     - one M3 corner spacing marker at the east end of the spine
+   * - IR drop, worse rail
+     - 1.81%
+     - 1.80%
+   * - hold buffers in the top
+     - 6,428
+     - 6,612
+
+The slow corner's ECO session had put the window path at -47.2 ps after three resized cells and
+at +0.5 ps in the end, reading the new and changed nets at placement estimates. Routed again,
+the same path reads -114.1 ps. The window lane register stands at the west end (x = 68 um),
+8 um from port 0's merge register, but its output reaches that register through one inverter
+that synthesis shares among every load of the lane bit. The placer put the inverter at
+x = 412 um among the 38 gates of the window's read select beside the east SRAMs, so the path
+crosses the spine twice, through buffers at x = 157, 263, 300, 370, 412, 382, 300 and 186 um,
+one of them at y = 179 um in a channel of the upper tile row. No repair of the routed layout
+moves that inverter, and the ECO session repairs setup by sizing only. A copy of the lane bits
+for each end of the spine, in the RTL, or cloning the inverter by its loads' side before
+placement, would remove the detour. Neither has been made.
+
+Flat timing through both levels (own check) misses hold at FF by up to 3.1 ps on 11 endpoints,
+the retire outputs of the tiles into the column registers, which the top alone meets by at
+least 8.0 ps through the tile's views.
+
+The ECO stage on top-31 (``make top-final`` at commit ``51b4abd``, 8 threads) repaired 68 slew
+misses with 32 buffers and 6 resized cells and took setup at SS from -98.9 ps to +5.4 ps with
+5 resized cells, again at placement estimates for the changed nets, so the window path is
+expected back after routing. Hold went from -26.3 ps to +10.1 ps at SS with 35 buffers and from
+-57.0 ps to +10.0 ps at FF with 212. Its routing session was running when this was written.
