@@ -545,16 +545,15 @@ Current state
 - Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
   violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
   machine with the same figures. Its figures are recorded in ``signoff.csv``.
-- Top (top-24): 618.82 x 185.82 um (aspect 3.33, 114,990 um2), routed to GDS with no router
-  violation. Its sign-off run without the ECO stage (drc in a run of its own, not finished)
-  passes 25 groups, routing, LVS, IR drop (1.92%), levels and record among them, and misses
-  setup (-70.8 ps at SS), hold (-14.7 ps at SS, -43.2 ps at FF), slew, port register skew and
-  clock-pin slew (``top_repair_eco.rst``, ``signoff/pending``). The ECO stage's repair sessions
-  take its timing misses within their margins; its routing session did not finish. Top-25,
-  top-26 and top-27 were not routed to the end (``top_clock_leaves.rst``,
-  ``top_spine_strip.rst``), so top-24 stays the latest signed-off layout of the top.
+- Top (top-29e, top-29 after the ECO stage): 618.82 x 185.82 um (aspect 3.33, 114,990 um2),
+  routed to GDS. Its sign-off run without drc passes 23 groups, LVS, IR drop (1.80%) and levels
+  among them, meets hold at every corner and misses setup (-114.1 ps at SS on the window path),
+  slew, port register skew and clock-pin slew, and fails routing on one M3 corner spacing
+  marker (``top_spine_strip.rst``, ``signoff/pending``). Its figures are recorded in
+  ``signoff.csv``. Routed top-31, without its ECO stage, has the better clock tree (clock-pin
+  slew 68.1 ps, cfg_clk 455.7 ps) and a worse core_clk skew (174.2 ps).
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-24) and
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-29) and
 ``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.

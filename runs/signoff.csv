@@ -17,16 +17,16 @@ psf_tile,wire_length_um,73143.5
 psf_top,bench_plane_cycles,8220
 psf_top,bench_workload_end_ns,21875.6
 psf_top,bench_workload_start_ns,6481.4
-psf_top,cell_area_um2,5954.54
+psf_top,cell_area_um2,6013.13
 psf_top,core_area_um2,111489
 psf_top,die_area_um2,114989
 psf_top,excepted_endpoints,1210
 psf_top,exceptions,7
-psf_top,hold_slack_ns,-0.043156
+psf_top,hold_slack_ns,0.007952
 psf_top,max_delays_ns,10.9412
 psf_top,period_ns,0.94118
-psf_top,power_mw,201.186
-psf_top,setup_slack_ns,-0.070798
-psf_top,synth_cells,26871
-psf_top,timed_endpoints,47729
-psf_top,wire_length_um,1.05999e+06
+psf_top,power_mw,201.366
+psf_top,setup_slack_ns,-0.114091
+psf_top,synth_cells,26905
+psf_top,timed_endpoints,47777
+psf_top,wire_length_um,1.05859e+06
