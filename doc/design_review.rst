@@ -277,5 +277,20 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - critical
      - Top-27 moved the SRAM 1.08 um toward its other side and took the SRAM input hold buffers out (CR-17): 281 hold buffers in the strip and its rows near the pins at 51 to 74% on the global routes. Its detailed routing still kept 20,323 violations after two passes (top-25: 23,314, top-24: 4,551) and was stopped, so the strip does not explain the gap to top-24 alone. Trial first passes on top-27's database traced the gap to the incremental global routes of the 2,445 cells added after global routing, most of them the fast corner's hold buffers: routed globally again from the start, the same netlist started as well as top-24 (``runs/top_spine_strip.rst``). Since ``dc4ee13`` the fast corner's hold session routes the whole top globally again. Top-28's routing then kept only trunk violations (CR-14), and top-29 routed with no violation after eight passes.
      - detailed routing of runs top-28 and top-29
+   * - CR-21
+     - The ECO stage's routing session on top-29 stopped in its third pass with DRT-1231 (no access point) at a scan enable pin of a net that the repairs had not touched and that kept its wires, which the router had ripped up round a remaining violation. Top-23's trial had stopped the same way.
+     - major
+     - The session clears the wires of every signal net and routes them all again from their guides, with new guides for the changed nets (``9464976``). On top-29 it ended with no violation after nine passes (2 h 47 min at 6 threads), and sign-off met hold at every corner after it.
+     - ECO stage and sign-off of run top-29e
+   * - CR-22
+     - Setup at SS misses by 114.1 ps after the ECO stage (182.6 ps before it) from the kernel window's lane register to the merge registers of the west kernel SRAMs, 8 um apart. Synthesis drives every load of the lane bit through one shared inverter, and the placer put it among the window's read select gates beside the east SRAMs, so the path crosses the spine twice. The ECO stage sizes cells only, on placement estimates for the changed nets, and had put the path at +0.5 ps.
+     - major
+     - Not fixed. A copy of the lane bits for each end of the spine in the RTL, or cloning the inverter by its loads' side before placement, removes the detour; either needs a run from synthesis or placement.
+     - sign-off of run top-29e
+   * - CR-23
+     - Port register skew at SS rose to 90.6 ps on routed top-31 (top-29: 62.5 ps) against 47 ps. The late registers are column 6's seed registers beside the line buffer in column 4. They hang on column 4's copy of their stage gate, below which the tree builder put two buffer levels, the last driving 27 registers with 63 ps of delay, so they clock at up to 538.5 ps against a mean of 438.7 ps.
+     - minor
+     - Not fixed. The gate copy's net needs one buffer level, or the seed registers a tap of their own.
+     - sign-off of run top-31 without the ECO stage
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.
