@@ -570,6 +570,36 @@ Flat timing through both levels (own check) misses hold at FF by up to 3.1 ps on
 the retire outputs of the tiles into the column registers, which the top alone meets by at
 least 8.0 ps through the tile's views.
 
+The own checks on routed top-31 (without the ECO stage) read, at SS over both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-29
+     - top-31
+   * - core_clk sinks
+     - 387.4 to 525.6 ps, skew 138.2 ps
+     - 364.3 to 538.5 ps, skew 174.2 ps
+   * - cfg_clk registers
+     - 418.1 to 473.3 ps, skew 55.2 ps
+     - 400.0 to 455.7 ps, skew 55.7 ps
+   * - hold buffers in the top
+     - 6,428
+     - 4,795
+   * - SLVT share of the top
+     - 0.6%
+     - 0.6%
+
+The three-stage cfg trunk took 17.6 ps off the latest cfg register, short of the 53.3 ps that
+420 ps needs. The core_clk skew grew at both ends: the region input's skid registers and the
+core reset synchronizer now clock at 372 ps, with the wide line-buffer SRAM at 364 ps, and
+column 6's seed registers at up to 538.5 ps (CR-23). The floor-plan check passes.
+
+On top-29e the scan shift simulation passed 16 of 16 chains, and drc in a run of its own (236 of
+1,178 windows) found the 16 M6.W.3 markers of the old trunk rule and no other class beyond a
+stock block's.
+
 The ECO stage on top-31 (``make top-final`` at commit ``51b4abd``, 8 threads) repaired 68 slew
 misses with 32 buffers and 6 resized cells and took setup at SS from -98.9 ps to +5.4 ps with
 5 resized cells, again at placement estimates for the changed nets, so the window path is
