@@ -600,6 +600,12 @@ On top-29e the scan shift simulation passed 16 of 16 chains, and drc in a run of
 1,178 windows) found the 16 M6.W.3 markers of the old trunk rule and no other class beyond a
 stock block's.
 
+drc in a run of its own on routed top-31 (the same 236 of 1,178 windows) found no class beyond
+a stock block's: the 0.16 um trunk rule removed the M6.W.3 markers. Sign-off then fails the drc
+group only because the pending row for drc has nothing left under it, so the row was removed::
+
+    fail pending/*: nothing fails under the pending row psf_top:drc: remove the row
+
 The ECO stage on top-31 (``make top-final`` at commit ``51b4abd``, 8 threads) repaired 68 slew
 misses with 32 buffers and 6 resized cells and took setup at SS from -98.9 ps to +5.4 ps with
 5 resized cells, again at placement estimates for the changed nets, so the window path is
