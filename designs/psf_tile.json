@@ -27,7 +27,6 @@
       "rtl/psf_axi_slave.sv",
       "rtl/psf_broadcast.sv",
       "rtl/psf_clock_divider.sv",
-      "rtl/psf_clock_mux.sv",
       "rtl/psf_clock_reset.sv",
       "rtl/psf_control.sv",
       "rtl/psf_ctrl_regs.sv",

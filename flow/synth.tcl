@@ -12,12 +12,12 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # CLOCK CELLS
-# The RTL clock gate is a latch model for simulation, and the clock mux a plain select. Each
-# instance becomes kit cells under the instance's own name, so that the constraints and the
-# scan scripts can find its pins after flattening.
-techmap -map $::env(PSF_CELL_MAP) t:psf_clock_gate t:psf_clock_mux
+# The RTL clock gate is a latch model for simulation. Each instance becomes a kit cell under
+# the instance's own name, so that the constraints and the scan scripts can find its pins
+# after flattening.
+techmap -map $::env(PSF_CELL_MAP) t:psf_clock_gate
 hierarchy -top $::env(DESIGN_NAME)
-select -assert-none t:psf_clock_gate t:psf_clock_mux
+select -assert-none t:psf_clock_gate
 
 # COARSE
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
