@@ -56,6 +56,7 @@ module psf_kernel_loader (
   logic [1:0]         window_sram;
   logic [7:0]         window_address;
   logic [1:0]         window_lane;
+  logic [1:0]         read_lane;          // copy of window_lane for the read select
   logic [31:0]        window_data;
   logic [3:0]         window_strobe;
 
@@ -347,6 +348,16 @@ module psf_kernel_loader (
     window_strobe <= kw_write_strobe;
   end
 
+  // The read select has its own copy of the lane. With one register, synthesis drove the read
+  // select and the merge registers at both ends of the spine through one inverter, which the
+  // placer put among the read select, so the lane path to the west merge registers crossed the
+  // spine twice (top-29e: -114.1 ps at SS). Both copies have the same input, so synthesis must
+  // keep them apart.
+  (* keep *)
+  always_ff @(posedge window_clk) begin
+    read_lane <= kw_lane;
+  end
+
   // WORD REGISTERS
   // Read data are registered beside each macro. A window read lands in the word register of its
   // own SRAM in a cycle in which no load data arrive. The gate enable is registered beside the
@@ -423,7 +434,7 @@ module psf_kernel_loader (
 
   // WINDOW READ DATA
   always_ff @(posedge result_clk) begin
-    kw_read_data <= word[window_sram][32 * window_lane +: 32];
+    kw_read_data <= word[window_sram][32 * read_lane +: 32];
   end
 
   // SRAM PORT REGISTERS
@@ -605,6 +616,8 @@ module psf_kernel_loader (
       else $error("kernel window and loader read in one cycle");
       assert (!(operation_load & (|sram_write)))
       else $error("kernel window write and loader read in one cycle");
+      assert (window_state == WINDOW_IDLE | read_lane == window_lane)
+      else $error("read lane copy differs from the window lane");
       for (int k = 0; k < 4; k++) begin
         assert (word_capture[k] == (output_load | (output_window & window_sram == 2'(k))))
         else $error("registered word gate enable of SRAM %0d differs", k);
