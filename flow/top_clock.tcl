@@ -186,8 +186,10 @@ utl::info FLW 966 "Divider of [llength $divider_cells] cells at the root, $buffe
 # CLOCK GATES SIZED UP
 # The tree builder sizes no clock gate, and an ICGx1 drove the first buffer of its branch over
 # up to 36 um of wire (top-21), which put its registers up to 100 ps behind the tile flops.
+# The cfg gates are sized too, because the late cfg registers move to buffers on their gates'
+# outputs after the build (flow/top_clock_after.tcl).
 set gates 0
-foreach iterm [$core_net getITerms] {
+foreach iterm [concat [$core_net getITerms] [$cfg_output getITerms]] {
   set gate [$iterm getInst]
   if {![string match ICG* [[$gate getMaster] getName]] || $gate == $divider_gate} {
     continue

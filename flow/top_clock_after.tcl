@@ -359,6 +359,119 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
 utl::info FLW 984 "[dict size $port_registers] registers on port paths."
 
 set_propagated_clock [all_clocks]
+
+# LATE REGISTERS
+# The tree builder put two buffer levels below a column copy of a gate, and the registers on
+# the last of them clocked 90 ps after the mean of the port registers (routed top-31: column
+# 6's seed registers on column 4's copy of their stage gate). A port register more than 30 ps
+# after that mean, a register after the window's late edge, and a cfg register more than
+# 30 ps after the earliest one move to a buffer of their own on the root of their tree (the
+# gate's output, the tap or the cfg trunk's end), where they skip the levels between. The
+# latest cfg registers, the zone table's, sat three levels below their gate (routed top-31:
+# 455.7 ps against 420 ps). The early rounds below then delay whatever this made early.
+proc tree_root {net} {
+  set depth 0
+  while {$depth < 8} {
+    if {[string match clock_tap_*_out [$net getName]] || [string match clock_cfg_*_out [$net getName]]} {
+      return [list $net $depth]
+    }
+    set output [$net getFirstOutput]
+    if {$output == "NULL"} {
+      return {}
+    }
+    set master [[[$output getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list $net $depth]
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+    incr depth
+  }
+  return {}
+}
+
+estimate_parasitics -placement
+set tile_arrivals [lmap pin [get_pins u_tile_*/core_clk] {pin_arrival $pin}]
+set high [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $tile_min + 100.0}]
+set port_arrivals {}
+dict for {name flag} $port_registers {
+  set inst [$block findInst $name]
+  if {$inst == "NULL" || [$inst findITerm CLK] == "NULL" ||
+      [lsearch -exact $cfg_nets [[$inst findITerm CLK] getNet]] >= 0} {
+    continue
+  }
+  set arrival [pin_arrival [get_pins $name/CLK]]
+  if {$arrival != {}} {
+    lappend port_arrivals $arrival
+  }
+}
+set port_high [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + 30.0}]
+set registers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net == "NULL" || [string match clock_delay_* [$net getName]]} {
+    continue
+  }
+  set arrival [pin_arrival [get_pins [$inst getName]/CLK]]
+  if {$arrival != {}} {
+    lappend registers [list $inst $clock_pin $arrival [expr {[lsearch -exact $cfg_nets $net] >= 0}]]
+  }
+}
+set cfg_high [expr {[tcl::mathfunc::min {*}[lmap entry $registers {
+  expr {[lindex $entry 3] ? [lindex $entry 2] : 1e9}
+}]] + 30.0}]
+set late {}
+set cfg_roots {}
+foreach entry $registers {
+  lassign $entry inst clock_pin arrival cfg
+  if {$cfg} {
+    if {$arrival <= $cfg_high} {
+      continue
+    }
+  } elseif {$arrival <= $high && !([dict exists $port_registers [$inst getName]] && $arrival > $port_high)} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set root [tree_root $net]
+  if {$root == {} || [lindex $root 1] < 2} {
+    continue
+  }
+  dict lappend late [[lindex $root 0] getName] $clock_pin
+  if {$cfg} {
+    dict set cfg_roots [[lindex $root 0] getName] 1
+  }
+}
+set late_buffers 0
+set late_registers 0
+dict for {name sinks} $late {
+  foreach group [split_group $sinks] {
+    set buffer [odb::dbInst_create $block $leaf_master late_leaf_$late_buffers]
+    $buffer setLocation {*}[centroid $group]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $name]
+    set group_net [odb::dbNet_create $block late_leaf_${late_buffers}_out]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $group_net
+      incr late_registers
+    }
+    if {[dict exists $cfg_roots $name]} {
+      lappend cfg_nets $group_net
+    }
+    incr late_buffers
+  }
+}
+utl::info FLW 987 [format "Late edge %.1f ps, port registers up to %.1f ps, cfg registers up to %.1f ps: %d late registers on %d buffers at the roots of %d trees." \
+  $high $port_high $cfg_high $late_registers $late_buffers [dict size $late]]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set early_buffers 0
 for {set round 0} {$round < 8} {incr round} {
