@@ -109,13 +109,15 @@ foreach inst [$block getInsts] {
 if {$new_insts != {}} {
   set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
 }
-set failed [catch {detailed_placement} message]
+# The reach is 60 um each way, since a wire buffer over the middle of a tile lies 34 um from the
+# nearest row (DPL-0036 in top-32's global routing stage).
+set failed [catch {detailed_placement -max_displacement {60 60}} message]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if {$failed} {
   utl::warn FLW 978 "Legalisation around locked cells failed ($message), legalising all cells."
-  detailed_placement
+  detailed_placement -max_displacement {60 60}
 }
 check_placement
 

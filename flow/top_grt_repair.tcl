@@ -14,8 +14,11 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40
 
 # LEGALISATION AND ROUTES OF THE CHANGED NETS
+# A wire buffer that slew repair puts over the middle of a tile lies 34 um from the nearest
+# row, beyond the legaliser's default reach of 100 rows (DPL-0036 at wire17599 in top-32), so
+# the reach is 60 um each way.
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
