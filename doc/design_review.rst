@@ -285,12 +285,22 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-22
      - Setup at SS misses by 114.1 ps after the ECO stage (182.6 ps before it) from the kernel window's lane register to the merge registers of the west kernel SRAMs, 8 um apart. Synthesis drives every load of the lane bit through one shared inverter, and the placer put it among the window's read select gates beside the east SRAMs, so the path crosses the spine twice. The ECO stage sizes cells only, on placement estimates for the changed nets, and had put the path at +0.5 ps.
      - major
-     - Not fixed. A copy of the lane bits for each end of the spine in the RTL, or cloning the inverter by its loads' side before placement, removes the detour; either needs a run from synthesis or placement.
-     - sign-off of run top-29e
+     - The window read select takes its own copy of the lane bits (``b6448ba``), so the lane register's inverter serves only the four merge registers, and an RTL assertion holds the copy equal to the lane outside WINDOW_IDLE. Bench, coverage and mutants pass as before. Run top-32 is the first built with it.
+     - sign-off of run top-29e; setup of run top-32
    * - CR-23
      - Port register skew at SS rose to 90.6 ps on routed top-31 (top-29: 62.5 ps) against 47 ps. The late registers are column 6's seed registers beside the line buffer in column 4. They hang on column 4's copy of their stage gate, below which the tree builder put two buffer levels, the last driving 27 registers with 63 ps of delay, so they clock at up to 538.5 ps against a mean of 438.7 ps.
      - minor
-     - Not fixed. The gate copy's net needs one buffer level, or the seed registers a tap of their own.
-     - sign-off of run top-31 without the ECO stage
+     - After the tree build, a port register more than 30 ps after the port registers' mean, or any register after the late edge of the tile window, moves to a leaf buffer of its own on the root of its tree (``3ad6d9f``). At top-32's tree stage this moved 333 registers onto 25 buffers at the roots of 8 trees, the cfg registers among them (next row).
+     - sign-off of run top-31 without the ECO stage; clock figures of run top-32
+   * - CR-24
+     - cfg_clk reached its latest registers at 455.7 ps on routed top-31 against 420 ps, after the three-stage cfg trunk. The zone table's registers sat three buffer levels below their gate, and the cfg gates were left at the size that synthesis gave them, since only the gates on core_clk were sized up.
+     - major
+     - The cfg gates are sized to ICGx4 with the core gates, and cfg registers more than 30 ps after the earliest cfg register move to leaf buffers on their gate's output (``3ad6d9f``). The tree-stage estimate of top-32 put the cfg registers at 401.9 to 507.7 ps before the early cfg rounds (top-31's tree stage: latest 576.1 ps).
+     - own clock report of run top-32, routed
+   * - CR-25
+     - Top-32's global routing stage stopped in its legalisation after the slow corner's repair (DPL-0036 at wire17599): slew repair had put a wire buffer over a tile, 34 um from the nearest row, beyond the legaliser's default reach of 100 rows.
+     - minor
+     - The legalisers of the global routing repair and of the ECO stage reach 60 um each way (``d48d0e6``).
+     - global routing of run top-32
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.
