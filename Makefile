@@ -61,7 +61,7 @@ TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl \
   flow/top_cts_repair.tcl flow/corner_repair.tcl)
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl \
-  flow/top_grt_hold.tcl)
+  flow/top_grt_hold.tcl flow/spine_buffers.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)

@@ -109,8 +109,10 @@ foreach inst [$block getInsts] {
 if {$new_insts != {}} {
   set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
 }
-# The reach is 60 um each way, since a wire buffer over the middle of a tile lies 34 um from the
-# nearest row (DPL-0036 in top-32's global routing stage).
+# Cells that slew repair put over a tile move into the spine first (flow/spine_buffers.tcl),
+# and the reach is 60 um each way for the rest (DPL-0036 in top-32's global routing stage).
+source $::env(PSF_FLOW)/spine_buffers.tcl
+move_cells_off_tiles
 set failed [catch {detailed_placement -max_displacement {60 60}} message]
 foreach inst $locked {
   $inst setPlacementStatus PLACED

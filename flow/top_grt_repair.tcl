@@ -14,9 +14,11 @@ repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40
 
 # LEGALISATION AND ROUTES OF THE CHANGED NETS
-# A wire buffer that slew repair puts over the middle of a tile lies 34 um from the nearest
-# row, beyond the legaliser's default reach of 100 rows (DPL-0036 at wire17599 in top-32), so
-# the reach is 60 um each way.
+# A wire buffer that slew repair put over the middle of a tile lay 34 um from the nearest row,
+# beyond the legaliser's default reach of 100 rows (DPL-0036 at wire17599 in top-32). Such
+# cells move into the spine first, and the reach of 60 um each way is kept for the rest.
+source $::env(PSF_FLOW)/spine_buffers.tcl
+move_cells_off_tiles
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
