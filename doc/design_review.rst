@@ -298,9 +298,9 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - The cfg gates are sized to ICGx4 with the core gates, and cfg registers more than 30 ps after the earliest cfg register move to leaf buffers on their gate's output (``3ad6d9f``). The tree-stage estimate of top-32 put the cfg registers at 401.9 to 507.7 ps before the early cfg rounds (top-31's tree stage: latest 576.1 ps).
      - own clock report of run top-32, routed
    * - CR-25
-     - Top-32's global routing stage stopped in its legalisation after the slow corner's repair (DPL-0036 at wire17599): slew repair had put a wire buffer over a tile, 34 um from the nearest row, beyond the legaliser's default reach of 100 rows.
-     - minor
-     - The legalisers of the global routing repair and of the ECO stage reach 60 um each way (``d48d0e6``).
+     - Top-32's global routing stage stopped in its legalisation after the slow corner's repair (DPL-0036 at wire17599): slew repair had put a wire buffer over a tile, 34 um from the nearest row, beyond the legaliser's default reach of 100 rows. With a reach of 60 um (``d48d0e6``) the stage ended, but the legaliser had sent such buffers into channels between tiles, and one kernel address bit ran from the spine into an upper channel and across to a lower one, 323 um on one BUFx12f, at -151.9 ps at SS on the global routes.
+     - major
+     - Before each repair's legalisation, a cell over a tile moves into the spine at the same x, on the side of the row that it stands over, and the 60 um reach stays for the rest (``80d12ce``).
      - global routing of run top-32
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.
