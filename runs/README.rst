@@ -538,6 +538,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - not counted
      - not counted
      - top_spine_strip.rst
+   * - tile-11
+     - psf_tile, 68.0 um
+     - commit ``1f79c5e``
+     - routed, GDS, SIGNOFF PASS, on a replaced machine
+     - +69.5 (SS, extracted)
+     - 0
+     - +11.2 (FF)
+     - 0 (global route)
+     - 0
+     - 2,272
+     - not counted
+     - tile_routed.rst
+   * - top-32
+     - psf_top, 618.8 x 185.8 um
+     - commit ``1f79c5e``, global routing from ``d48d0e6``
+     - global routing, second attempt, stopped before the fast corner's hold session
+     - -151.9 (global route, SS, after repair)
+     - -438
+     - not reached
+     - 0
+     - not reached
+     - not counted
+     - 30,784 (placed)
+     - top_spine_strip.rst
 
 Current state
 -------------

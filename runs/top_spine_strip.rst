@@ -611,3 +611,39 @@ misses with 32 buffers and 6 resized cells and took setup at SS from -98.9 ps to
 5 resized cells, again at placement estimates for the changed nets, so the window path is
 expected back after routing. Hold went from -26.3 ps to +10.1 ps at SS with 35 buffers and from
 -57.0 ps to +10.0 ps at FF with 212. Its routing session was running when this was written.
+
+Run top-32
+----------
+
+The machine was replaced before top-31's ECO stage had routed, and every build was lost with
+it: top-31e was never signed off. Top-32 (``make top-route NUM_CORES=8`` at commit ``1f79c5e``)
+is the top again from synthesis, on the routed tile-11, with three changes: the kernel
+loader's read select from a lane copy clocked with the window (CR-22), the tree stage's
+LATE REGISTERS step (CR-23), and the cfg gates sized to ICGx4 with the late cfg registers
+moved up the cfg tree (CR-24).
+
+At placement: 30,784 cells, 83.5% utilization, 8,007 scan flops, setup +37.9 ps at SS with
+ideal clocks. At the tree stage (figures from the stage's log, at estimated wires):
+
+- 105 gates sized (FLW-970) and 53 gate copies; the window's late edge at 543.8 ps, the port
+  registers' latest at 462.8 ps and the cfg registers' at 431.9 ps;
+- 333 late registers moved to 25 new leaf buffers at 8 roots (FLW-987);
+- the early rounds added 77 delay buffers (the window at 435.4 to 543.8 ps, the tile pins up to
+  305.1 ps), and the cfg rounds 14 (cfg registers at 401.9 to 507.7 ps);
+- the slow corner's repair took setup from -19.6 ps to +13.0 ps and hold at SS from -69.0 ps to
+  +10.0 ps with 922 buffers; the fast corner's hold repair found 1,630 endpoints and inserted
+  2,244 buffers (-17.9 ps to +9.7 ps).
+
+Global routing failed in its first attempt, in legalisation after the slow corner's repair
+(DPL-0036 at wire17599): slew repair had put a wire buffer over a tile, beyond the legaliser's
+default reach. With a 60 um reach (commit ``d48d0e6``) the second attempt routed with no
+overflow (1,157,605 um of wire), but the slow corner read setup at -154.7 ps (TNS -2,825 ps)
+before its repair and -151.9 ps (TNS -438 ps) after it. The worst path runs from
+``u_issue.region[0]`` through the kernel load address logic to ``kernel_address[27]``: the
+legaliser had moved three wire buffers of one net from over the tiles into the channels north
+and south of the spine, at (71, 120), (77.8, 157.7) and (304.7, 61.8) um, so the net crosses the
+spine twice (58 fF, 323 um). The run was stopped there (CR-25).
+
+Commit ``80d12ce`` moves every core cell whose centre lies over a tile into the spine at the
+same x before legalisation (FLW-988), in the global routing and ECO repairs. Its attempt on
+top-32's tree stage was cut off by the session's end in the global router, with no figure.
