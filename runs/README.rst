@@ -540,8 +540,8 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - top_spine_strip.rst
    * - tile-11
      - psf_tile, 68.0 um
-     - commit ``1f79c5e``
-     - routed, GDS, SIGNOFF PASS, on a replaced machine
+     - commit ``1f79c5e``, and again at ``342d5de`` (the same tile inputs)
+     - routed, GDS, SIGNOFF PASS, on each of two replaced machines with the same figures
      - +69.5 (SS, extracted)
      - 0
      - +11.2 (FF)
