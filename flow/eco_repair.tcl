@@ -13,6 +13,29 @@ read_spef $::env(RESULTS_DIR)/[file rootname $::env(PSF_ECO_INPUT)].spef
 set ::clock_tree_built 1
 source $::env(PSF_SDC_FLOW)
 set_propagated_clock [all_clocks]
+
+# TILE OUTPUTS
+# Flat timing through both levels read hold at FF 11.1 ps worse than the top alone through the
+# tile's views on the tiles' retire outputs into the column registers (top-29e: -3.1 ps flat,
+# +8.0 ps here). The registers that a tile output reaches take a hold uncertainty 12 ps above
+# the clocks' 8 ps, so that the repair covers the difference. An uncertainty set on a clock pin
+# replaces the clock's own, it does not add to it (OpenSTA, seen on the tile's netlist).
+set tile_outputs [get_pins -of_objects [get_cells u_tile_*] -filter "direction == output"]
+set tile_clock_pins {}
+foreach path_end [find_timing_paths -path_delay min -from $tile_outputs -slack_max 50 \
+  -group_path_count 20000 -endpoint_path_count 1] {
+  set register [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  if {[get_pins -quiet $register/CLK] != {}} {
+    lappend tile_clock_pins $register/CLK
+  }
+}
+set tile_clock_pins [lsort -unique $tile_clock_pins]
+if {$tile_clock_pins != {}} {
+  # The path ends found above are freed here, since the constraints change.
+  set_clock_uncertainty -hold 20 [get_pins $tile_clock_pins]
+}
+utl::info FLW 989 "[llength $tile_clock_pins] registers within 50 ps of a hold miss behind tile outputs\
+  take 20 ps of hold uncertainty."
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
