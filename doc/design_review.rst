@@ -302,5 +302,10 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
      - major
      - Before each repair's legalisation, a cell over a tile moves into the spine at the same x, on the side of the row that it stands over, and the 60 um reach stays for the rest (``80d12ce``).
      - global routing of run top-32
+   * - CR-26
+     - With cells over the tiles moved into the spine (CR-25), top-33's global routing stage moved 254 cells and ended with no overflow at -30.9 ps at SS (TNS -127 ps), against -151.9 ps for top-32. The worst path now runs from the window's SRAM number register ``window_sram`` at the west end of the spine through the read select into ``kw_read_data`` at the east end. ``window_sram`` also drives the gate enables beside the SRAMs at both ends, so the placer cannot put it beside the read select.
+     - major
+     - The read select takes its own copy of the SRAM number (``read_sram``), as it does of the lane (CR-22), with an RTL assertion that it equals ``window_sram`` outside WINDOW_IDLE. Bench, coverage and mutants run on it; a routed run with it is to come.
+     - global routing of run top-33
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

@@ -57,6 +57,7 @@ module psf_kernel_loader (
   logic [7:0]         window_address;
   logic [1:0]         window_lane;
   logic [1:0]         read_lane;          // copy of window_lane for the read select
+  logic [1:0]         read_sram;          // copy of window_sram for the read select
   logic [31:0]        window_data;
   logic [3:0]         window_strobe;
 
@@ -358,6 +359,15 @@ module psf_kernel_loader (
     read_lane <= kw_lane;
   end
 
+  // The read select has its own copy of the SRAM number too. window_sram also drives the gate
+  // enables beside the SRAMs at both ends of the spine, and the placer put it at the west end,
+  // so its path into the read select beside kw_read_data at the east end crossed the spine
+  // (top-33 at global routing: -30.9 ps at SS).
+  (* keep *)
+  always_ff @(posedge window_clk) begin
+    read_sram <= kw_sram;
+  end
+
   // WORD REGISTERS
   // Read data are registered beside each macro. A window read lands in the word register of its
   // own SRAM in a cycle in which no load data arrive. The gate enable is registered beside the
@@ -434,7 +444,7 @@ module psf_kernel_loader (
 
   // WINDOW READ DATA
   always_ff @(posedge result_clk) begin
-    kw_read_data <= word[window_sram][32 * read_lane +: 32];
+    kw_read_data <= word[read_sram][32 * read_lane +: 32];
   end
 
   // SRAM PORT REGISTERS
@@ -618,6 +628,8 @@ module psf_kernel_loader (
       else $error("kernel window write and loader read in one cycle");
       assert (window_state == WINDOW_IDLE | read_lane == window_lane)
       else $error("read lane copy differs from the window lane");
+      assert (window_state == WINDOW_IDLE | read_sram == window_sram)
+      else $error("read SRAM copy differs from the window SRAM");
       for (int k = 0; k < 4; k++) begin
         assert (word_capture[k] == (output_load | (output_window & window_sram == 2'(k))))
         else $error("registered word gate enable of SRAM %0d differs", k);
