@@ -84,3 +84,16 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports cfg_rst_n]
 # No hold check on the asynchronous cfg reset.
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# KERNEL WINDOW READ SELECT
+# The kernel loader's read select registers (read_sram, read_lane) load when the window accepts
+# an access and hold through WINDOW_READ, WINDOW_WAIT and WINDOW_MERGE; kw_read_data captures at
+# the end of WINDOW_MERGE, three cycles after they load. The select reaches word registers at
+# both ends of the spine, so its paths into kw_read_data get two cycles for setup. An RTL
+# assertion in the kernel loader checks that the select does not change at the edge before each
+# capture.
+set read_select [get_cells {u_kernel_loader.read_sram* u_kernel_loader.read_lane*}]
+set read_data [get_cells {kw_read_data*}]
+set_multicycle_path -setup 2 -from $read_select -to $read_data
+# Hold of the read select's paths stays at the launching edge, as for one cycle (see above).
+set_multicycle_path -hold 1 -from $read_select -to $read_data

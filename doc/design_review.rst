@@ -305,7 +305,12 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-26
      - With cells over the tiles moved into the spine (CR-25), top-33's global routing stage moved 254 cells and ended with no overflow at -30.9 ps at SS (TNS -127 ps), against -151.9 ps for top-32. The worst path now runs from the window's SRAM number register ``window_sram`` at the west end of the spine through the read select into ``kw_read_data`` at the east end. ``window_sram`` also drives the gate enables beside the SRAMs at both ends, so the placer cannot put it beside the read select.
      - major
-     - The read select takes its own copy of the SRAM number (``read_sram``), as it does of the lane (CR-22), with an RTL assertion that it equals ``window_sram`` outside WINDOW_IDLE. Bench, coverage and mutants run on it; a routed run with it is to come.
-     - global routing of run top-33
+     - The read select takes its own copy of the SRAM number (``read_sram``), as it does of the lane (CR-22), with an RTL assertion that it equals ``window_sram`` outside WINDOW_IDLE (``8990d9c``). In top-34's global routing the copy stood at the west end too, at -20.4 ps: the select reaches the word registers at both ends of the spine, so no one place serves it. The select loads at the window's accept and kw_read_data captures three cycles later, at the end of WINDOW_MERGE, so the constraints give its paths into kw_read_data two cycles, with hold at the launching edge. An RTL assertion checks that the select does not change at the edge before each capture; with the window's state machine changed to go from WINDOW_IDLE straight to WINDOW_MERGE, the top's unit test stops on it. Bench, coverage and mutants pass.
+     - global routing of runs top-33 and top-34, unit test of the top on a changed copy of the RTL
+   * - CR-27
+     - In top-34's global routing the worst path (-59.5 ps at SS, ten endpoints) ran from the broadcast's S7 valid register at x = 174 um to the enables of the output's skid entry gates beside column 6 at x = 540 um, through three BUFx3 on the spine. The register also feeds the busy and empty terms; in top-33 the same path read -1.5 ps.
+     - major
+     - The output takes its own copy of the S7 valid register (``s7_valid_copy``, kept apart in synthesis), with an RTL assertion that it equals ``valid[8]`` after reset; with the copy fed from ``valid[6]`` in a changed copy of the RTL, the top's unit test stops on it. Bench, coverage and mutants pass.
+     - global routing of run top-34, unit test of the top on a changed copy of the RTL
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

@@ -23,26 +23,20 @@ report_tns -min
 # global routing) detailed routing kept 20,323 violations after two passes, against 4,551 for
 # top-24, which had no buffers added after global routing. On top-27 without those buffers the
 # router's first pass came back to top-24's count (runs/top_spine_strip.rst).
-# The new global routes move every net, so hold is repaired a second time on them: top-28
-# read -39.1 ps at this corner after a single round.
-set block [ord::get_db_block]
-foreach round {1 2} {
-  set cells [llength [$block getInsts]]
-  repair_timing_helper -hold -max_buffer_percent 40
-  if {$round > 1 && [llength [$block getInsts]] == $cells} {
-    break
-  }
-
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  source $::env(FASTROUTE_TCL)
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold_$round.rpt
-
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -min
-}
+# The new global routes move every net, so hold misses come back on them (top-28: -39.1 ps at
+# this corner after one round). A second round on those routes took over an hour in top-33,
+# against 33 seconds for the first, and in top-31 it inserted one buffer in 28 minutes and ended
+# worse than it began (-50.3 ps). Hold is therefore repaired once here, and what the final
+# routes leave goes to the ECO stage, which reads extracted parasitics.
+repair_timing_helper -hold -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+global_connect
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold_1.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_fast.odb

@@ -183,7 +183,22 @@ module psf_broadcast (
   assign s1_bank = bank[2];
   assign s5_valid = valid[6];
   assign s6_blank = blank[7];
-  assign s7_valid = valid[8];
+  // The output's skid entry gates at the east end of the spine take their own copy of the S7
+  // valid. valid[8] also feeds the busy and empty terms, and the placer put it at x = 174 um, so
+  // its path into the entry gates beside column 6 at x = 540 um crossed most of the spine
+  // (top-34 at global routing: -59.5 ps at SS). Both registers have the same input, so
+  // synthesis must keep them apart.
+  logic s7_valid_copy;
+
+  (* keep *)
+  always_ff @(posedge control_clk) begin
+    if (reset)
+      s7_valid_copy <= 1'b0;
+    else
+      s7_valid_copy <= valid[7];
+  end
+
+  assign s7_valid = s7_valid_copy;
   assign s7_last = last[8];
   assign s7_write = write[8];
   assign s7_write_address = write_address[8];
@@ -192,5 +207,19 @@ module psf_broadcast (
 
   assign empty = !(|valid) & !(|seed_valid) & !s2_seed_valid_west;
   assign busy = |valid;
+
+  // COPY CHECK
+  // The checks start after the first reset, because registers hold no defined value before it.
+  bit reset_applied;
+  initial
+    reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_applied <= 1'b1;
+    if (!reset && reset_applied)
+      assert (s7_valid_copy == valid[8])
+      else $error("S7 valid copy differs from the control pipeline");
+  end
 
 endmodule

@@ -605,6 +605,10 @@ module psf_kernel_loader (
   // LOAD CHECKS
   // Pieces are written into the tiles one cycle after they leave here.
   logic pieces_at_tiles;
+  // The constraints give the read select's paths into kw_read_data two cycles: the select must
+  // not change at the edge before each capture at the end of WINDOW_MERGE.
+  logic [1:0] read_sram_before;
+  logic [1:0] read_lane_before;
 
   // The checks start after the first reset, because registers hold no defined value before it.
   bit reset_applied;
@@ -613,6 +617,8 @@ module psf_kernel_loader (
 
   always @(posedge clk) begin
     pieces_at_tiles <= !reset & (|kl_valid);
+    read_sram_before <= read_sram;
+    read_lane_before <= read_lane;
     if (reset)
       reset_applied <= 1'b1;
     if (!reset && reset_applied) begin
@@ -630,6 +636,8 @@ module psf_kernel_loader (
       else $error("read lane copy differs from the window lane");
       assert (window_state == WINDOW_IDLE | read_sram == window_sram)
       else $error("read SRAM copy differs from the window SRAM");
+      assert (window_state != WINDOW_MERGE | (read_sram == read_sram_before & read_lane == read_lane_before))
+      else $error("read select changed in the cycle before its capture into kw_read_data");
       for (int k = 0; k < 4; k++) begin
         assert (word_capture[k] == (output_load | (output_window & window_sram == 2'(k))))
         else $error("registered word gate enable of SRAM %0d differs", k);
