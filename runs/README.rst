@@ -562,6 +562,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - not counted
      - 30,784 (placed)
      - top_spine_strip.rst
+   * - top-33
+     - psf_top, 618.8 x 185.8 um
+     - commit ``0a879ad``
+     - global routing, both corners' sessions; stopped by a script edit during its run
+     - -30.9 (global route, SS, after repair)
+     - -127
+     - -30.6 (global route, FF, after repair)
+     - 0
+     - not reached
+     - not counted
+     - 30,784 (placed)
+     - top_spine_strip.rst
+   * - top-34
+     - psf_top, 618.8 x 185.8 um
+     - commit ``8990d9c``
+     - global routing, slow corner's session; stopped
+     - -59.5 (global route, SS, after repair)
+     - -603
+     - not reached
+     - 0
+     - not reached
+     - not counted
+     - 30,787 (placed)
+     - top_spine_strip.rst
 
 Current state
 -------------

@@ -647,3 +647,64 @@ spine twice (58 fF, 323 um). The run was stopped there (CR-25).
 Commit ``80d12ce`` moves every core cell whose centre lies over a tile into the spine at the
 same x before legalisation (FLW-988), in the global routing and ECO repairs. Its attempt on
 top-32's tree stage was cut off by the session's end in the global router, with no figure.
+
+Runs top-33, top-34 and top-35
+------------------------------
+
+The machine was replaced again before top-32's third attempt at global routing had ended, so
+the tile was rebuilt (tile-11, ``SIGNOFF PASS`` with tile-10's figures) and the top started
+again from synthesis. All three runs are ``make top-route NUM_CORES=8``; top-34 and top-35 ran
+in clean clones of their commits with a copy of the tile's build.
+
+Top-33 (commit ``0a879ad``, the legaliser change of CR-25) repeated top-32 exactly up to the
+tree stage: placement at +37.9 ps with 30,784 cells, the same tree-stage messages and the same
+repair counts. The slow corner's session on the global routes moved 254 cells from over the
+tiles into the spine (FLW-988) and ended with no overflow at -30.9 ps (TNS -127 ps), against
+-151.9 ps for top-32: the kernel address detour was gone. The worst path then ran from
+``u_kernel_loader.window_sram[0]`` at the west end of the spine into ``kw_read_data`` at the east
+end (CR-26). The fast corner's hold session took 33 s for its first round (759 endpoints,
+1,177 buffers) and 88 min for its second (186 buffers), whose global routes read -30.6 ps at FF.
+The session then stopped on a line of its script, which had been edited in the checkout while
+it ran; its database was written, and the run was not taken further, since top-35 carries
+the fixes.
+
+Top-34 (commit ``8990d9c``, a copy of the SRAM number for the read select) placed at +69.2 ps
+with 30,787 cells. Its slow corner's session on the global routes ended at -59.5 ps (TNS
+-603 ps): the copy ``read_sram`` stood at the west end too (-20.4 ps into ``kw_read_data``), and
+the worst path ran from the broadcast's S7 valid register at x = 174 um to the enables of the
+output's skid entry gates beside column 6 at x = 540 um (CR-27). The run was stopped there.
+
+Top-35 (commit ``a3ca76e``: two cycles for the read select into ``kw_read_data`` with an RTL
+assertion, a copy of the S7 valid for the output, and one round of hold repair on the global
+routes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-33
+     - top-35
+   * - placement, setup at SS (ideal clocks), cells
+     - +37.9 ps, 30,784
+     - +60.1 ps, 30,712
+   * - tree stage: late edge, port registers, cfg registers (estimate, SS)
+     - 543.8, up to 462.8, 401.9 to 507.7 ps
+     - 543.8, up to 454.6, 400.9 to 503.8 ps
+   * - tree stage: setup at SS before and after repair, hold buffers at SS and FF
+     - -19.6 and +13.0 ps, 922 and 2,244
+     - +1.5 ps (nothing to repair), 816 and 2,287
+   * - global routes, slow session: setup before and after repair and legalisation
+     - -154.7 and -30.9 ps (TNS -127 ps)
+     - -88.6 and -7.5 ps (TNS -9.1 ps)
+   * - global routes, fast session: hold before, buffers, hold after the new routes
+     - -32.1 ps, 1,177 + 186 (two rounds), -30.6 ps
+     - -56.1 ps, 2,515 (one round), -11.0 ps
+   * - overflow
+     - 0
+     - 0
+
+Top-35's worst paths on the global routes at SS (flow constraints) are ``ill_ready`` into the
+output's read pointer and gate (-9.3 and -5.1 ps) and the core reset copy into two of the kernel
+loader's delivery registers (-7.5 ps). The top holds 5,618 hold buffers before detailed routing,
+against the aim of fewer than 2,000: the fast corner's session on the global routes found
+1,134 endpoints at up to -56.1 ps that the tree stage's repair had met on placement estimates.
