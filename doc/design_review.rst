@@ -310,7 +310,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-27
      - In top-34's global routing the worst path (-59.5 ps at SS, ten endpoints) ran from the broadcast's S7 valid register at x = 174 um to the enables of the output's skid entry gates beside column 6 at x = 540 um, through three BUFx3 on the spine. The register also feeds the busy and empty terms; in top-33 the same path read -1.5 ps.
      - major
-     - The output takes its own copy of the S7 valid register (``s7_valid_copy``, kept apart in synthesis), with an RTL assertion that it equals ``valid[8]`` after reset; with the copy fed from ``valid[6]`` in a changed copy of the RTL, the top's unit test stops on it. Bench, coverage and mutants pass.
+     - The output takes its own copy of the S7 valid register (``s7_valid_copy``, kept apart in synthesis), with an RTL assertion that it equals ``valid[8]`` after reset; with the copy fed from ``valid[6]`` in a changed copy of the RTL, the top's unit test stops on it. Bench, coverage and mutants pass. Top-35, with this change and that of CR-26 (``a3ca76e``), reads -7.5 ps at SS at global routing, where neither path is among the failing ones; it has not been routed yet.
      - global routing of run top-34, unit test of the top on a changed copy of the RTL
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.
