@@ -586,6 +586,18 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - not counted
      - 30,787 (placed)
      - top_spine_strip.rst
+   * - top-35
+     - psf_top, 618.8 x 185.8 um
+     - commit ``a3ca76e``
+     - routed with no violation after eight passes (first pass 24,406), before the ECO stage
+     - -82.9 (routed, SS, sign-off without the ECO stage)
+     - -601
+     - -24.6 (routed, FF, sign-off without the ECO stage)
+     - 0
+     - 0 router violations
+     - not counted
+     - 30,712 (placed)
+     - top_spine_strip.rst
 
 Current state
 -------------

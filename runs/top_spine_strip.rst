@@ -708,3 +708,37 @@ output's read pointer and gate (-9.3 and -5.1 ps) and the core reset copy into t
 loader's delivery registers (-7.5 ps). The top holds 5,618 hold buffers before detailed routing,
 against the aim of fewer than 2,000: the fast corner's session on the global routes found
 1,134 endpoints at up to -56.1 ps that the tree stage's repair had met on placement estimates.
+
+Detailed routing of top-35 took 57 minutes at 8 threads and ended with no violation after
+eight passes (24,406 after the first, 4,202 after the second), 1,060,373 um of wire. A finished
+copy of the routed top-35, without the ECO stage, was signed off in part (``signoff run
+--only slack,clocks,electrical,routing,sdc,exceptions``, its own output folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off group
+     - routed top-35, without the ECO stage
+   * - routing
+     - no marker; the group fails only because the pending row for routing has nothing left
+       under it
+   * - clocks
+     - clock-pin slew 53.7 ps at TT, met (top-31: 68.1 ps); port register skew 49.1 ps at SS
+       against 47.1 ps, one register of 354 (``u_clock_reset.u_output_reset_sync.stages[2]``
+       at 391 ps against a mean of 440 ps)
+   * - slack
+     - setup -82.9 ps at SS on 24 endpoints, from the core reset copy ``reset_middle`` into the
+       kernel loader's delivery registers; hold -24.6 ps at FF and -12.7 ps at TT on 29 and 9
+       endpoints, scan links between the line buffer's retire registers
+   * - electrical
+     - slew over 0.32 ns on 179 pins at SS (worst 0.45 ns), one pin 0.1 fF over its
+       capacitance limit
+   * - sdc, exceptions
+     - pass; the read select's multicycle paths are listed for the project's proof, which is
+       the RTL assertion of CR-26
+
+The ECO stage started on the routed top-35 at once: its slow corner's session read setup at
+-82.9 ps (TNS -600.5 ps) on the extracted parasitics, repaired 86 slew misses with 37 buffers
+and took setup to +0.4 ps by sizing; its fast corner's session gave 582 registers behind tile
+outputs the larger hold uncertainty (FLW-989) and took hold from -36.7 ps (886 endpoints) to
++10.0 ps with 957 new cells. Its routing session was running when this was written.
