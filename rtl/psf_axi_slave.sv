@@ -94,7 +94,9 @@ module psf_axi_slave (
   assign b_transfer  = s_axi_bvalid & s_axi_bready;
   assign r_transfer  = s_axi_rvalid & s_axi_rready;
 
-  // Each channel holds one address or data beat until its response is taken
+  // Each channel holds one address or data beat until its response is taken. No read address is
+  // taken while a write address or data beat is held, so a read presented with the next write
+  // cannot overtake it.
   assign write_address_full_next = (write_address_full | aw_transfer) & ~b_transfer;
   assign write_data_full_next    = (write_data_full | w_transfer) & ~b_transfer;
   assign read_address_full_next  = (read_address_full | ar_transfer) & ~r_transfer;
@@ -144,7 +146,7 @@ module psf_axi_slave (
       read_address_full  <= read_address_full_next;
       awready_q          <= ~write_address_full_next;
       wready_q           <= ~write_data_full_next;
-      arready_q          <= ~read_address_full_next;
+      arready_q          <= ~read_address_full_next & ~write_address_full_next & ~write_data_full_next;
       bvalid_q           <= (bvalid_q & ~b_transfer) | write_finish;
       rvalid_q           <= (rvalid_q & ~r_transfer) | read_finish;
       access_held        <= access_request & ~access_done;
