@@ -4,6 +4,7 @@ module psf_control (
   input  logic         cfg_clk,
   input  logic         core_reset,
   input  logic         cfg_reset,
+  input  logic         cfg_reset_core,
   input  logic         cfg_ready_gate,
   input  logic         cfg_phase,
   input  logic         scan_en,
@@ -103,11 +104,11 @@ module psf_control (
     .access_read_data    (access_read_data)
   );
 
-  // The engine may leave reset one core cycle before the first cfg edge resets CTRL at power-up,
-  // so the enable is held low for as long as the cfg reset is asserted.
+  // The engine may leave reset before the first cfg edge resets CTRL at power-up, so the enable
+  // is held low for as long as the core copy of the cfg reset is asserted.
   logic enable_register;
 
-  assign ctrl_enable = enable_register & ~cfg_reset;
+  assign ctrl_enable = enable_register & ~cfg_reset_core;
 
   psf_ctrl_regs u_ctrl_regs (
     .cfg_clk             (cfg_clk),
@@ -160,6 +161,7 @@ module psf_control (
   psf_kernel_window u_kernel_window (
     .cfg_clk             (cfg_clk),
     .cfg_reset           (cfg_reset),
+    .cfg_reset_core      (cfg_reset_core),
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .cfg_phase           (cfg_phase),

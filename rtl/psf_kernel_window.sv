@@ -2,6 +2,7 @@
 module psf_kernel_window (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        cfg_reset_core,
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        cfg_phase,
@@ -90,7 +91,7 @@ module psf_kernel_window (
   // CORE SIDE
   // The start pulse is one cfg cycle long and cfg_phase is high in exactly
   // one core cycle of it, so the request is taken exactly once.
-  assign take    = start_pulse & cfg_phase & ~cfg_reset;
+  assign take    = start_pulse & cfg_phase & ~cfg_reset_core;
   assign deliver = kw_complete & accepted;
   assign flip    = (finished | deliver) & handover;
 
@@ -109,7 +110,7 @@ module psf_kernel_window (
       finished   <= 1'b0;
     end
     else begin
-      kw_request <= (kw_request | take) & ~kw_accept & ~cfg_reset;
+      kw_request <= (kw_request | take) & ~kw_accept & ~cfg_reset_core;
       accepted   <= (accepted | kw_accept) & ~kw_complete;
       finished   <= (finished | deliver) & ~flip;
     end
@@ -203,7 +204,7 @@ module psf_kernel_window (
       core_reset_applied <= 1'b1;
     if (cfg_reset)
       cfg_reset_applied <= 1'b1;
-    if (!core_reset && !cfg_reset && core_reset_applied && cfg_reset_applied) begin
+    if (!core_reset && !cfg_reset && !cfg_reset_core && core_reset_applied && cfg_reset_applied) begin
       assert (!(start_pulse && !core_idle));
       assert (!(pending && !start_pulse && core_idle && !result_new));
     end

@@ -3,7 +3,8 @@ module psf_reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic reset_n_next   // the value that reset_n_out takes at the next edge
 );
 
   logic [2:0] stages;
@@ -20,5 +21,6 @@ module psf_reset_sync (
   end
 
   assign reset_n_out = test_mode ? reset_n_in : stages[2];
+  assign reset_n_next = test_mode ? reset_n_in : stages[1];
 
 endmodule

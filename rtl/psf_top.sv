@@ -44,7 +44,9 @@ module psf_top (
   logic               reset_west;
   logic               reset_middle;
   logic               reset_east;
+  logic               reset_control;
   logic               cfg_reset;
+  logic               cfg_reset_core;
   logic               cfg_ready_gate;
   logic               cfg_phase;
 
@@ -193,19 +195,19 @@ module psf_top (
     .reset_west        (reset_west),
     .reset_middle      (reset_middle),
     .reset_east        (reset_east),
+    .reset_control     (reset_control),
     .cfg_reset         (cfg_reset),
+    .cfg_reset_core    (cfg_reset_core),
     .cfg_ready_gate    (cfg_ready_gate),
     .cfg_phase         (cfg_phase)
   );
 
-  // The control sits beside the synchronizer and keeps its unregistered reset, so that a
-  // kernel-window access in the first cycle after a core reset is answered normally. A request
-  // that it raises in the loader's last reset cycle waits one cycle.
   psf_control u_control (
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
-    .core_reset      (core_reset),
+    .core_reset      (reset_control),
     .cfg_reset       (cfg_reset),
+    .cfg_reset_core  (cfg_reset_core),
     .cfg_ready_gate  (cfg_ready_gate),
     .cfg_phase       (cfg_phase),
     .scan_en         (scan_en),

@@ -30,6 +30,8 @@ module tb_psf_control;
   logic reset_middle;
   logic reset_east;
   logic cfg_reset;
+  logic cfg_reset_core;
+  logic reset_control;
   logic cfg_ready_gate;
   logic cfg_phase;
 
@@ -84,7 +86,9 @@ module tb_psf_control;
     .reset_west        (reset_west),
     .reset_middle      (reset_middle),
     .reset_east        (reset_east),
+    .reset_control     (reset_control),
     .cfg_reset         (cfg_reset),
+    .cfg_reset_core    (cfg_reset_core),
     .cfg_ready_gate    (cfg_ready_gate),
     .cfg_phase         (cfg_phase)
   );
@@ -92,8 +96,9 @@ module tb_psf_control;
   psf_control u_control (
     .core_clk        (core_clk),
     .cfg_clk         (cfg_clk),
-    .core_reset      (core_reset),
+    .core_reset      (reset_control),
     .cfg_reset       (cfg_reset),
+    .cfg_reset_core  (cfg_reset_core),
     .cfg_ready_gate  (cfg_ready_gate),
     .cfg_phase       (cfg_phase),
     .scan_en         (scan_en),
