@@ -7,11 +7,13 @@ module psf_region_unpack (
 
   input  logic         head_valid,
   input  logic [71:0]  head_data,
+  input  logic [5:0]   head_slot,
+  input  logic         head_enable,
   output logic         head_pop,
-  output logic         accepting,
 
   input  logic         ctrl_enable,
-  input  logic [215:0] zone_table,
+  output logic         plane_start,
+  output logic         plane_complete,
 
   output logic         word_valid,
   output logic [63:0]  word_intensity,
@@ -44,7 +46,6 @@ module psf_region_unpack (
   logic         in_plane;
   logic [5:0]   row;
   logic [3:0]   word_count;         // words taken or padded in the current row
-  logic [215:0] table_copy;
   logic [5:0]   last_slot;
 
   // Errors already raised by the word at the head
@@ -59,8 +60,6 @@ module psf_region_unpack (
   logic         word_free;
   logic         row_full;
   logic         slot_out_of_range;
-  logic [5:0]   table_index;
-  logic [215:0] table_used;
   logic [5:0]   slot;
 
   logic         take;
@@ -82,7 +81,6 @@ module psf_region_unpack (
 
   logic         state_clk;
   logic         word_clk;
-  logic         table_clk;
   logic         event_clk;
 
   // FIELDS
@@ -92,8 +90,7 @@ module psf_region_unpack (
   assign row_full = word_count == 4'd15;
   assign word_free = !word_valid;
   assign last_position = row == 6'd33 & word_count == 4'd14;
-  assign accepting = in_plane | ctrl_enable;
-  assign processing = head_valid & accepting;
+  assign processing = head_valid & (in_plane | head_enable | ctrl_enable);
 
   // ACTIONS
   // A plane start over an unfinished plane pads it one word at a time and stays at the head until
@@ -168,6 +165,8 @@ module psf_region_unpack (
   assign fill = take | pad;
   assign head_pop = adv & pop;
   assign word_fill = adv & fill;
+  assign plane_start = adv & take_plane;
+  assign plane_complete = adv & fill & fill_completes;
 
   // POSITION OF THE FILLED WORD
   always_comb begin
@@ -186,11 +185,9 @@ module psf_region_unpack (
   assign fill_completes = fill_row == 6'd33 & fill_index == 4'd14;
 
   // ZONE LOOKUP
-  // The plane-start word looks up the live table, which is copied for the rest of its plane.
+  // The slot was looked up when the word was taken
   assign slot_out_of_range = (color == 2'd3) | (zone >= 4'd12);
-  assign table_index = 6'(color) * 6'd12 + 6'(zone);
-  assign table_used = take_plane ? zone_table : table_copy;
-  assign slot = slot_out_of_range ? 6'd0 : table_used[6 * table_index +: 6];
+  assign slot = head_slot;
 
   // ERROR EVENTS
   // Each head word raises every kind of error once and counts once, however many cycles it spends
@@ -214,13 +211,6 @@ module psf_region_unpack (
     .enable      (adv & fill),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
-  );
-
-  psf_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (adv & take_plane),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
   );
 
   psf_clock_gate u_event_gate (
@@ -248,7 +238,9 @@ module psf_region_unpack (
         row <= fill_row;
         word_count <= fill_index + 4'd1;
       end
-      if (!in_plane)
+      if (take_plane)
+        active <= 1'b1;
+      else if (!in_plane)
         active <= ctrl_enable;
       if (take)
         last_slot <= slot;
@@ -275,10 +267,6 @@ module psf_region_unpack (
     word_load <= take_plane | (take & slot != last_slot);
     word_row <= fill_row;
     word_index <= fill_index;
-  end
-
-  always_ff @(posedge table_clk) begin
-    table_copy <= zone_table;
   end
 
   // EVENTS

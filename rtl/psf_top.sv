@@ -71,7 +71,10 @@ module psf_top (
   logic [31:0]        kw_read_data;
 
   // Region input and unpacker
-  logic               accepting;
+  logic               plane_start;
+  logic               plane_complete;
+  logic [5:0]         head_slot;
+  logic               head_enable;
   logic               head_valid;
   logic [71:0]        head_data;
   logic               head_pop;
@@ -252,18 +255,23 @@ module psf_top (
 
   // REGION INPUT
   psf_region_input u_region_input (
-    .clk        (core_clk),
-    .reset      (reset_west),
-    .ready_gate (core_ready_gate),
-    .scan_en    (scan_en),
-    .rgn_valid  (rgn_valid),
-    .rgn_ready  (rgn_ready),
-    .rgn_data   (rgn_data),
-    .accepting  (accepting),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_pop   (head_pop),
-    .empty      (input_empty)
+    .clk            (core_clk),
+    .reset          (reset_west),
+    .ready_gate     (core_ready_gate),
+    .scan_en        (scan_en),
+    .rgn_valid      (rgn_valid),
+    .rgn_ready      (rgn_ready),
+    .rgn_data       (rgn_data),
+    .ctrl_enable    (ctrl_enable),
+    .zone_table     (zone_table),
+    .plane_start    (plane_start),
+    .plane_complete (plane_complete),
+    .head_valid     (head_valid),
+    .head_data      (head_data),
+    .head_slot      (head_slot),
+    .head_enable    (head_enable),
+    .head_pop       (head_pop),
+    .empty          (input_empty)
   );
 
   psf_region_unpack u_region_unpack (
@@ -273,10 +281,12 @@ module psf_top (
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_data      (head_data),
+    .head_slot      (head_slot),
+    .head_enable    (head_enable),
     .head_pop       (head_pop),
-    .accepting      (accepting),
     .ctrl_enable    (ctrl_enable),
-    .zone_table     (zone_table),
+    .plane_start    (plane_start),
+    .plane_complete (plane_complete),
     .word_valid     (word_valid),
     .word_intensity (word_intensity),
     .word_load      (word_load),
