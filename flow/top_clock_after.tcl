@@ -104,7 +104,9 @@ foreach name $::firm_cells {
 # reaches them about 120 ps before the gated registers beside them (top-18 at SS). The last
 # stages of the core and output synchronizers gate the ready and valid outputs, and port
 # registers must clock near the mean arrival. Each of their flops gets four buffers ahead of
-# its clock pin, so that the three stages keep equal clocks.
+# its clock pin, so that the three stages keep equal clocks. The output synchronizer's flops get
+# a fifth, because its last stage still clocked 49 ps before the port registers' mean (routed
+# top-35 at SS, against 47.1 ps).
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delayed 0
 foreach inst [$block getInsts] {
@@ -117,7 +119,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$clock_pin getNet]
-  for {set step 0} {$step < 4} {incr step} {
+  set steps [expr {[string match u_clock_reset.u_output_reset_sync.* [$inst getName]] ? 5 : 4}]
+  for {set step 0} {$step < $steps} {incr step} {
     set name "clock_delay_${delayed}"
     set buffer [odb::dbInst_create $block $delay_master $name]
     $buffer setLocation {*}[$inst getLocation]
@@ -131,8 +134,8 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
   $clock_pin connect $net
 }
-if {$delayed != 24} {
-  utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 24."
+if {$delayed != 27} {
+  utl::error FLW 963 "Put $delayed delay buffers ahead of the reset synchronizers, not 27."
 }
 
 # LEAVES BY NEAREST DRIVER
