@@ -91,7 +91,7 @@ Ports
      - south
      - scan chain outputs
 
-Every transfer on a valid/ready pair happens on a rising edge at which both are high. The block's valid, ready and data outputs come straight from registers (the ready and valid outputs then pass an AND gate with the reset state). Its valid and ready inputs (rgn_valid, ill_ready, s_axi_awvalid, s_axi_wvalid, s_axi_arvalid, s_axi_bready, s_axi_rready) act in the cycle in which they are seen. While ill_valid is high and ill_ready is low, ill_valid and ill_data hold.
+Every transfer on a valid/ready pair happens on a rising edge at which both are high. The block's valid, ready and data outputs come straight from registers (the ready and valid outputs then pass an AND gate with the reset state). Its valid and ready inputs (rgn_valid, ill_ready, s_axi_awvalid, s_axi_wvalid, s_axi_arvalid, s_axi_bready, s_axi_rready) act in the cycle in which they are seen. While ill_valid is high and ill_ready is low, ill_valid and ill_data hold. rgn_valid may fall, and rgn_data change, before the word is taken.
 
 Function
 --------
@@ -135,12 +135,12 @@ Region words
    * - 71:70
      - start code: 00 none, 01 row start, 11 plane start, 10 reserved
 
-A row is 15 words (60 regions) and a plane is 34 rows (510 words). The four regions of a word share its kernel slot, ``zone_table[color*12 + zone]``. A word with color 3 or a zone of 12 to 15 uses slot 0 and raises BAD_SLOT.
+A row is 15 words (60 regions) and a plane is 34 rows (510 words). The four regions of a word share its kernel slot, ``zone_table[color*12 + zone]`` in the copy of the table that its plane took. A word with color 3 or a zone of 12 to 15 uses slot 0 and raises BAD_SLOT.
 
 Input rules
 ~~~~~~~~~~~
 
-The block is either between planes or inside a plane at row i, word k of the row. It starts between planes after a core reset.
+The block is either between planes or inside a plane at row i, word k of the row. It starts between planes after a core reset. A plane begins when its plane-start word is taken at the port. That take copies the zone table for the whole plane, and the plane runs to its end if ENABLE was 1 at the take.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ The block is either between planes or inside a plane at row i, word k of the row
    * - start code
      - effect
    * - 11 plane start
-     - If a plane is in flight and incomplete, its current row is padded to 15 words with zero-intensity words (raises SHORT_ROW if a word was padded in that row) and its remaining rows with zero rows (raises SHORT_PLANE if a row was padded). The word is then word 0 of row 0 of a new plane.
+     - If a plane is in flight and incomplete, its current row is padded to 15 words with zero-intensity words (raises SHORT_ROW if a word was padded in that row) and its remaining rows with zero rows (raises SHORT_PLANE if a row was padded). The word is then word 0 of row 0 of a new plane. A plane start taken while ENABLE is 0 pads a plane in flight as usual. Its own plane then waits, with the start word taken, until ENABLE is set.
    * - 01 row start
      - Between planes, the word is dropped (OUTSIDE_PLANE). Inside a plane, the current row is padded to 15 words (SHORT_ROW if a word was padded). If that row was row 33, the plane is complete and the word is dropped (OUTSIDE_PLANE). Otherwise the word is word 0 of the next row.
    * - 00 none
@@ -164,6 +164,7 @@ The block is either between planes or inside a plane at row i, word k of the row
 - A padded word has zero intensity, so it adds nothing to any pixel, whatever its slot.
 - A dropped word still completes its handshake.
 - ERRORS counts the words that raise at least one error bit, one count per word.
+- A word raises its error bits and its ERRORS count when the engine reaches it, after every word taken before it.
 
 Output words
 ~~~~~~~~~~~~
@@ -212,14 +213,14 @@ These lengths cover the synchronizers, the registered reset of each tile, the lo
 
 - No port accepts a transfer while the logic behind it is in reset. rgn_ready and ill_valid are low during a core reset. s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and s_axi_rvalid are low during a cfg reset.
 - Every SRAM control register is reset synchronously, so no SRAM write can be started or disturbed by the reset's asynchronous edge.
-- After a core reset ends, the engine clears register-file groups 0 and 1 with two seed-only slots before its first region, and takes words again, waiting for a plane start. A word or an AXI access presented in the first cycle after a reset ends is handled normally (the word may wait for rgn_ready).
+- A reset ends when its pin is released. After a core reset ends, the engine clears register-file groups 0 and 1 with two seed-only slots before its first region, and takes words again, waiting for a plane start. A word or an AXI access presented in the first cycle after a reset ends may wait for rgn_ready or for its AXI ready, and then completes normally (a kernel-window access with OKAY).
 - A kernel-window access during a core reset completes with SLVERR and does not touch the SRAM. An access that is in flight when the core reset asserts completes with SLVERR and may or may not have written.
 - During a cfg reset the core side finishes or cancels any kernel-window access in progress and clears its request and response state, so the first access after the reset returns its own data.
 
 Registers
 ---------
 
-The AXI4-Lite slave handles one transaction at a time. A write needs its address and its data, in either order or together, and answers on B. A read answers on R. Address bits 1:0 are ignored. Unmapped addresses answer SLVERR (read data 0), and so do writes to read-only registers, which have no effect. A write to STATUS answers OKAY. wstrb selects bytes in every writable register and in the kernel window, so CTRL.ENABLE is written through wstrb[0] and the STATUS sticky bits through wstrb[1]. A zone-table write is judged on the 32-bit value after the byte merge.
+The AXI4-Lite slave handles one transaction at a time. A write needs its address and its data, in either order or together, and answers on B. A read answers on R. Address bits 1:0 are ignored. Unmapped addresses answer SLVERR (read data 0), and so do writes to read-only registers, which have no effect. A write to STATUS answers OKAY. wstrb selects bytes in every writable register and in the kernel window, so CTRL.ENABLE is written through wstrb[0] and the STATUS sticky bits through wstrb[1]. A zone-table write is judged on the 32-bit value after the byte merge. Bits that the table does not list read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -239,17 +240,17 @@ The AXI4-Lite slave handles one transaction at a time. A write needs its address
      - CTRL
      - RW
      - 0
-     - bit 0 ENABLE: the engine takes planes. Takes effect at the next plane boundary.
+     - bit 0 ENABLE: the engine takes planes. Takes effect at the next plane boundary, the take of a plane-start word. While ENABLE is 0 between planes, the engine handles no word. Words wait, and rgn_ready is low at the latest once the input buffer is full. Between planes a new ENABLE takes effect at once, and ACTIVE follows it.
    * - 0x0008
      - STATUS
      - RO, W1C
      - 0
-     - bit 0 CORE_RESET (1 while the core domain is in reset), bit 1 ACTIVE (the enable as taken at the last plane boundary), bit 2 BUSY (a plane in flight or output words pending), bits 8 to 13 sticky error bits, write 1 to clear: 8 SHORT_ROW, 9 LONG_ROW, 10 SHORT_PLANE, 11 OUTSIDE_PLANE, 12 RESERVED_CODE, 13 BAD_SLOT
+     - bit 0 CORE_RESET (1 while the core domain is in reset), bit 1 ACTIVE (1 while a plane runs in the engine, and ENABLE between planes), bit 2 BUSY (a plane in flight or output words pending), bits 8 to 13 sticky error bits, write 1 to clear: 8 SHORT_ROW, 9 LONG_ROW, 10 SHORT_PLANE, 11 OUTSIDE_PLANE, 12 RESERVED_CODE, 13 BAD_SLOT
    * - 0x000C
      - PLANES_IN
      - RO
      - 0
-     - plane-start words taken, 32 bits, wraps
+     - planes started, 32 bits, wraps. A plane-start word is counted when its plane starts in the engine, that is, once the plane before it is complete, after any padding.
    * - 0x0010
      - PLANES_OUT
      - RO
@@ -292,11 +293,11 @@ Requests that meet
    * - write and read of one register in the same cycle
      - The write is done first, so the read returns the new value.
    * - zone-table write during a plane
-     - The engine copies the table when it takes a plane-start word, so the write applies from the next plane.
+     - The engine copies the table when it takes a plane-start word at the port, so a write presented after that edge applies from the next plane.
    * - CTRL write during a plane
-     - ENABLE applies at the next plane boundary. A plane in flight is finished.
+     - ENABLE applies at the next plane boundary. A plane whose start word was taken while ENABLE was 1 is finished.
    * - W1C of a sticky bit and a new error of that kind in one cycle
-     - The bit stays set. The clear acts in the second core cycle after the edge at which s_axi_bvalid rises, and an error raised in that cycle or the one before keeps its bit.
+     - The bit stays set. A word taken at or after the core_clk edge before the one at which s_axi_bvalid rises keeps its error bits. For an earlier word either outcome is allowed.
    * - kernel-window access and a core reset
      - SLVERR, as above.
    * - kernel-window access and a cfg reset

@@ -17,6 +17,26 @@ Data flow
 Tile
 ----
 
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pins
+     - use
+   * - rst
+     - Clears the pipeline's valid bits and the active-copy flag (rt_valid is low after the first reset edge). It keeps the register file and both kernel copies, so the top seeds groups 0 and 1 and loads a kernel before the first region.
+   * - adv
+     - bc_* and sd_* are read only at advancing edges (adv high). kl_* are read at every edge. rt_valid and rt_data hold while adv is low.
+   * - kl_valid, kl_index, kl_data
+     - kl_index p (0 to 2) writes bits 64p+63:64p of the shadow row, and tap n of a row is bits 12n+11:12n. A piece written at the edge that captures a swap beat goes into the copy that becomes active.
+   * - rt_valid, rt_data, sd_valid, sd_data
+     - In beat c of region j, rt_data bits 23:0 hold column 8j+2c and bits 47:24 column 8j+2c+1. sd_data holds the same columns of group j+2. A beat with sd_valid low writes no seed.
+   * - bc_valid, bc_column, bc_phase, bc_intensity, bc_swap
+     - A beat with bc_valid low still carries bc_column and bc_phase, and with sd_valid high it writes the seeds of group bc_column+2. The top's seed-only slots after reset use columns 58 and 59.
+
 Pipeline
 ~~~~~~~~
 
@@ -66,7 +86,8 @@ Top
 ---
 
 - Region input. A register at the west pins and a two-word skid buffer. rgn_ready is registered, so one more word can arrive after the block stops taking them.
-- Unpacker and zone lookup. Applies the input rules of the interface note and looks the slot up in a copy of the zone table taken with every plane-start word.
+- Zone lookup at the take. The take of a plane-start word copies the zone table. Each word looks its slot up in that copy while it sits in the pin register, and carries the slot and the enable as taken through the skid buffer, so a table or CTRL write presented after the take cannot reach the plane. The plane stays open, with rgn_ready up, until the engine completes it.
+- Unpacker. Applies the input rules of the interface note to the word at the head of the skid buffer, with the slot and enable that it carries.
 - Issue control. Issues whole slots of 4 beats. When no region is ready or its kernel is not loaded, it issues a bubble of 2 beats and looks again. Bubbles of 2 beats keep the wait for the next slot to at most one cycle, which holds the broadcast within 6 stages of the input pin register.
 - Broadcast. Intensity, column, phase and flags travel down the spine through registered stages and reach all 16 tiles in the same cycle, at most 6 register stages after the input pin register.
 - Kernel loader. Loads the kernel of every new slot, and of the first word of every plane, from the four kernel SRAMs in parallel into the tiles' shadow copies. The pieces pass a register beside each column on their way to the tiles. A load takes 9 cycles from the first SRAM read to the last piece in the tiles, and a slot lasts 16, so it looks one word ahead and a zone change on every word costs no bubble. It is not frozen by the advance.
@@ -114,8 +135,8 @@ Clocks, resets and test
 - cfg_clk (531.25 MHz) is core_clk through an integrated clock gate at the clock root. The gate's enable is a phase register that toggles every core cycle, so the gate passes every other core pulse: cfg_clk rises with core_clk and is high for one core high phase in every two core cycles (25% duty cycle). In test mode the gate's test enable passes every pulse. The SDC defines cfg_clk on the gate output as a generated clock with edges 1, 2 and 5 of core_clk. It is forwarded on the west pin cfg_clk, and the AXI4-Lite ports are timed against it there.
 - The phase register is high in exactly the core cycles that end on a rising edge of cfg_clk, and gives the core side its cfg phase.
 - The clocks are synchronous, so paths between them are one-cycle paths. A core-domain event can last one core cycle and fall between cfg edges, so status bits and counters are core-domain levels that the AXI read path samples. A cfg-domain request is taken exactly once by the core side, in a core cycle that ends on a cfg edge. Kernel-window read data are held in a core-domain register until the cfg side takes them.
-- Each reset is asserted asynchronously and released through a three-stage synchronizer. Every other register is reset synchronously from the synchronizer output, because the scan flops of ASAP7 have no asynchronous reset, and because a reset that acts only at a clock edge cannot disturb an SRAM write inside its setup window. The synchronizer outputs also gate the ready and valid outputs low without a clock.
-- The core reset reaches the engine through one register for each part of the die (west end, middle, east end and each column), so every part leaves reset in the same cycle, and the tiles through one more register each. The control side, which sits beside the synchronizer, takes its output directly. ill_valid is gated by a second core reset synchronizer at the east end, because the gate from the west synchronizer crossed the die inside the output budget.
+- Each reset is asserted asynchronously and released through a three-stage synchronizer. Every other register is reset synchronously from a registered copy of the synchronizer output, because the scan flops of ASAP7 have no asynchronous reset, and because the output asserts at any moment of a cycle. A reset that acts only at a clock edge cannot disturb an SRAM write inside its setup window, and a register that the other domain reads changes only at its own edges. The synchronizer outputs themselves only gate the ready and valid outputs low without a clock.
+- The core reset reaches the engine through one register for each part of the die (west end, middle, east end and each column), so every part leaves reset in the same cycle, and the tiles through one more register each. The control has a core copy and a cfg copy that load the synchronizer's middle stage, so they are released with the synchronizer output and an access in the first cycle after a reset is answered normally. The cfg reset reaches the core side (ctrl_enable, the kernel window's request) only through a core_clk copy. ill_valid is gated by a second core reset synchronizer at the east end, because the gate from the west synchronizer crossed the die inside the output budget.
 - The three stages of each synchronizer are the only flops that are not scan flops, because every stage must clear without a clock and no scan flop of the kit has an asynchronous reset.
 - The divider's phase register is reset only while both resets are asserted, so cfg_clk stops only then.
 - Full scan. Block chains scan_in[k] to scan_out[k] on the south edge, each through tile k and then a segment of the top, so that each tile's scan input keeps its RTL driver. The top's flops join the chain of the nearest tile, and within a segment the core flops come first and the cfg flops last, so a chain crosses between the clock domains at most once (``flow/top_scan_stitch.tcl``). Where a chain leaves its tile for the top's flops, a lockup latch on the tile's clock pin, transparent while the clock is low, holds the tile's bit for half a period, since the tile's last flop clocks inside the tile, up to 180 ps after its pin. test_mode opens the divider's gate, so that the cfg domain runs on core_clk, and bypasses the reset synchronizers. scan_en drives the scan multiplexers and the test enables of the clock gates. Shift runs at 100 MHz.
