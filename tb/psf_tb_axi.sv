@@ -99,9 +99,20 @@ module psf_tb_axi (
       ready = cfg_rst_n;
     endtask
 
-    // done is 0 when a cfg reset cut the transaction short.
+    // The request is set at the rising edge of cycle at-1, so that the falling edge after it drives
+    // the valid for cycle at. The cycle count is read at falling edges, where it has settled.
+    task start_at(input longint at, output bit ready);
+      @(negedge core_clk or negedge cfg_rst_n);
+      while (cfg_rst_n && cycle < at - 2) @(negedge core_clk or negedge cfg_rst_n);
+      if (cfg_rst_n && cycle != at - 2) fail($sformatf("bench: an AXI request for cycle %0d was made in cycle %0d", at, cycle + 1));
+      if (cfg_rst_n) @(posedge core_clk or negedge cfg_rst_n);
+      ready = cfg_rst_n;
+    endtask
+
+    // done is 0 when a cfg reset cut the transaction short. A nonzero at presents the address and
+    // data in that core cycle.
     task write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe, input bit immediate,
-               output logic [1:0] resp, output bit done);
+               output logic [1:0] resp, output bit done, input longint at = 0);
       int address_wait;
       int data_wait;
       int response_wait;
@@ -114,15 +125,16 @@ module psf_tb_axi (
       resp = 2'b11;
       while (write_busy) @(posedge cfg_clk or negedge cfg_rst_n);
       write_busy = 1;
-      start_on_edge(started);
+      if (at > 0) start_at(at, started);
+      else start_on_edge(started);
       if (!started) begin
         abort_write();
         return;
       end
 
       // ADDRESS AND DATA
-      address_wait = pick_delay(immediate);
-      data_wait = pick_delay(immediate);
+      address_wait = pick_delay(immediate || at > 0);
+      data_wait = pick_delay(immediate || at > 0);
       address_done = 0;
       data_done = 0;
       waited = 0;
@@ -264,6 +276,100 @@ module psf_tb_axi (
       read_request = 0;
       read_response_request = 0;
       read_busy = 0;
+    endfunction
+
+    // WRITE, THEN WRITE AND READ TOGETHER
+    // Edges are counted in cfg_clk cycles from the first write's presentation (edge 0). edge[] returns
+    // 0 first AW, 1 first W, 2 second AW, 3 second W, 4 AR, 5 first B, 6 second B, 7 R, 8 first BVALID.
+    // BREADY stays low for hold edges after the first BVALID (hold 0 keeps it high).
+    task write_write_read(input logic [15:0] address, input logic [31:0] first_data, input logic [31:0] second_data,
+                          input int offset, input int hold, output logic [1:0] first_resp, output logic [1:0] second_resp,
+                          output logic [31:0] read_data, output logic [1:0] read_resp, output int edge_seen [9],
+                          output bit done);
+      int edge_index;
+      int responses;
+      bit started;
+
+      done = 0;
+      first_resp = 2'b11;
+      second_resp = 2'b11;
+      read_resp = 2'b11;
+      read_data = '0;
+      foreach (edge_seen[index]) edge_seen[index] = -1;
+      while (write_busy || read_busy) @(posedge cfg_clk or negedge cfg_rst_n);
+      write_busy = 1;
+      read_busy = 1;
+      start_on_edge(started);
+      if (!started) begin
+        abort_write_read();
+        return;
+      end
+
+      address_value = address;
+      data_value = first_data;
+      strobe_value = 4'hf;
+      read_address_value = address;
+      address_request = 1;
+      data_request = 1;
+      response_request = (hold == 0);
+      responses = 0;
+      edge_index = -1;
+      forever begin
+        @(posedge cfg_clk or negedge cfg_rst_n);
+        if (!cfg_rst_n) begin
+          abort_write_read();
+          return;
+        end
+        edge_index++;
+
+        // HANDSHAKES
+        if (bvalid && edge_seen[8] < 0) edge_seen[8] = edge_index;
+        if (awvalid && awready) edge_seen[(edge_seen[0] < 0) ? 0 : 2] = edge_index;
+        if (wvalid && wready) edge_seen[(edge_seen[1] < 0) ? 1 : 3] = edge_index;
+        if (arvalid && arready) edge_seen[4] = edge_index;
+        if (bvalid && bready) begin
+          if (responses == 0) first_resp = bresp;
+          else second_resp = bresp;
+          edge_seen[5 + responses] = edge_index;
+          responses++;
+        end
+        if (rvalid && rready) begin
+          edge_seen[7] = edge_index;
+          read_data = rdata;
+          read_resp = rresp;
+        end
+        if (responses == 2 && edge_seen[7] >= 0) break;
+        if (edge_index > timeout) begin
+          fail($sformatf("AXI write, write and read of %h: not finished in %0d cfg cycles", address, timeout));
+          abort_write_read();
+          return;
+        end
+
+        // REQUESTS FOR THE NEXT EDGE
+        if (edge_index + 1 < offset) begin
+          address_request = (edge_seen[0] < 0);
+          data_request = (edge_seen[1] < 0);
+        end else if (edge_index + 1 == offset) begin
+          if (edge_seen[0] < 0 || edge_seen[1] < 0) fail($sformatf("AXI write of %h: the first write was not taken by cfg edge %0d", address, edge_index));
+          data_value = second_data;
+          address_request = 1;
+          data_request = 1;
+          read_request = 1;
+          read_response_request = 1;
+        end else begin
+          address_request = (edge_seen[2] < 0);
+          data_request = (edge_seen[3] < 0);
+          read_request = (edge_seen[4] < 0);
+        end
+        if (responses > 0 || (edge_seen[8] >= 0 && edge_index + 1 >= edge_seen[8] + hold)) response_request = 1;
+      end
+      abort_write_read();
+      done = 1;
+    endtask
+
+    function void abort_write_read();
+      abort_write();
+      abort_read();
     endfunction
 
   endclass
