@@ -145,6 +145,8 @@ module psf_tb;
   longint last_output_cycle = 0;
   realtime last_output_time = 0.0;
   longint plane_end_cycle [int];
+  int plane_words [int];           // output words received of each plane
+  int plane_start_word [int];      // accepted_words when each plane's start word was taken
   bit held_ill_valid = 0;
   logic [255:0] held_ill_data = '0;
   bit reference_on = 0;
@@ -158,11 +160,22 @@ module psf_tb;
   int change_percent = 30;
   bit new_slot_each_word = 0;
 
+  // AXI WRITE RECORD
+  // cfg_high still describes the previous edge here, so this edge is a cfg_clk edge when it is low
+  longint aw_valid_cycle = 0;   // the first cycle of the latest AWVALID
+  longint aw_taken_cycle = 0;   // the cycle of the latest AW handshake
+  longint b_taken_cycle = 0;    // the cycle of the latest B handshake
+  bit previous_awvalid = 0;
+
   // PER-CYCLE PORT PROCESS
   always @(posedge core_clk) begin
     bit accepted;
 
     cycle++;
+    if (s_axi_awvalid && !previous_awvalid) aw_valid_cycle = cycle;
+    if (s_axi_awvalid && s_axi_awready && !cfg_high) aw_taken_cycle = cycle;
+    if (s_axi_bvalid && s_axi_bready && !cfg_high) b_taken_cycle = cycle;
+    previous_awvalid = s_axi_awvalid;
     check_divider();
     accepted = 0;
     if (cycle > watchdog_cycles) begin
@@ -254,6 +267,7 @@ module psf_tb;
     void'(source.pop_front());
     head_wait = -1;
     raised = model.feed(rgn_data, cycle);
+    if (rgn_data[71:70] == CODE_PLANE) plane_start_word[model.plane_serial] = accepted_words;
     accepted_words++;
     last_accept_cycle = cycle;
     phase = !cfg_high;
@@ -348,6 +362,8 @@ module psf_tb;
     end
 
     received_words++;
+    if (plane_words.exists(plane)) plane_words[plane]++;
+    else plane_words[plane] = 1;
     last_output_cycle = cycle;
     last_output_time = $realtime;
     if (index == OUTPUT_WORDS_PER_PLANE - 1) begin
@@ -1695,6 +1711,201 @@ module psf_tb;
       check_counters(0, 1);
     endtask
 
+    // PLANE BOUNDARIES
+    // Every word is color 0, zone 7, and ZONE[7] selects slot 4 until a test writes 9. Each test
+    // leaves a one-row plane C in flight, which the next test's first plane start pads.
+    task boundary_setup();
+      bit differ;
+      if (!model.slot_known(4)) random_slot(4);
+      if (!model.slot_known(9)) random_slot(9);
+      differ = 0;
+      for (int r = 0; r < 16; r++) begin
+        for (int n = 0; n < 16; n++) if (slot_taps[4][r][n] != slot_taps[9][r][n]) differ = 1;
+      end
+      if (!differ) fail("bench: slots 4 and 9 hold the same kernel");
+      set_zone(7, 4);
+      use_choices('{0}, '{7});
+      new_slot_each_word = 0;
+      source_idle_percent = 0;
+      hold_plane_start = 0;
+      ready_mode = READY_ALWAYS;
+      u_axi.delay_max = 1;
+      write_ctrl(1);
+    endtask
+
+    task wait_plane_start(input int plane, output longint taken, input int limit = 20000);
+      longint start;
+      start = cycle;
+      taken = -1;
+      while (!model.plane_start_cycle.exists(plane)) begin
+        @(negedge core_clk);
+        if (cycle - start > longint'(limit)) begin
+          fail($sformatf("plane %0d: its plane-start word was not taken in %0d cycles", plane, limit));
+          return;
+        end
+      end
+      taken = model.plane_start_cycle[plane];
+    endtask
+
+    // The model takes a new zone entry only after the write answers, so no plane start may be taken
+    // in between.
+    task timed_write(input string what, input logic [15:0] address, input logic [31:0] data, input longint at,
+                     input longint base);
+      logic [1:0] resp;
+      bit done;
+      int starts;
+
+      starts = model.planes_started;
+      u_axi.master.write(address, data, 4'hf, 1, resp, done, at);
+      if (!done) fail($sformatf("%s was cut short", what));
+      else if (resp != RESP_OKAY) fail($sformatf("%s: BRESP %b, expected OKAY", what, resp));
+      if (model.planes_started != starts) fail($sformatf("bench: a plane-start word was taken while %s was in flight", what));
+
+      @(negedge core_clk);
+      if (aw_valid_cycle != at) fail($sformatf("bench: %s was presented at cycle %0d, not at %0d", what, aw_valid_cycle, at));
+      $display("%s presented at cycle %0d (T+%0d), its address taken at cycle %0d (T+%0d), answered at cycle %0d (T+%0d)", what,
+               aw_valid_cycle, aw_valid_cycle - base, aw_taken_cycle, aw_taken_cycle - base, b_taken_cycle, b_taken_cycle - base);
+    endtask
+
+    // The plane's last output word must leave within limit cycles of the take of its start word
+    task wait_plane_out(input int plane, input string name, input longint limit);
+      logic [31:0] planes_in;
+      logic [31:0] planes_done;
+      logic [1:0] resp;
+      longint taken;
+      int words;
+
+      taken = model.plane_start_cycle[plane];
+      while (!plane_end_cycle.exists(plane) && cycle < taken + limit) @(negedge core_clk);
+      if (plane_end_cycle.exists(plane)) return;
+
+      words = plane_words.exists(plane) ? plane_words[plane] : 0;
+      axi_read(ADDR_PLANES_IN, planes_in, resp);
+      axi_read(ADDR_PLANES_OUT, planes_done, resp);
+      fail($sformatf("plane %s (plane %0d): %0d of its 8,160 output words left in the %0d cycles after its plane-start word was taken at cycle %0d; %0d words taken from that one on; PLANES_IN %0d with %0d plane-start words taken, PLANES_OUT %0d with %0d planes received",
+                     name, plane, words, limit, taken, accepted_words - plane_start_word[plane], planes_in, model.planes_started,
+                     planes_done, planes_out));
+    endtask
+
+    task check_plane_words(input int plane, input string name, input int count);
+      int words;
+      words = plane_words.exists(plane) ? plane_words[plane] : 0;
+      if (words != count) fail($sformatf("plane %s (plane %0d): %0d output words, expected %0d", name, plane, words, count));
+    endtask
+
+    // TEST: ZONE TABLE BEHIND A FULL PLANE
+    task test_zone_behind_plane();
+      int plane_a;
+      longint taken;
+
+      boundary_setup();
+      plane_a = model.plane_serial + 1;
+      push_plane();
+      push_plane();
+      wait_plane_start(plane_a + 1, taken);
+      if (taken < 0) return;
+
+      timed_write("ZONE[7] = 9", zone_address(7), 32'd9, taken + 16, taken);
+      model.zone_table[7] = 9;
+      push_rows(0, 1);
+      wait_drain();
+      check_plane_words(plane_a, "A", OUTPUT_WORDS_PER_PLANE);
+      check_plane_words(plane_a + 1, "B", OUTPUT_WORDS_PER_PLANE);
+      check_plane_words(plane_a + 2, "C", OUTPUT_WORDS_PER_ROW);
+      check_counters(1, 1);
+    endtask
+
+    // TEST: ZONE TABLE DURING PADDING
+    task test_zone_during_padding();
+      int plane_a;
+      longint taken;
+
+      boundary_setup();
+      plane_a = model.plane_serial + 1;
+      push_rows(0, 1);
+      push_plane();
+      wait_plane_start(plane_a + 1, taken);
+      if (taken < 0) return;
+
+      timed_write("ZONE[7] = 9", zone_address(7), 32'd9, taken + $urandom_range(2000, 5000), taken);
+      model.zone_table[7] = 9;
+      if (plane_end_cycle.exists(plane_a)) fail($sformatf("bench: A's padding ended at cycle %0d, before the zone-table write was answered", plane_end_cycle[plane_a]));
+      push_rows(0, 1);
+      wait_drain();
+      check_plane_words(plane_a, "A", OUTPUT_WORDS_PER_PLANE);
+      check_plane_words(plane_a + 1, "B", OUTPUT_WORDS_PER_PLANE);
+      check_plane_words(plane_a + 2, "C", OUTPUT_WORDS_PER_ROW);
+      check_counters(1, 1);
+    endtask
+
+    // TEST: ENABLE BEHIND A FULL PLANE
+    task test_enable_behind_plane();
+      int plane_a;
+      longint taken;
+
+      boundary_setup();
+      plane_a = model.plane_serial + 1;
+      push_plane();
+      push_plane();
+      wait_plane_start(plane_a + 1, taken);
+      if (taken < 0) return;
+
+      timed_write("CTRL = 0", ADDR_CTRL, 32'h0, taken + 10, taken);
+      push_rows(0, 1);
+      disabled_plane_waits(plane_a, taken);
+    endtask
+
+    // TEST: ENABLE DURING PADDING
+    task test_enable_during_padding();
+      int plane_a;
+      longint taken;
+
+      boundary_setup();
+      plane_a = model.plane_serial + 1;
+      push_rows(0, 1);
+      push_plane();
+      wait_plane_start(plane_a + 1, taken);
+      if (taken < 0) return;
+
+      timed_write("CTRL = 0", ADDR_CTRL, 32'h0, taken + $urandom_range(2300, 2500), taken);
+      if (plane_end_cycle.exists(plane_a)) fail($sformatf("bench: A's padding ended at cycle %0d, before the CTRL write was answered", plane_end_cycle[plane_a]));
+      push_rows(0, 1);
+      disabled_plane_waits(plane_a, taken);
+    endtask
+
+    // B started with ENABLE 1 and must finish, with ACTIVE 1 while it runs. C then waits for ENABLE.
+    task disabled_plane_waits(input int plane_a, input longint taken);
+      logic [31:0] status;
+      logic [1:0] resp;
+      longint status_cycle;
+      int received;
+      int taken_c;
+
+      // PLANE B
+      while (cycle < taken + 4000) @(negedge core_clk);
+      axi_read(ADDR_STATUS, status, resp);
+      status_cycle = cycle;
+      wait_plane_out(plane_a + 1, "B", 3 * PLANE_CYCLE_LIMIT);
+      check_plane_words(plane_a, "A", OUTPUT_WORDS_PER_PLANE);
+      check_plane_words(plane_a + 1, "B", OUTPUT_WORDS_PER_PLANE);
+      if (resp != RESP_OKAY || !status[STATUS_ACTIVE]) fail($sformatf("STATUS read at cycle %0d, during B: %h (RRESP %b), ACTIVE expected 1", status_cycle, status, resp));
+
+      // PLANE C WHILE DISABLED
+      received = received_words;
+      wait_cycles(2000);
+      if (received_words != received) fail($sformatf("%0d output words (of plane C) in the 2,000 cycles after B while ENABLE was 0", received_words - received));
+      read_expect(ADDR_CTRL, 32'h0, 32'h1);
+      read_expect(ADDR_PLANES_OUT, planes_out);
+      check_status(-1, 0);
+      taken_c = plane_start_word.exists(plane_a + 2) ? accepted_words - plane_start_word[plane_a + 2] : 0;
+      $display("plane C: %0d of its 15 words taken and none sent while ENABLE was 0", taken_c);
+
+      write_ctrl(1);
+      wait_drain();
+      check_plane_words(plane_a + 2, "C", OUTPUT_WORDS_PER_ROW);
+      check_counters(1, 1);
+    endtask
+
     // RUN
     task finish_run();
       wait_cycles(4);
@@ -1720,9 +1931,48 @@ module psf_tb;
         "both_resets": return 60000;
         "rewrite": return 60000;
         "vectors": return 100000;
+        "zone_behind_plane": return 50000;
+        "zone_during_padding": return 50000;
+        "enable_behind_plane": return 50000;
+        "enable_during_padding": return 50000;
         default: return 20000;
       endcase
     endfunction
+
+    // A run may name several tests, separated by commas, which then run one after the other
+    function void split_names(input string text, output string names [$]);
+      int first;
+      names.delete();
+      first = 0;
+      for (int index = 0; index <= text.len(); index++) begin
+        if (index == text.len() || text[index] == ",") begin
+          names.push_back(text.substr(first, index - 1));
+          first = index + 1;
+        end
+      end
+    endfunction
+
+    task run_test(input string name);
+      case (name)
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "single_drops": test_single_drops();
+        "zones": test_zones();
+        "errors": test_errors();
+        "axi": test_axi();
+        "lone_plane": test_lone_plane();
+        "core_reset": test_core_reset();
+        "cfg_reset": test_cfg_reset();
+        "both_resets": test_both_resets();
+        "rewrite": test_rewrite();
+        "vectors": test_vectors();
+        "zone_behind_plane": test_zone_behind_plane();
+        "zone_during_padding": test_zone_during_padding();
+        "enable_behind_plane": test_enable_behind_plane();
+        "enable_during_padding": test_enable_during_padding();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
 
   endclass
 
@@ -1730,13 +1980,17 @@ module psf_tb;
 
   initial begin
     int seed;
+    string names [$];
+    longint test_start;
 
     model = new();
     runner = new();
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("max_errors=%d", error_limit));
-    watchdog_cycles = runner.watchdog_for(test_name);
+    runner.split_names(test_name, names);
+    watchdog_cycles = 0;
+    foreach (names[index]) watchdog_cycles += runner.watchdog_for(names[index]);
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
 
     // POWER-UP RESET, BOTH TOGETHER
@@ -1753,21 +2007,11 @@ module psf_tb;
     u_axi.monitor_on = 1;
     repeat (8) @(posedge core_clk);
 
-    case (test_name)
-      "workload": runner.test_workload();
-      "backpressure": runner.test_backpressure();
-      "single_drops": runner.test_single_drops();
-      "zones": runner.test_zones();
-      "errors": runner.test_errors();
-      "axi": runner.test_axi();
-      "lone_plane": runner.test_lone_plane();
-      "core_reset": runner.test_core_reset();
-      "cfg_reset": runner.test_cfg_reset();
-      "both_resets": runner.test_both_resets();
-      "rewrite": runner.test_rewrite();
-      "vectors": runner.test_vectors();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[index]) begin
+      test_start = cycle;
+      runner.run_test(names[index]);
+      if (names.size() > 1) $display("%s: cycles %0d to %0d", names[index], test_start, cycle);
+    end
     runner.finish_run();
   end
 
