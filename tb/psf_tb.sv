@@ -1906,6 +1906,87 @@ module psf_tb;
       check_counters(1, 1);
     endtask
 
+    // TEST: AXI ORDER
+    // The sweep with BREADY high must include the edge at which the first write's BVALID is high
+    task test_axi_order();
+      int hits [2];
+      bit at_bvalid;
+
+      for (int index = 0; index < 4; index++) begin
+        write_write_read_case(0, 2, $urandom_range(8, 28), at_bvalid);
+        write_write_read_case(1, 2, $urandom_range(8, 28), at_bvalid);
+      end
+
+      hits = '{0, 0};
+      for (int offset = 1; offset <= 10; offset++) begin
+        for (int zone = 0; zone < 2; zone++) begin
+          write_write_read_case(zone[0], offset, 0, at_bvalid);
+          hits[zone] += int'(at_bvalid);
+        end
+      end
+      $display("write and read presented at the first write's BVALID: %0d times to a kernel lane, %0d to a zone entry", hits[0], hits[1]);
+      if (hits[0] == 0 || hits[1] == 0) fail("bench: the write and the read were never presented at the first write's BVALID");
+    endtask
+
+    task write_write_read_case(input bit zone, input int offset, input int hold, output bit at_bvalid);
+      int sram;
+      int word;
+      int lane;
+      int entry;
+      logic [15:0] address;
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [1:0] first_resp;
+      logic [1:0] second_resp;
+      logic [31:0] data;
+      logic [1:0] resp;
+      int edge_seen [9];
+      bit done;
+      string target;
+      string bready_text;
+      string what;
+
+      if (zone) begin
+        entry = $urandom_range(24, 35);
+        first = $urandom_range(0, 35);
+        second = (first + $urandom_range(1, 35)) % 36;
+        address = zone_address(entry);
+        target = "zone entry";
+      end else begin
+        sram = $urandom_range(0, 3);
+        word = $urandom_range(244, 255);
+        lane = $urandom_range(0, 3);
+        first = $urandom();
+        second = ~first;
+        address = kernel_address(sram, word, lane);
+        target = "kernel lane";
+      end
+
+      u_axi.master.write_write_read(address, first, second, offset, hold, first_resp, second_resp, data, resp, edge_seen, done);
+      at_bvalid = done && edge_seen[8] <= offset && edge_seen[5] >= offset;
+      bready_text = (hold == 0) ? "BREADY high" : $sformatf("BREADY low for %0d cfg cycles after BVALID", hold);
+      what = $sformatf("%s %h: write of %h at cfg edge 0 (BVALID at %0d, B at %0d, %s), write of %h and read presented at edge %0d",
+                       target, address, first, edge_seen[8], edge_seen[5], bready_text, second, offset);
+      if (!done) begin
+        fail($sformatf("%s: cut short", what));
+        return;
+      end
+      if (first_resp != RESP_OKAY || second_resp != RESP_OKAY || resp != RESP_OKAY) begin
+        fail($sformatf("%s: BRESP %b and %b, RRESP %b, expected OKAY", what, first_resp, second_resp, resp));
+      end else if (data != second) begin
+        fail($sformatf("%s: the read returned %h, expected %h (AR taken at edge %0d, the second write's AW at %0d and W at %0d, R at %0d, B at %0d)",
+                       what, data, second, edge_seen[4], edge_seen[2], edge_seen[3], edge_seen[7], edge_seen[6]));
+      end
+
+      if (zone) begin
+        model.zone_table[entry] = second;
+        check_zone(entry);
+      end else begin
+        model.write_lane(sram, word, lane, second, 4'hf);
+        check_lane(sram, word, lane);
+      end
+    endtask
+
     // RUN
     task finish_run();
       wait_cycles(4);
@@ -1935,6 +2016,7 @@ module psf_tb;
         "zone_during_padding": return 50000;
         "enable_behind_plane": return 50000;
         "enable_during_padding": return 50000;
+        "axi_order": return 20000;
         default: return 20000;
       endcase
     endfunction
@@ -1970,6 +2052,7 @@ module psf_tb;
         "zone_during_padding": test_zone_during_padding();
         "enable_behind_plane": test_enable_behind_plane();
         "enable_during_padding": test_enable_during_padding();
+        "axi_order": test_axi_order();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
