@@ -67,10 +67,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
-      "+test=single_drops +seed=3",
-      "+test=zones +seed=4",
+      "+test=single_drops,enable_behind_plane,enable_during_padding +seed=3",
+      "+test=zones,zone_behind_plane,zone_during_padding +seed=4",
       "+test=errors +seed=5",
-      "+test=axi +seed=6",
+      "+test=axi,axi_order +seed=6",
       "+test=lone_plane +seed=7",
       "+test=core_reset +seed=8",
       "+test=cfg_reset +seed=9",
