@@ -1,7 +1,7 @@
 Plan review
 ===========
 
-The plan was reviewed against the requirements before design work, and again later from a second reading of the plan. Each finding below was worked as a concrete case. The plan was changed as stated, and each finding has the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``) in ``designs/psf_top.json``.
+The plan was reviewed against the requirements before design work, and again later from a second reading of the plan. Each finding below was worked as a concrete case. The plan was changed as stated, and each finding has the test or run that covers it. Bench tests are named as in the plusargs (``test=NAME``) of ``designs/psf_top.json``, where one run can hold several tests.
 
 First review
 ------------
@@ -91,8 +91,8 @@ Second review
    * - SR-2
      - An asynchronous core reset changes SRAM address bits inside the macro's setup window while write enable is still high, so an unaddressed kernel word is overwritten. cfg registers cleared at any moment were sampled by running core logic.
      - major
-     - Every register other than the synchronizers' own is reset synchronously, so the SRAM controls change only at clock edges. The engine samples cfg registers only when it takes a plane start.
-     - sign-off crossings check (the raw resets reach only the synchronizer chains), ``test=core_reset`` (SRAM contents read back after a reset in a kernel-window write)
+     - Every register other than the synchronizers' own is reset synchronously from a registered copy of its domain's synchronizer output, so the SRAM controls and every register that the other domain reads change only at clock edges. The other domain's reset reaches a domain only through a copy on that domain's clock. The engine samples cfg registers only when it takes a plane-start word at the port.
+     - the project's reset-crossing check on the synthesized top (the raw synchronizer outputs reach only reset copies and the ready and valid gates), sign-off crossings check, ``test=core_reset`` (SRAM contents read back after a reset in a kernel-window write)
    * - SR-3
      - Scan capture (test_mode 1, scan_en 0) was timed in no mode, while the cfg flops clock earlier than in func by the divider's delay.
      - major
@@ -101,8 +101,8 @@ Second review
    * - SR-4
      - A cfg reset in mid-plane returned the zone table to its defaults at once, and the rest of the plane used the wrong kernels with no error bit.
      - major
-     - The engine copies the zone table with each plane-start word and looks up only that copy. Table writes apply from the next plane.
-     - ``test=cfg_reset``
+     - The take of each plane-start word at the port copies the zone table, and every word of the plane looks its slot up in that copy as it is taken. Table writes apply from the next plane.
+     - ``test=cfg_reset``, ``test=zone_behind_plane`` and ``test=zone_during_padding`` (a table write after the take of the next plane's start word, behind a full plane and during padding)
    * - SR-5
      - A kernel read served by the core side, then a cfg reset: the held response survived, so the next read returned the old data and every later read was one behind.
      - major
