@@ -1,9 +1,10 @@
 # OWN CHECKS
 # The project's own checks of what sign-off does not judge, on the layouts and parasitics that
-# the sign-off runs of both levels wrote. Each check prints its figures and fails the target
-# when a limit is missed or the check cannot run. own-checks-faults feeds every check a damaged
-# input and passes only when each check fails on it. Run from the repository root, through an
-# include of this file or with make -f flow/checks.mk.
+# the sign-off runs of both levels wrote and on the top's synthesized netlist. Each check prints
+# its figures and fails the target when a limit is missed or the check cannot run.
+# own-checks-faults feeds every check a damaged input and passes only when each check fails on
+# it. Run from the repository root, through an include of this file or with make -f
+# flow/checks.mk.
 BUILD ?= $(CURDIR)/build
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -27,7 +28,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-OWN_CHECKS = checks-flat-timing checks-clock checks-slvt checks-rf-ports checks-floorplan
+OWN_CHECKS = checks-flat-timing checks-clock checks-slvt checks-rf-ports checks-floorplan checks-reset-crossing
 OWN_FAULTS = checks-flat-timing-fault checks-clock-fault checks-slvt-fault checks-rf-ports-fault \
   checks-floorplan-fault
 
@@ -95,6 +96,14 @@ checks-floorplan:
 	  grep -E "^(FINDING|$(CHECKS_STAGE) |FLOORPLAN)|Error" $(CHECKS_OUT)/floorplan_$$level.log; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# RESET CROSSING
+# The synthesized netlist, ahead of scan insertion: a scan flop's SI input would put the previous
+# flop of its chain into the D cone of every reset copy.
+RESET_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+
+checks-reset-crossing:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/checks/reset_crossing.py $(RESET_NETLIST)
 
 # FAULT CASES
 FAULTS = $(CHECKS_OUT)/faults
