@@ -30,7 +30,7 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 OWN_CHECKS = checks-flat-timing checks-clock checks-slvt checks-rf-ports checks-floorplan checks-reset-crossing
 OWN_FAULTS = checks-flat-timing-fault checks-clock-fault checks-slvt-fault checks-rf-ports-fault \
-  checks-floorplan-fault
+  checks-floorplan-fault checks-reset-crossing-fault
 
 .PHONY: own-checks own-checks-faults own-checks-placed own-checks-faults-placed checks-estimate $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -174,6 +174,18 @@ checks-floorplan-fault:
 	  grep -q "^FINDING: chain 5 from scan_in\[5\] reaches no scan input" $(FAULTS)/floorplan.log && \
 	  grep -q "^FINDING: outline aspect .* is not within 3.33 to 4.0" $(FAULTS)/floorplan.log && \
 	  ! grep -q "^FINDING: chain 3 " $(FAULTS)/floorplan.log
+
+# The cfg synchronizer's raw output on the enable of a column's clock gate and on the D input of
+# another column's broadcast register, both of the core domain.
+checks-reset-crossing-fault:
+	@mkdir -p $(FAULTS)
+	$(PYTHON) tests/cases/reset_crossing_fault.py $(RESET_NETLIST) $(FAULTS)/reset_crossing.v \
+	  --gate u_column_3.u_column_gate --register u_column_5.bc_valid
+	@if FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/checks/reset_crossing.py $(FAULTS)/reset_crossing.v \
+	    > $(FAULTS)/reset_crossing.log; then echo "the reset crossing check passed a raw reset on a clock gate"; exit 1; fi; \
+	grep -E "^(u_|ERROR|RESET)|u_column_(3|5)\." $(FAULTS)/reset_crossing.log; \
+	grep -q "^FINDING: u_cfg_reset_sync reaches u_column_3.u_column_gate/ENA " $(FAULTS)/reset_crossing.log && \
+	  grep -q "^FINDING: u_cfg_reset_sync reaches u_column_5.bc_valid[^ /]*/D " $(FAULTS)/reset_crossing.log
 
 # PLACED DATABASES
 # Until the routed results exist, the checks run on netlists and estimated parasitics written
