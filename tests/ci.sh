@@ -67,6 +67,8 @@ step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/res
 
 # TOP
 step top_synth make ci-top-synth NUM_CORES=4
+step reset_crossing make checks-reset-crossing
+step reset_crossing_fault make checks-reset-crossing-fault
 step top_early signoff_verdict signoff/psf_top.toml --early build/psf_top/results/asap7/psf_top/base/1_2_yosys.v \
   --out $OUT/early_top -j 4
 
