@@ -20,6 +20,10 @@ STAGE = re.compile(r"^(.*\b(u_\w*reset_sync))\.stages\[(\d+)\]")
 GATED_OUTPUTS = {"rgn_ready", "ill_valid", "s_axi_awready", "s_axi_wready", "s_axi_arready", "s_axi_bvalid",
                  "s_axi_rvalid"}
 
+# Behind a gated output, the transfer logic of its own port may see the raw output, because the
+# copies reset every register that it reaches one edge later. It must stay in the synchronizer's
+# own clock domain.
+
 # The divider's gate makes cfg_clk out of core_clk.
 DIVIDER_GATE = re.compile(r"\bu_clock_divider\.")
 
@@ -434,8 +438,22 @@ class Design:
                     found.add((cell.kind if cell else "macro", name, pin))
         return found
 
-    def fanout(self, net):
-        """Endpoints reached from a net through combinational cells: (kind, instance or port, pin)."""
+    def aliases(self, net):
+        """The net and every net joined to it by an assignment."""
+        found = {net}
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for kind, name, _ in self.loads.get(current, []) + self.drivers.get(current, []):
+                if kind == "alias" and name not in found:
+                    found.add(name)
+                    pending.append(name)
+        return found
+
+    def fanout(self, net, stop_nets=None):
+        """Endpoints reached from a net through combinational cells: (kind, instance or port, pin).
+        A net in stop_nets, a dictionary from net to port name, ends the trace at that port."""
+        stop_nets = stop_nets or {}
         endpoints = set()
         seen = set()
         pending = [net]
@@ -444,6 +462,9 @@ class Design:
             if net in seen:
                 continue
             seen.add(net)
+            if net in stop_nets:
+                endpoints.add(("port", stop_nets[net], stop_nets[net]))
+                continue
             for kind, name, pin in self.loads.get(net, []):
                 if kind == "alias":
                     pending.append(name)
@@ -528,6 +549,37 @@ def describe(design, kind, name, pin):
     return "register asynchronous input"
 
 
+def foreign_readers(design, instance, own_domain):
+    """Registers, clock gates and macros outside own_domain that the instance's outputs reach."""
+    cell = design.cell(instance)
+    readers = set()
+    for pin, net in design.pins(instance).items():
+        if cell.direction.get(base_pin(pin)) != "output":
+            continue
+        for kind, name, _ in design.fanout(net):
+            if kind == "port":
+                continue
+            if kind == "macro" or design.domain(name) != own_domain:
+                readers.add(name)
+    return readers
+
+
+def transfer_findings(design, synchronizer, port, own_domain):
+    findings = []
+    endpoints = set()
+    for net in design.aliases((port, None)):
+        endpoints.update(design.fanout(net))
+    for kind, instance, pin in sorted(endpoints):
+        if kind == "port":
+            continue
+        what = describe(design, kind, instance, pin)
+        domain = "hard macro" if kind == "macro" else design.domain(instance)
+        if domain != own_domain:
+            findings.append(f"{synchronizer} reaches {instance}/{pin} ({design.master(instance)}, {domain}) "
+                            f"through {port}, {what} outside its own domain {own_domain}")
+    return findings
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -592,13 +644,19 @@ def check(args):
     copies_total = 0
     for name, stages in sorted(synchronizers.items()):
         last = max(stages)
+        own_domain = design.domain(stages[last])
+        stop_nets = {}
+        for port in GATED_OUTPUTS:
+            if (port, None) not in design.loads:
+                raise CheckError(f"no output port {port}")
+            stop_nets.update({net: port for net in design.aliases((port, None))})
         reached = collections.defaultdict(set)
         for number, stage in stages.items():
             cell = design.cell(stage)
             for pin, net in design.pins(stage).items():
                 if cell.direction.get(base_pin(pin)) != "output":
                     continue
-                for endpoint in design.fanout(net):
+                for endpoint in design.fanout(net, stop_nets):
                     if endpoint[1] not in stages.values():
                         reached[endpoint].add(number)
         if not reached:
@@ -606,11 +664,13 @@ def check(args):
 
         copies = 0
         ports = 0
+        local = 0
         for (kind, instance, pin), numbers in sorted(reached.items()):
             source = "" if last in numbers else f", from stages[{min(numbers)}]"
             if kind == "port":
                 if pin.split("[")[0] in GATED_OUTPUTS:
                     ports += 1
+                    findings.extend(transfer_findings(design, name, pin, own_domain))
                 else:
                     findings.append(f"{name} reaches {describe(design, kind, instance, pin)}{source}")
                 continue
@@ -621,13 +681,16 @@ def check(args):
                 if reason is None:
                     copies += 1
                     continue
+                if design.domain(instance) == own_domain and not foreign_readers(design, instance, own_domain):
+                    local += 1
+                    continue
                 reason = f", not a reset copy: {reason}"
             domain = design.domain(instance)
             findings.append(f"{name} reaches {instance}/{pin} ({design.master(instance)}, {domain}), "
                             f"{what}{source}{reason}")
         copies_total += copies
         summary.append(f"{name}: {len(stages)} stages, last {stages[last]}, {len(reached)} endpoints, "
-                       f"{copies} reset copies, {ports} gated outputs")
+                       f"{copies} reset copies, {ports} gated outputs, {local} registers of its own domain that no other domain reads")
     if not copies_total:
         raise CheckError("no reset copy register found")
     return findings, summary
