@@ -598,22 +598,47 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - not counted
      - 30,712 (placed)
      - top_spine_strip.rst
+   * - tile-12
+     - psf_tile, 68.0 um
+     - commit ``c454822`` (the same tile inputs as tile-11); signed off again at ``31db7ea``
+     - routed, GDS, views, SIGNOFF PASS, with the same figures as tile-11
+     - +69.5 (SS, extracted)
+     - 0
+     - +11.2 (FF)
+     - 0 (global route)
+     - 0
+     - 2,272
+     - 15,831 (sign-off)
+     - top_plane_take.rst
+   * - top-36
+     - psf_top, 618.8 x 185.8 um
+     - commit ``163aaff`` (RTL ``7290412``)
+     - routed with no violation after ten passes (first pass 22,565); ECO stage routed to one violation after 21 passes, finished to GDS as top-36e and signed off at ``31db7ea``
+     - -83.0 (top-36e, SS, sign-off)
+     - -541
+     - +0.6 (top-36e, FF, sign-off)
+     - 0
+     - 0 router violations before the ECO stage, 1 after it
+     - 6,063 (top-36e)
+     - 39,691 (top-36e); 30,613 placed
+     - top_plane_take.rst
 
 Current state
 -------------
 
-- Tile (tile-10): 68.0 x 68.0 um, 53.1% utilization, 15,831 cells, routed with no DRC or antenna
-  violation, ``SIGNOFF PASS`` in both modes, repeated from the same inputs on this pass's
-  machine with the same figures. Its figures are recorded in ``signoff.csv``.
-- Top (top-29e, top-29 after the ECO stage): 618.82 x 185.82 um (aspect 3.33, 114,990 um2),
-  routed to GDS. Its sign-off run without drc passes 23 groups, LVS, IR drop (1.80%) and levels
-  among them, meets hold at every corner and misses setup (-114.1 ps at SS on the window path),
-  slew, port register skew and clock-pin slew, and fails routing on one M3 corner spacing
-  marker (``top_spine_strip.rst``, ``signoff/pending``). Its figures are recorded in
-  ``signoff.csv``. Routed top-31, without its ECO stage, has the better clock tree (clock-pin
-  slew 68.1 ps, cfg_clk 455.7 ps) and a worse core_clk skew (174.2 ps).
+- Tile (tile-12, the build of tile-10's inputs on the current machine): 68.0 x 68.0 um, 53.1%
+  utilization, 15,831 cells, routed with no DRC or antenna violation, ``SIGNOFF PASS`` in both
+  modes at commit ``31db7ea``, with the figures of tile-10. Its figures are recorded in
+  ``signoff.csv``.
+- Top (top-36e, top-36 after its ECO stage): 618.82 x 185.82 um (aspect 3.33, 114,990 um2),
+  routed to GDS. Its sign-off run passes 24 groups, drc, LVS, equivalence, gate-level simulation
+  and levels among them, meets hold at every corner (+0.6 ps at FF) and misses setup (-83.0 ps at
+  SS on 15 endpoints), slew (134 pins at SS) and port register skew (58.1 ps against 47.1 ps). It
+  fails routing on one M3 spacing marker that the ECO stage's routing left and IR drop on VSS
+  (2.02% against 2%) (``top_plane_take.rst``, ``signoff/pending``). Its figures are recorded in
+  ``signoff.csv``.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-29) and
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-36e) and
 ``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.
