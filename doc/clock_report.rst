@@ -1,7 +1,7 @@
-Clock insertion delay and skew of psf_top, run top-29 without the ECO stage
-===========================================================================
+Clock insertion delay and skew of psf_top, run top-36e
+======================================================
 
-These figures come from run top-29 without the ECO stage (commit ``6e31768``). ``flow/checks/clock_latency.tcl`` read the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and wrote the clock arrivals at the slow, fast and typical corners. The document was written from them by ``flow/checks/clock_report.py``.
+These figures come from run top-36e (commit ``163aaff``). ``flow/checks/clock_latency.tcl`` read the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and wrote the clock arrivals at the slow, fast and typical corners. The document was written from them by ``flow/checks/clock_report.py``.
 
 Each latency runs from the clock edge at the driving cell of the core_clk pin (the SDC's BUFx4) to a clock pin, and lies midway between the early and the late arrival, which differ by the 5% derates. cfg_clk is counted from the same pin. Skew is the spread from the earliest to the latest sink of a clock over both levels, flops and SRAMs together. The targets are judged at the slow corner, and the other corners are given for reference. The arrivals hold the functional mode only. In shift mode the same trees run at 100 MHz.
 
@@ -43,143 +43,143 @@ core_clk
      - max slew (ps)
    * - slow
      - flops of the top
-     - 7,682
-     - 405.3
-     - 450.9
-     - 525.6
-     - 120.3
-     - 562.6
-     - 139.6
+     - 7,698
+     - 381.8
+     - 442.7
+     - 546.3
+     - 164.6
+     - 584.6
+     - 56.8
    * - slow
      - flops of the tiles
      - 34,928
-     - 419.6
-     - 451.0
+     - 397.8
+     - 441.8
      - 486.3
-     - 66.6
-     - 521.2
+     - 88.6
+     - 521.5
      - 39.6
    * - slow
      - flops of both levels
-     - 42,610
-     - 405.3
-     - 451.0
-     - 525.6
-     - 120.3
-     - 562.6
-     - 139.6
+     - 42,626
+     - 381.8
+     - 441.9
+     - 546.3
+     - 164.6
+     - 584.6
+     - 56.8
    * - slow
      - SRAM clock pins
      - 8
-     - 387.4
-     - 415.6
-     - 461.7
-     - 74.3
-     - 489.9
-     - 180.6
+     - 366.4
+     - 399.1
+     - 430.5
+     - 64.2
+     - 458.7
+     - 30.0
    * - slow
      - all sinks
-     - 42,618
-     - 387.4
-     - 451.0
-     - 525.6
-     - 138.2
-     - 562.6
-     - 180.6
+     - 42,634
+     - 366.4
+     - 441.9
+     - 546.3
+     - 180.0
+     - 584.6
+     - 56.8
    * - fast
      - flops of the top
-     - 7,682
-     - 268.8
-     - 305.3
-     - 357.3
-     - 88.6
-     - 382.1
-     - 147.3
+     - 7,698
+     - 253.0
+     - 297.3
+     - 363.8
+     - 110.7
+     - 389.6
+     - 57.6
    * - fast
      - flops of the tiles
      - 34,928
-     - 277.0
-     - 300.5
-     - 327.6
-     - 50.7
-     - 352.3
+     - 258.5
+     - 291.9
+     - 327.8
+     - 69.4
+     - 352.7
      - 34.9
    * - fast
      - flops of both levels
-     - 42,610
-     - 268.8
-     - 301.4
-     - 357.3
-     - 88.6
-     - 382.1
-     - 147.3
+     - 42,626
+     - 253.0
+     - 292.9
+     - 363.8
+     - 110.7
+     - 389.6
+     - 57.6
    * - fast
      - SRAM clock pins
      - 8
-     - 259.0
-     - 281.2
-     - 325.5
-     - 66.5
-     - 345.5
-     - 147.7
+     - 235.4
+     - 262.2
+     - 287.4
+     - 52.0
+     - 306.0
+     - 19.1
    * - fast
      - all sinks
-     - 42,618
-     - 259.0
-     - 301.4
-     - 357.3
-     - 98.3
-     - 382.1
-     - 147.7
+     - 42,634
+     - 235.4
+     - 292.9
+     - 363.8
+     - 128.3
+     - 389.6
+     - 57.6
    * - typical
      - flops of the top
-     - 7,682
-     - 318.2
-     - 357.4
-     - 417.9
-     - 99.7
-     - 447.5
-     - 140.5
+     - 7,698
+     - 299.7
+     - 349.5
+     - 424.6
+     - 124.9
+     - 454.3
+     - 55.6
    * - typical
      - flops of the tiles
      - 34,928
-     - 327.8
-     - 354.2
-     - 384.3
-     - 56.6
-     - 412.7
+     - 308.1
+     - 345.5
+     - 384.6
+     - 76.5
+     - 413.0
      - 36.0
    * - typical
      - flops of both levels
-     - 42,610
-     - 318.2
-     - 354.8
-     - 417.9
-     - 99.7
-     - 447.5
-     - 140.5
+     - 42,626
+     - 299.7
+     - 346.2
+     - 424.6
+     - 124.9
+     - 454.3
+     - 55.6
    * - typical
      - SRAM clock pins
      - 8
-     - 304.2
-     - 328.9
-     - 374.4
-     - 70.2
-     - 397.5
-     - 158.6
+     - 282.9
+     - 311.9
+     - 339.5
+     - 56.5
+     - 361.7
+     - 22.7
    * - typical
      - all sinks
-     - 42,618
-     - 304.2
-     - 354.8
-     - 417.9
-     - 113.6
-     - 447.5
-     - 158.6
+     - 42,634
+     - 282.9
+     - 346.2
+     - 424.6
+     - 141.6
+     - 454.3
+     - 55.6
 
-At the slow corner the insertion delay of 525.6 ps meets the target of 595 ps, and the skew of 138.2 ps misses the target of 100 ps.
+At the slow corner the insertion delay of 546.3 ps meets the target of 595 ps, and the skew of 180.0 ps misses the target of 100 ps.
 
-The largest clock-pin slew at the slow corner is 180.6 ps, at ``u_line_bank_1_wide.u_macro/clk``.
+The largest clock-pin slew at the slow corner is 56.8 ps, at ``u_kernel_loader.g_word[2].value[47]$_DFF_P_/CLK``.
 
 cfg_clk
 -------
@@ -198,91 +198,91 @@ cfg_clk
      - max slew (ps)
    * - slow
      - flops of the top
-     - 337
-     - 418.1
-     - 455.7
-     - 473.3
-     - 55.2
-     - 508.3
-     - 31.9
+     - 338
+     - 365.7
+     - 406.1
+     - 427.3
+     - 61.7
+     - 460.1
+     - 42.2
    * - slow
      - flops of both levels
-     - 337
-     - 418.1
-     - 455.7
-     - 473.3
-     - 55.2
-     - 508.3
-     - 31.9
+     - 338
+     - 365.7
+     - 406.1
+     - 427.3
+     - 61.7
+     - 460.1
+     - 42.2
    * - slow
      - all sinks
-     - 337
-     - 418.1
-     - 455.7
-     - 473.3
-     - 55.2
-     - 508.3
-     - 31.9
+     - 338
+     - 365.7
+     - 406.1
+     - 427.3
+     - 61.7
+     - 460.1
+     - 42.2
    * - fast
      - flops of the top
-     - 337
-     - 264.5
-     - 289.8
-     - 302.6
-     - 38.1
-     - 324.7
-     - 27.2
+     - 338
+     - 234.9
+     - 254.9
+     - 267.4
+     - 32.4
+     - 287.2
+     - 22.3
    * - fast
      - flops of both levels
-     - 337
-     - 264.5
-     - 289.8
-     - 302.6
-     - 38.1
-     - 324.7
-     - 27.2
+     - 338
+     - 234.9
+     - 254.9
+     - 267.4
+     - 32.4
+     - 287.2
+     - 22.3
    * - fast
      - all sinks
-     - 337
-     - 264.5
-     - 289.8
-     - 302.6
-     - 38.1
-     - 324.7
-     - 27.2
+     - 338
+     - 234.9
+     - 254.9
+     - 267.4
+     - 32.4
+     - 287.2
+     - 22.3
    * - typical
      - flops of the top
-     - 337
-     - 319.7
-     - 349.0
-     - 363.2
-     - 43.5
-     - 389.9
-     - 27.8
+     - 338
+     - 281.7
+     - 309.0
+     - 324.6
+     - 42.9
+     - 349.2
+     - 28.6
    * - typical
      - flops of both levels
-     - 337
-     - 319.7
-     - 349.0
-     - 363.2
-     - 43.5
-     - 389.9
-     - 27.8
+     - 338
+     - 281.7
+     - 309.0
+     - 324.6
+     - 42.9
+     - 349.2
+     - 28.6
    * - typical
      - all sinks
-     - 337
-     - 319.7
-     - 349.0
-     - 363.2
-     - 43.5
-     - 389.9
-     - 27.8
+     - 338
+     - 281.7
+     - 309.0
+     - 324.6
+     - 42.9
+     - 349.2
+     - 28.6
 
 cfg_clk reaches no flops of the tiles and no SRAM clock pins.
 
-At the slow corner the insertion delay of 473.3 ps misses the target of 420 ps, and the skew of 55.2 ps meets the target of 80 ps.
+At the slow corner the insertion delay of 427.3 ps misses the target of 420 ps, and the skew of 61.7 ps meets the target of 80 ps.
 
-The largest clock-pin slew at the slow corner is 31.9 ps, at ``u_control.u_ctrl_regs.zone_table[161]$_SDFFE_PN0P_/CLK``.
+The largest clock-pin slew at the slow corner is 42.2 ps, at ``u_control.u_ctrl_regs.zone_table[128]$_SDFFE_PP1P_/CLK``.
 
 Forwarded cfg_clk
 -----------------
@@ -300,29 +300,29 @@ cfg_clk is defined in the SDC as edges {1 2 5} of core_clk (941.18 ps), so it ri
      - duty cycle
      - pin slew (ps)
    * - slow
-     - 395.7
-     - 455.7
-     - -60.0
-     - 494.2
+     - 370.8
+     - 406.1
+     - -35.3
+     - 494.5
      - 26.3%
-     - 58.4
+     - 59.1
    * - fast
-     - 251.9
-     - 289.8
-     - -37.9
-     - 482.5
+     - 234.4
+     - 254.9
+     - -20.5
+     - 482.7
      - 25.6%
-     - 28.6
+     - 28.5
    * - typical
-     - 303.4
-     - 349.0
-     - -45.7
-     - 486.6
+     - 283.2
+     - 309.0
+     - -25.8
+     - 487.2
      - 25.9%
-     - 38.9
+     - 39.1
 
 Sources
 -------
 
-- arrivals: ``build/checks29n/clock``
+- arrivals: ``build/checks36e/clock``
 - constraints: ``constraints``

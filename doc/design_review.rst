@@ -97,7 +97,7 @@ Second review
      - Scan capture (test_mode 1, scan_en 0) was timed in no mode, while the cfg flops clock earlier than in func by the divider's delay.
      - major
      - The shift mode keeps test_mode at 1 and sets no case value on scan_en, so capture paths are timed and hold-repaired too.
-     - shift-mode timing at SS and FF. The tile passes it at sign-off (run tile-10). The top is not routed yet.
+     - shift-mode timing at SS and FF. The tile passes it at sign-off (run tile-12). The routed top meets it at sign-off: setup +4.68 ns at SS, hold +0.6 ps at FF (top-36e).
    * - SR-4
      - A cfg reset in mid-plane returned the zone table to its defaults at once, and the rest of the plane used the wrong kernels with no error bit.
      - major

@@ -1,14 +1,14 @@
 Ioran-PSF integration notes
 ===========================
 
-Ioran-PSF is a hard block of 618.82 x 185.82 um (psf_top) for ASAP7 that runs at 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows on a 77.76 um column pitch, a 45 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
+Ioran-PSF is a hard block of 618.82 x 185.82 um (psf_top) for ASAP7, built for 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows on a 77.76 um column pitch, a 45 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
 
-We name the run behind every figure. Top-20 is the latest routed top (commit ``4a4f4f6``) and tile-10 the signed-off tile. Top-21 changes the cfg clock and the scan order and is not routed yet, so where the two differ we say so.
+We name the run behind every figure. Every figure of the top below comes from top-36e, the latest routed top: run top-36 (commit ``163aaff``) after its ECO stage, with the tile of tile-12, whose sign-off run passes. Sign-off and the project's own checks read both at commit ``31db7ea``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/psf_tile`` and ``build/handoff/psf_top`` and then runs ``flow/check_handoff.py`` on them.
+``make handoff`` writes the views of both levels into ``build/handoff/psf_tile`` and ``build/handoff/psf_top`` and then runs ``flow/check_handoff.py`` on them. The latest views were written from top-36e and tile-12 and pass that check. They are built from the committed files and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ Every signal pin is on the west, south or east edge. West and east pins use M4 a
 
 .. include:: integration_pins.inc
 
-The map can be written again from any top with ``make pin-map PIN_MAP_DEF=... PIN_MAP_RUN=...``. The pins are placed with the floor plan and do not move in later stages, so the table above comes from the floor plan of top-23, the first run with the 45 um spine. The west and east pins of top-21 and earlier runs, on the 60 um spine, lie at other heights.
+The map can be written again from any top with ``make pin-map PIN_MAP_DEF=... PIN_MAP_RUN=...``. The pins are placed with the floor plan and do not move in later stages. The table above comes from the final layout of top-36e.
 
 Clocks
 ------
@@ -66,11 +66,11 @@ Clocks
      - core_clk through one clock gate at the block's clock root
 
 - core_clk is the only clock input. Its pin is at the middle of the south edge, below the tree root in the spine.
-- cfg_clk is forwarded to the AXI4-Lite master on the west edge. From top-21 on, it is core_clk with every other pulse removed, so it rises with every second rising edge of core_clk and falls with the next falling edge. It is high for 470.59 ps of 1,882.36 ps, a duty cycle of 25%. The SDC defines it as a generated clock on the gate output with edges 1, 2 and 5 of core_clk. The master must use the rising edge alone.
+- cfg_clk is forwarded to the AXI4-Lite master on the west edge. It is core_clk with every other pulse removed, so it rises with every second rising edge of core_clk and falls with the next falling edge. It is high for 470.59 ps of 1,882.36 ps, a duty cycle of 25%. The SDC defines it as a generated clock on the gate output with edges 1, 2 and 5 of core_clk. The master must use the rising edge alone.
 - In test mode the gate passes every core pulse, so cfg_clk follows core_clk.
 - The clock targets are 595 ps of insertion delay and 100 ps of skew for core_clk over both levels, and 420 ps and 80 ps for cfg_clk. The SDCs set no clock-pin slew limit.
 - ``flow/checks/clock_report.py --rst`` writes a clock report for each run, with the insertion delay to the flops and to the SRAM clock pins, the skew, the slew at the clock pins, and the cfg_clk pin's offset from the cfg registers' mean arrival and its duty cycle at every corner. The pin's offset matters because the AXI ports are timed against the pin, not against the registers.
-- On the routed top-24 the cfg_clk pin rises 57.0 ps before the cfg registers' mean arrival at the slow corner (465.1 against 522.1 ps), and its high time is 498.8 ps of 1,882.36 ps (26.5%). The full report of that run is the clock report (``doc/clock_report.rst``).
+- On top-36e the cfg_clk pin rises 35.3 ps before the cfg registers' mean arrival at the slow corner (370.8 against 406.1 ps), and its high time is 494.5 ps of 1,882.36 ps (26.3%). The full report of that run is the clock report (``doc/clock_report.rst``).
 
 Resets
 ------
@@ -157,7 +157,7 @@ Supplies
 The block has one supply pair, VDD and VSS, with their pins on the M9 straps of its mesh.
 
 - M9 straps are 1.6 um wide, and each net repeats every 20 um, with VSS and VDD 10 um apart (``flow/top_pdn.tcl``). The supply pins are the M9 straps.
-- M8 straps are 1.0 um wide and repeat every 8 um for each net (10 um up to top-21), so every SRAM is crossed by both nets.
+- M8 straps are 1.0 um wide and repeat every 8 um for each net, so every SRAM is crossed by both nets.
 - Via stacks from M8 reach the tiles' M5 straps, the spine's M5 grid and the SRAMs' M4 supply pins. Each stack has at most eight cuts a layer at a 78 nm pitch.
 - The static IR figures assume a bump on every 40 um of each rail's M9 straps in both directions, each a 16 um pad (``flow/bump_sources.tcl``, from the plan's Floorplan section). Sign-off feeds each bump as nine points 2 um apart along the strap. The bumps it used are listed in ``signoff/psf_top.sources.toml``.
 - Of the 3% static drop allowed per rail, 1% is given to the tile and 2% to the top. The chip's package must feed the straps at least as densely for these figures to hold.
@@ -168,10 +168,10 @@ Scan
 - Full scan with 16 chains, from scan_in[k] to scan_out[k] on the south edge, each through tile k and a segment of the top's flops. Shift runs at 100 MHz on core_clk.
 - test_mode opens the cfg clock gate, so the cfg domain runs on core_clk, and bypasses the reset synchronizers. It changes only with the clocks stopped.
 - scan_en drives the scan multiplexers and the test enables of the clock gates. It must be low in functional mode. The shift mode's SDC leaves it free, so shift and capture are both timed.
-- Each chain has one lockup latch (``scan_lockup_k``, transparent while the clock is low) where it leaves tile k for the top's flops. It sits beside the tile's scan output and takes the tile's clock pin, so it closes some 150 ps before the tile's flops launch and passes their bit to the top half a period later. Without it, that link met hold at the fast corner in shift mode by -1.8 to 74.5 ps on top-23, flat through both levels. The chain enters its tile straight from the scan input port, so there is no latch on that side. Runs from top-24 on carry the latches.
+- Each chain has one lockup latch (``scan_lockup_k``, transparent while the clock is low) where it leaves tile k for the top's flops. It sits beside the tile's scan output and takes the tile's clock pin, so it closes before the tile's flops launch and passes their bit to the top half a period later. On top-36e, flat through both levels, the link from each tile's last flop into its latch has 128.3 to 132.1 ps of hold slack at the fast corner in shift mode. The chain enters its tile straight from the scan input port, so there is no latch on that side.
 - The reset synchronizers' three stages are the only flops that are not scan flops.
 
-The chain lengths below come from the scan shift check on the routed netlists of top-24 (16 of 16 chains pass, 42,924 scan flops, 2,183 in each tile). Each chain runs through its tile first, then its lockup latch, then its segment of the top. Later runs place the top's flops anew, so the split may change.
+The chain lengths below come from the scan shift check on the routed netlists of top-36e and tile-12 (16 of 16 chains pass, 42,952 scan flops, 2,183 in each tile and 8,024 in the top). Each chain runs through its tile first, then its lockup latch, then its segment of the top. A new layout of the top places its flops anew, so the split may change.
 
 .. list-table::
    :header-rows: 1
@@ -180,55 +180,55 @@ The chain lengths below come from the scan shift check on the routed netlists of
      - flops
      - of them in the top
    * - 0
-     - 2,932
-     - 749
+     - 2,944
+     - 761
    * - 1
-     - 2,459
-     - 276
+     - 2,449
+     - 266
    * - 2
-     - 2,594
-     - 411
+     - 2,586
+     - 403
    * - 3
-     - 2,378
-     - 195
+     - 2,362
+     - 179
    * - 4
-     - 2,506
-     - 323
+     - 2,480
+     - 297
    * - 5
-     - 2,483
-     - 300
+     - 2,454
+     - 271
    * - 6
-     - 2,749
-     - 566
+     - 2,652
+     - 469
    * - 7
-     - 3,374
-     - 1,191
+     - 3,346
+     - 1,163
    * - 8
-     - 3,498
-     - 1,315
+     - 3,491
+     - 1,308
    * - 9
-     - 2,682
-     - 499
+     - 2,690
+     - 507
    * - 10
-     - 2,554
-     - 371
+     - 2,573
+     - 390
    * - 11
-     - 2,300
-     - 117
+     - 2,331
+     - 148
    * - 12
-     - 2,538
-     - 355
+     - 2,583
+     - 400
    * - 13
-     - 2,796
-     - 613
+     - 2,767
+     - 584
    * - 14
-     - 2,579
-     - 396
+     - 2,551
+     - 368
    * - 15
-     - 2,502
-     - 319
+     - 2,693
+     - 510
 
-The longest chain (chain 8) takes 3,380 shift cycles, 33.8 us at 100 MHz.
+The longest chain (chain 8) takes 3,491 shift cycles, 34.9 us at 100 MHz.
 
 SRAMs
 -----
@@ -271,7 +271,7 @@ The eight macros are the kit's fakeram_256x128 and fakeram7_256x256, single-port
    * - u_line_bank_1_wide.u_macro
      - fakeram7_256x256
      - MYR90
-     - 357.384, 75.854
+     - 357.384, 74.798
      - north
    * - u_kernel_sram_1.u_macro
      - fakeram_256x128
@@ -284,7 +284,7 @@ The eight macros are the kit's fakeram_256x128 and fakeram7_256x256, single-port
      - 447.384, 92.864
      - north
 
-Positions are from the floor plan of top-23 (the DEF writes the orientations as W and FE).
+Positions are from the final layout of top-36e (the DEF writes the orientations as W and FE).
 
 - The top and its sign-off read mended copies of the kit's SRAM abstracts (``flow/mend_sram_lef.py``). Their M4 supply straps start 0.144 um and their M4 blockage 0.1 um in from the pin edge, where the kit's start at 0.048 um and 0 um. Rotated, the pins can only be reached by a via from M5, and the kit's abstracts left no legal via beside a strap's end. This assumes that the real memories keep that band free of M4, which the shipped abstracts do not state.
 - Rotated, the macros' M4 pins run across M4's preferred direction. The supply pins exceed M4's maximum width across that direction, and the signal pins are narrower than the minimum width in any orientation. Sign-off takes the SRAMs as black boxes, but a real memory placed this way needs pins drawn for that orientation.
@@ -304,23 +304,24 @@ The figures are sign-off's power at the bench workload (``test=workload``, seed 
      - contents
    * - psf_tile
      - 6.38 mW
-     - tile-10
+     - tile-12
      - one tile
    * - psf_top
-     - 201.19 mW
-     - top-24
-     - the whole block: 173.18 mW in the macros, which are the 16 tiles at their own run's power and the eight SRAMs with the 5 mW and 8 mW that sign-off adds, and 28.01 mW in the top's own cells
+     - 201.69 mW
+     - top-36e
+     - the whole block: 173.10 mW in the macros, which are the 16 tiles at their own run's power and the eight SRAMs with the 5 mW and 8 mW that sign-off adds, and 28.58 mW in the top's own cells (clock 10.95 mW, registers 6.78 mW, logic 10.85 mW)
 
-The top-24 figure is sign-off's power of the routed top without the ECO stage, at the bench workload, with each tile at 6.383 mW (16 x 6.383 = 102.13 mW) and the SRAMs at 71.05 mW. It is an estimate, because the SRAMs' power is only their Liberty figure and the added 5 mW and 8 mW, and the activity comes from a simulation without cell delays. Top-20's run counted the tiles as 0 mW (97.56 mW); sign-off now counts each tile with its own run's power.
+The top's figure counts each tile at 6.383 mW (16 x 6.383 = 102.13 mW), so the SRAMs take 70.97 mW. It is an estimate, because the SRAMs' power is only their Liberty figure and the added 5 mW and 8 mW, and the activity comes from a simulation without cell delays.
 
 Open items
 ----------
 
 The block is not signed off. What is open at the top is listed in ``signoff/pending`` and summarized, with the figures of the latest runs, in the Status section of the Ioran-PSF overview. The items that bear on integration are these:
 
-- top timing in both modes, electrical limits, the port register skew and the clock-pin slew
-- cfg_clk insertion delay and skew and core_clk skew over both levels, against the targets above
-- drc of the routed top, not finished for top-24
+- setup at the slow corner: top-36e misses it by 83.0 ps on 15 paths inside the top; hold is met at every corner, flat through both levels too
+- slew on 134 pins at the slow corner, and the core_clk port register skew: eight port registers clock more than the 47.1 ps allowed away from the mean arrival that the port budgets count from, the furthest 58.1 ps after it
+- core_clk skew over both levels (180.0 ps against 100 ps) and cfg_clk insertion delay (427.3 ps against 420 ps); cfg_clk skew (61.7 ps) and core_clk insertion delay (546.3 ps) meet their targets
+- static IR drop on VSS, 2.02% against the top's 2%, and one M3 spacing marker in the routed top; drc on sign-off's 236 windows passes
 - the SRAM abstract assumption and the pin widths of the rotated SRAMs (Known weaknesses, in the same section)
 
-The latest hand-off views were written from top-21 and tile-10, and pass ``flow/check_handoff.py``. Top-21 has the gated cfg clock but the 60 um spine, so its outline and pin heights differ from the table above. Views of top-24 have not been written. Views of a later top are written by ``make handoff`` after its routing.
+The hand-off views of top-36e carry these misses: they are views of a layout that is not signed off.
