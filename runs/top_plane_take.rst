@@ -131,8 +131,16 @@ changed one cell of it, ``place11961``, from BUFx3 in LVT to BUFx3 in SLVT. A pr
 same change on the routed database before the ECO stage, keeping the routed parasitics, read
 -83.7 ps (before the change -110.5 ps; ``tests/cases/eco_resize_probe.tcl``). The session times the nets of a changed cell from
 placement estimates, which leave out most of those two long nets' delay, so it counted the path
-as repaired. The stage repairs setup by sizing alone, and sizing cannot repair this path: it
-needs buffers along the long nets or a copy of the register nearer its loads.
+as repaired. The stage repairs setup by sizing alone, and sizing cannot repair this path.
+
+The path's cells, read from the routed database after the ECO stage: ``read_lane[0]`` stands at
+x = 63.9 um, at the west end of the spine. Its net runs east through two buffers to the inverter
+``_21785_`` at x = 387.5 um, the one inverter that synthesis shares among the lane bit's loads,
+which also drives two loads beside it at x = 375 to 386 um. The inverted bit comes back west
+through two more buffers to the merge registers of kernel ports 0 and 2 at x = 74.1 and 77.1 um.
+The path crosses about 320 um of the spine twice, the pattern that CR-22 found for the window's
+lane bit. A copy of the lane register for each spine end, or the shared inverter cloned by side,
+would remove the crossing; either needs a new run of the top or an ECO that reroutes.
 
 Sign-off of both levels
 -----------------------
