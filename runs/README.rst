@@ -628,13 +628,13 @@ Current state
 
 - Tile (tile-12, the build of tile-10's inputs on the current machine): 68.0 x 68.0 um, 53.1%
   utilization, 15,831 cells, routed with no DRC or antenna violation, ``SIGNOFF PASS`` in both
-  modes at commit ``31db7ea``, with the figures of tile-10. Its figures are recorded in
+  modes at commits ``31db7ea`` and ``efb6496``, with the figures of tile-10. Its figures are recorded in
   ``signoff.csv``.
 - Top (top-36e, top-36 after its ECO stage): 618.82 x 185.82 um (aspect 3.33, 114,990 um2),
-  routed to GDS. Its sign-off run passes 24 groups, drc, LVS, equivalence, gate-level simulation
+  routed to GDS. Its sign-off run at ``efb6496`` ends ``SIGNOFF OPEN``: it passes 25 groups, drc, LVS, equivalence, gate-level simulation
   and levels among them, meets hold at every corner (+0.6 ps at FF) and misses setup (-83.0 ps at
   SS on 15 endpoints), slew (134 pins at SS) and port register skew (58.1 ps against 47.1 ps). It
-  fails routing on one M3 spacing marker that the ECO stage's routing left and IR drop on VSS
+  leaves routing open on one M3 spacing marker that the ECO stage's routing left and IR drop on VSS
   (2.02% against 2%) (``top_plane_take.rst``, ``signoff/pending``). Its figures are recorded in
   ``signoff.csv``.
 

@@ -166,6 +166,15 @@ minutes), the tile in one run.
        (VSS 2.02% against 2%, VDD 1.81%) and record (the figures in ``signoff.csv`` were still
        top-29e's)
 
+Both levels were signed off again at commit ``efb6496``, after the pending rows and
+``signoff.csv`` had taken top-36e's figures (``signoff run --record`` for the top, without drc),
+each level in one run with every group, the top's drc included (34 minutes at 8 threads):
+
+- psf_tile: SIGNOFF PASS, 27 groups pass;
+- psf_top: SIGNOFF OPEN, 25 groups pass, among them drc and record; routing, IR drop, slack,
+  clocks and electrical are open, each with its row in ``signoff/pending``, with the figures of
+  the table above.
+
 Among the groups that pass on top-36e: drc on 236 of 1,178 windows, LVS, equivalence, the RTL
 match, gate-level simulation, crossings, levels, power (201.69 mW at the bench workload) and
 hold at every corner. Clock-pin slew is 55.6 ps at TT against 60 ps.
@@ -185,3 +194,6 @@ both levels):
   them; the bump list written from top-36e's power grid is the committed
   ``signoff/psf_top.sources.toml``, byte for byte;
 - the four-state reset simulation (``make four-state``) passes on the current RTL.
+
+The landing checks (``.ci/run``) from a clean clone at ``efb6496`` with an empty HOME: 16 passed,
+0 failed.
