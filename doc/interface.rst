@@ -240,7 +240,7 @@ The AXI4-Lite slave handles one transaction at a time. A write needs its address
      - CTRL
      - RW
      - 0
-     - bit 0 ENABLE: the engine takes planes. Takes effect at the next plane boundary, the take of a plane-start word. While ENABLE is 0 between planes, the engine still handles a word taken while ENABLE was 1, and a word other than a plane start taken before the last plane was complete. Other words wait. Words wait, and rgn_ready is low at the latest once the input buffer is full. Between planes a new ENABLE takes effect at once, and ACTIVE follows it.
+     - bit 0 ENABLE: the engine takes planes. Takes effect at the next plane boundary, the take of a plane-start word. While ENABLE is 0 between planes, the engine still handles a word taken while ENABLE was 1, and the one word that can be taken right after the word that ends the last plane. If that word is a plane start, its plane waits for ENABLE, and any other word is dropped at once with its error. Other words wait, and rgn_ready is low at the latest once the input buffer is full. Between planes a new ENABLE takes effect at once, and ACTIVE follows it.
    * - 0x0008
      - STATUS
      - RO, W1C
