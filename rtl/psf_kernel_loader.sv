@@ -55,9 +55,9 @@ module psf_kernel_loader (
   logic               window_write;
   logic [1:0]         window_sram;
   logic [7:0]         window_address;
-  logic [1:0]         window_lane;
-  logic [1:0]         read_lane;          // copy of window_lane for the read select
+  logic [1:0]         read_lane;          // window lane for the read select
   logic [1:0]         read_sram;          // copy of window_sram for the read select
+  logic [3:0][1:0]    port_lane;          // window lane, one copy per SRAM port
   logic [31:0]        window_data;
   logic [3:0]         window_strobe;
 
@@ -88,7 +88,9 @@ module psf_kernel_loader (
   logic               accept;
   logic [2:0]         read_step;
   logic [7:0]         read_base;
-  logic [2:0]         read_offset;
+  logic [7:0]         start_address;
+  logic [2:0]         next_offset;
+  logic [7:0]         next_address;
   logic [7:0]         load_address;
   logic               last_piece;
   logic [3:0]         word_capture;
@@ -111,24 +113,29 @@ module psf_kernel_loader (
   assign start = !reset & !loading & !kernel_ready & (!in_flight | swap_capture) & load_valid;
   assign read_wanted = start | reading;
   assign read_step = start ? 3'd0 : next_step;
-  assign read_base = start ? 8'(load_slot) * 8'd6 : base;
+  assign start_address = 8'(load_slot) * 8'd6;
+  assign read_base = start ? start_address : base;
 
   // Words are read in the order 0, 3, 1, 4, 2, 5. The lower half of a word goes to its tile at
   // once and the upper half one cycle later from the hold register. In this order the two pieces
   // of a cycle always go to different tiles, so each tile takes one piece a cycle through a
   // two-way select.
   always_comb begin
-    case (read_step)
-      3'd0: read_offset = 3'd0;
-      3'd1: read_offset = 3'd3;
-      3'd2: read_offset = 3'd1;
-      3'd3: read_offset = 3'd4;
-      3'd4: read_offset = 3'd2;
-      default: read_offset = 3'd5;
+    case (next_step)
+      3'd0: next_offset = 3'd0;
+      3'd1: next_offset = 3'd3;
+      3'd2: next_offset = 3'd1;
+      3'd3: next_offset = 3'd4;
+      3'd4: next_offset = 3'd2;
+      default: next_offset = 3'd5;
     endcase
   end
 
-  assign load_address = read_base + 8'(read_offset);
+  // A load's first word is word 0, at its slot's base. The start comes late in the cycle, after
+  // the tiles' swap capture, so it selects between two finished addresses rather than feeding
+  // the adder (top-36e: -69.3 ps at SS from the swap into the east SRAMs' address registers).
+  assign next_address = base + 8'(next_offset);
+  assign load_address = start ? start_address : next_address;
 
   // ARBITRATION
   // The loader has the SRAMs in every cycle in which it reads. A window access reads in a cycle
@@ -342,18 +349,16 @@ module psf_kernel_loader (
 
   always_ff @(posedge window_clk) begin
     window_write <= kw_write;
-    window_sram <= kw_sram;
     window_address <= kw_address;
-    window_lane <= kw_lane;
     window_data <= kw_write_data;
     window_strobe <= kw_write_strobe;
   end
 
-  // The read select has its own copy of the lane. With one register, synthesis drove the read
-  // select and the merge registers at both ends of the spine through one inverter, which the
-  // placer put among the read select, so the lane path to the west merge registers crossed the
-  // spine twice (top-29e: -114.1 ps at SS). Both copies have the same input, so synthesis must
-  // keep them apart.
+  // The read select has its own copy of the lane, and each SRAM port another (PORT REGISTERS
+  // below). With one register, synthesis drove the read select and the merge registers at both
+  // ends of the spine through one inverter, and the lane path to the far merge registers crossed
+  // the spine twice (top-29e: -114.1 ps, top-36e: -83.0 ps at SS). Synthesis merges registers
+  // with the same input unless every copy is kept, so each copy carries keep.
   (* keep *)
   always_ff @(posedge window_clk) begin
     read_lane <= kw_lane;
@@ -363,6 +368,11 @@ module psf_kernel_loader (
   // enables beside the SRAMs at both ends of the spine, and the placer put it at the west end,
   // so its path into the read select beside kw_read_data at the east end crossed the spine
   // (top-33 at global routing: -30.9 ps at SS).
+  (* keep *)
+  always_ff @(posedge window_clk) begin
+    window_sram <= kw_sram;
+  end
+
   (* keep *)
   always_ff @(posedge window_clk) begin
     read_sram <= kw_sram;
@@ -475,6 +485,7 @@ module psf_kernel_loader (
     logic         chip_enable;
     logic         write_enable;
     logic [7:0]   address;
+    logic [1:0]   window_lane;
     logic [1:0]   merge_lane;
     logic [31:0]  merge_data;
     logic [3:0]   merge_strobe;
@@ -503,6 +514,13 @@ module psf_kernel_loader (
     end
 
     // Merge
+    (* keep *)
+    always_ff @(posedge window_clk) begin
+      window_lane <= kw_lane;
+    end
+
+    assign port_lane[k] = window_lane;
+
     always_ff @(posedge operand_clk[k]) begin
       merge_lane <= window_lane;
       merge_data <= window_data;
@@ -632,8 +650,8 @@ module psf_kernel_loader (
       else $error("kernel window and loader read in one cycle");
       assert (!(operation_load & (|sram_write)))
       else $error("kernel window write and loader read in one cycle");
-      assert (window_state == WINDOW_IDLE | read_lane == window_lane)
-      else $error("read lane copy differs from the window lane");
+      assert (window_state == WINDOW_IDLE | port_lane == {4{read_lane}})
+      else $error("window lane copies differ");
       assert (window_state == WINDOW_IDLE | read_sram == window_sram)
       else $error("read SRAM copy differs from the window SRAM");
       assert (window_state != WINDOW_MERGE | (read_sram == read_sram_before & read_lane == read_lane_before))
