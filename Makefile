@@ -43,7 +43,7 @@ TILE_KEY_floorplan := $(call chain,$(TILE_KEY_constraints),flow/tile_pins.tcl fl
 TILE_KEY_place := $(call chain,$(TILE_KEY_floorplan),flow/scan_stitch.tcl flow/place_repair.tcl)
 TILE_KEY_cts := $(call chain,$(TILE_KEY_place),flow/layout.mk flow/tile_clock.tcl flow/cts_repair.tcl)
 TILE_KEY_grt := $(call chain,$(TILE_KEY_cts),)
-TILE_KEY_route := $(call chain,$(TILE_KEY_grt),)
+TILE_KEY_route := $(call chain,$(TILE_KEY_grt),flow/route_markers.tcl flow/route_stage_markers.tcl)
 TILE_KEY_finish := $(call chain,$(TILE_KEY_route),flow/final_prepare.tcl)
 TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/level_views.tcl)
 
@@ -61,8 +61,8 @@ TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl \
   flow/top_cts_repair.tcl flow/corner_repair.tcl)
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl \
-  flow/top_grt_hold.tcl flow/spine_buffers.tcl)
-TOP_KEY_route := $(call chain,$(TOP_KEY_grt),)
+  flow/top_grt_hold.tcl flow/spine_buffers.tcl flow/trunk_guides.tcl)
+TOP_KEY_route := $(call chain,$(TOP_KEY_grt),flow/route_markers.tcl flow/route_stage_markers.tcl)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
 
@@ -111,8 +111,10 @@ tile-cts: tile-place
 tile-grt: tile-cts
 	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" grt
 
+# A routing marker that three rounds of routing its nets again leave stops the stage
+# (flow/route_markers.tcl).
 tile-route: tile-grt
-	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
+	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_stage_markers.tcl route
 
 # The flow's own rule writes the merged GDS again on every call, with a new time stamp in it,
 # which changed the content that the top's finish key and the level check read. Finish runs
@@ -187,7 +189,7 @@ top-stage-grt: top-stage-cts
 	  cp $(TOP_RESULTS)/5_1_grt_fast.odb $(TOP_RESULTS)/5_1_grt.odb; fi
 
 top-stage-route: top-stage-grt
-	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" route
+	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_stage_markers.tcl route
 
 # TIMING ECO
 # Timing is repaired on the routed database, one corner a session, and each session reads

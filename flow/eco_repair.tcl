@@ -57,8 +57,11 @@ foreach inst [$block getInsts] {
 # nets, so slew and load are repaired before setup. Setup is then repaired by sizing alone,
 # which leaves the nets as they are. Pin swapping crashed on top-18, and buffering made the
 # worst setup slack of ORFS's gcd worse.
+# Slew and load take the flow's margins, as in the earlier stages. Without them the session
+# repaired 173 slew misses on routed top-36 and sign-off still found 134 on top-36e, where the
+# new and rerouted wires came out above this session's figures.
 if {![env_var_equals PSF_ECO_SETUP 0]} {
-  repair_design -verbose
+  repair_design_helper
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 }

@@ -29,6 +29,10 @@ if {$route_nets != {}} {
   }
   global_route -end_incremental -allow_congestion
 
+  # A resized trunk buffer gives its nets new global routes.
+  source $::env(PSF_FLOW)/trunk_guides.tcl
+  guide_trunk
+
   # WIRES
   # The router stopped in its third pass on top-29's ECO with DRT-1231 (a pin without access
   # point) on a net that the repairs had not touched and that it had ripped up round a
@@ -67,6 +71,8 @@ if {$route_nets != {}} {
   # DETAILED ROUTING
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  source $::env(PSF_FLOW)/route_markers.tcl
+  check_markers $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt $::env(RESULTS_DIR)/5_4_eco_markers.odb
 
   set open {}
   foreach net [$block getNets] {

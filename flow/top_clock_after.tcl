@@ -336,10 +336,16 @@ while {[llength $pending]} {
 }
 
 # Port registers
-# Registers on functional port paths must clock within 47 ps of their mean arrival at
-# sign-off, and top-24 had one 54 ps early (u_column_3.tile_reset_lower). They keep within
-# 30 ps of the mean here. The scan, test and reset ports reach nearly every register, and
-# sign-off's functional mode holds them still.
+# Registers on functional port paths must clock within 47 ps of the mean arrival of all core
+# registers at sign-off, and top-24 had one 54 ps early (u_column_3.tile_reset_lower). They
+# keep within 30 ps of that mean here. The scan-in, test and reset ports reach nearly every
+# register, and sign-off's functional mode holds them still. The scan-out ports are timed in
+# functional mode, so the last register of each chain is a port register: four of the eight
+# port registers over the limit in top-36e were such (u_kernel_loader.g_word[3].capture at
+# 500.5 ps against a mean of 442.4 ps).
+# The registers are kept by their database names. The timer's names lack the escapes of the
+# database's, so that in top-36e only 16 of the 459 port registers, those without a bus index,
+# were found again.
 set port_registers {}
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -347,19 +353,35 @@ foreach port [all_inputs -no_clocks] {
     lappend data_inputs $port
   }
 }
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend data_outputs $port
-  }
-}
 foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
-    [get_fanin -to $data_outputs -startpoints_only -flat]] {
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
   if {![$pin is_top_level_port]} {
-    dict set port_registers [get_full_name [$pin instance]] 1
+    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
   }
 }
 utl::info FLW 984 "[dict size $port_registers] registers on port paths."
+
+# Mean arrival of the core registers, the centre of sign-off's port register skew.
+proc core_register_mean {cfg_nets} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin == "NULL" || [$clock_pin getNet] == "NULL" || [lsearch -exact $cfg_nets [$clock_pin getNet]] >= 0} {
+      continue
+    }
+    set arrival [pin_arrival [get_pins [$inst getName]/CLK]]
+    if {$arrival != {}} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
 
 set_propagated_clock [all_clocks]
 
@@ -367,11 +389,19 @@ set_propagated_clock [all_clocks]
 # The tree builder put two buffer levels below a column copy of a gate, and the registers on
 # the last of them clocked 90 ps after the mean of the port registers (routed top-31: column
 # 6's seed registers on column 4's copy of their stage gate). A port register more than 30 ps
-# after that mean, a register after the window's late edge, and a cfg register more than
-# 30 ps after the earliest one move to a buffer of their own on the root of their tree (the
-# gate's output, the tap or the cfg trunk's end), where they skip the levels between. The
-# latest cfg registers, the zone table's, sat three levels below their gate (routed top-31:
-# 455.7 ps against 420 ps). The early rounds below then delay whatever this made early.
+# after the core registers' mean, a register after the latest tile flop (the tile clock pins
+# plus the view's max_clock_tree_path), and a cfg register more than 30 ps after the earliest
+# one move to a buffer of their own on the root of their tree (the gate's output, the tap or
+# the cfg trunk's end), where they skip the levels between. The latest cfg registers, the zone
+# table's, sat three levels below their gate (routed top-31: 455.7 ps against 420 ps). The
+# early rounds below then delay whatever this made early.
+# The late edge is the latest tile flop, not 100 ps after the earliest one, because the
+# spine registers must clock inside the tile window and the SRAMs clock up to 95 ps before its
+# late edge. With the older edge, column 5's seed data and retire registers clocked at up to
+# 546.3 ps against 486.3 ps for the latest tile flop (top-36e).
+# The moves run in rounds, because a new buffer loads its gate and delays the rest of the
+# gate's tree. In top-36e's single pass, 23 registers of column 5's gate moved, and 51 others
+# of that gate were late afterwards and were left so.
 proc tree_root {net} {
   set depth 0
   while {$depth < 8} {
@@ -395,86 +425,82 @@ proc tree_root {net} {
   return {}
 }
 
-estimate_parasitics -placement
-set tile_arrivals [lmap pin [get_pins u_tile_*/core_clk] {pin_arrival $pin}]
-set high [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $tile_min + 100.0}]
-set port_arrivals {}
-dict for {name flag} $port_registers {
-  set inst [$block findInst $name]
-  if {$inst == "NULL" || [$inst findITerm CLK] == "NULL" ||
-      [lsearch -exact $cfg_nets [[$inst findITerm CLK] getNet]] >= 0} {
-    continue
-  }
-  set arrival [pin_arrival [get_pins $name/CLK]]
-  if {$arrival != {}} {
-    lappend port_arrivals $arrival
-  }
-}
-set port_high [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + 30.0}]
-set registers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDF* $master] && ![string match DFF* $master]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net == "NULL" || [string match clock_delay_* [$net getName]]} {
-    continue
-  }
-  set arrival [pin_arrival [get_pins [$inst getName]/CLK]]
-  if {$arrival != {}} {
-    lappend registers [list $inst $clock_pin $arrival [expr {[lsearch -exact $cfg_nets $net] >= 0}]]
-  }
-}
-set cfg_high [expr {[tcl::mathfunc::min {*}[lmap entry $registers {
-  expr {[lindex $entry 3] ? [lindex $entry 2] : 1e9}
-}]] + 30.0}]
-set late {}
-set cfg_roots {}
-foreach entry $registers {
-  lassign $entry inst clock_pin arrival cfg
-  if {$cfg} {
-    if {$arrival <= $cfg_high} {
-      continue
-    }
-  } elseif {$arrival <= $high && !([dict exists $port_registers [$inst getName]] && $arrival > $port_high)} {
-    continue
-  }
-  set net [$clock_pin getNet]
-  set root [tree_root $net]
-  if {$root == {} || [lindex $root 1] < 2} {
-    continue
-  }
-  dict lappend late [[lindex $root 0] getName] $clock_pin
-  if {$cfg} {
-    dict set cfg_roots [[lindex $root 0] getName] 1
-  }
-}
 set late_buffers 0
 set late_registers 0
-dict for {name sinks} $late {
-  foreach group [split_group $sinks] {
-    set buffer [odb::dbInst_create $block $leaf_master late_leaf_$late_buffers]
-    $buffer setLocation {*}[centroid $group]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$block findNet $name]
-    set group_net [odb::dbNet_create $block late_leaf_${late_buffers}_out]
-    $group_net setSigType CLOCK
-    [$buffer findITerm Y] connect $group_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $group_net
-      incr late_registers
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set tile_arrivals [lmap pin [get_pins u_tile_*/core_clk] {pin_arrival $pin}]
+  set high [expr {[tcl::mathfunc::max {*}$tile_arrivals] + $tile_max}]
+  set port_high [expr {[core_register_mean $cfg_nets] + 30.0}]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
     }
-    if {[dict exists $cfg_roots $name]} {
-      lappend cfg_nets $group_net
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net == "NULL" || [string match clock_delay_* [$net getName]]} {
+      continue
     }
-    incr late_buffers
+    set arrival [pin_arrival [get_pins [$inst getName]/CLK]]
+    if {$arrival != {}} {
+      lappend registers [list $inst $clock_pin $arrival [expr {[lsearch -exact $cfg_nets $net] >= 0}]]
+    }
+  }
+  set cfg_high [expr {[tcl::mathfunc::min {*}[lmap entry $registers {
+    expr {[lindex $entry 3] ? [lindex $entry 2] : 1e9}
+  }]] + 30.0}]
+  set late {}
+  set cfg_roots {}
+  foreach entry $registers {
+    lassign $entry inst clock_pin arrival cfg
+    if {$cfg} {
+      if {$arrival <= $cfg_high} {
+        continue
+      }
+    } elseif {$arrival <= $high && !([dict exists $port_registers [$inst getName]] && $arrival > $port_high)} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set root [tree_root $net]
+    if {$root == {} || [lindex $root 1] < 2} {
+      continue
+    }
+    dict lappend late [[lindex $root 0] getName] $clock_pin
+    if {$cfg} {
+      dict set cfg_roots [[lindex $root 0] getName] 1
+    }
+  }
+  set moved 0
+  dict for {name sinks} $late {
+    foreach group [split_group $sinks] {
+      set buffer [odb::dbInst_create $block $leaf_master late_leaf_$late_buffers]
+      $buffer setLocation {*}[centroid $group]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect [$block findNet $name]
+      set group_net [odb::dbNet_create $block late_leaf_${late_buffers}_out]
+      $group_net setSigType CLOCK
+      [$buffer findITerm Y] connect $group_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+        incr moved
+      }
+      if {[dict exists $cfg_roots $name]} {
+        lappend cfg_nets $group_net
+      }
+      incr late_buffers
+    }
+  }
+  incr late_registers $moved
+  utl::info FLW 987 [format "Late round %d: late edge %.1f ps, port registers up to %.1f ps, cfg registers up to %.1f ps: %d late registers moved to the roots of %d trees." \
+    $round $high $port_high $cfg_high $moved [dict size $late]]
+  if {![dict size $late]} {
+    break
   }
 }
-utl::info FLW 987 [format "Late edge %.1f ps, port registers up to %.1f ps, cfg registers up to %.1f ps: %d late registers on %d buffers at the roots of %d trees." \
-  $high $port_high $cfg_high $late_registers $late_buffers [dict size $late]]
+utl::info FLW 962 "$late_registers late registers on $late_buffers buffers at the roots of their trees."
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set early_buffers 0
 for {set round 0} {$round < 8} {incr round} {
@@ -486,20 +512,8 @@ for {set round 0} {$round < 8} {incr round} {
   set tile_pin [tcl::mathfunc::max {*}$tile_arrivals]
   set low [expr {$tile_pin + $tile_max - 70.0}]
   set sram_low [expr {$low - 25.0}]
-  set high [expr {[tcl::mathfunc::min {*}$tile_arrivals] + $tile_min + 100.0}]
-  set port_arrivals {}
-  dict for {name flag} $port_registers {
-    set inst [$block findInst $name]
-    if {$inst == "NULL" || [$inst findITerm CLK] == "NULL" ||
-        [lsearch -exact $cfg_nets [[$inst findITerm CLK] getNet]] >= 0} {
-      continue
-    }
-    set arrival [pin_arrival [get_pins $name/CLK]]
-    if {$arrival != {}} {
-      lappend port_arrivals $arrival
-    }
-  }
-  set port_low [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] - 30.0}]
+  set high [expr {$tile_pin + $tile_max}]
+  set port_low [expr {[core_register_mean $cfg_nets] - 30.0}]
 
   # Early sinks by clock net
   set early {}

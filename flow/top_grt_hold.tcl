@@ -39,4 +39,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+
+# TRUNK
+source $::env(PSF_FLOW)/trunk_guides.tcl
+guide_trunk
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_fast.odb

@@ -5,7 +5,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE GRID AND MESH
-# The spine cells get the tile's own rails and M5 straps. M8 and M9 form the block mesh, and
+# The spine cells get the tile's own rails. M8 and M9 form the block mesh, and
 # the M9 straps are the block's supply pins. M8 runs at an 8 um pitch, so that every SRAM of
 # 16.7 um height is crossed by both nets. At a 10 um pitch the VSS drop reached 2.05% at the
 # clock buffers in the middle of the spine (top-20), and a closer pitch gives every M5 strap
@@ -13,7 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name block_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid block_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# The spine's M5 straps are 0.216 um wide, the next legal width above the tile's 0.12 um. The
+# drop at the spine's clock buffers sat mostly in the M5 run from their rails up to M8
+# (top-36e: VSS 2.02% at a clock buffer of column 4, in the rows between an SRAM and the upper
+# tiles, which no VSS M8 strap crosses).
+add_pdn_stripe -grid block_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid block_grid -layer M8 -width 1.0 -spacing 3.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid block_grid -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid block_grid -layers {M1 M2}

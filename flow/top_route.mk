@@ -18,4 +18,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PSF_FLOW)/top_grt_repair.tcl
 
 # DETAILED ROUTING
-export DETAILED_ROUTE_END_ITERATION = 20
+# The ECO stage's routing session of top-36 kept one marker from its sixteenth pass to its
+# twentieth and last, each late pass taking one to six minutes. The router's later passes
+# change their search costs, so it gets forty; it stops earlier once no marker is left.
+export DETAILED_ROUTE_END_ITERATION = 40

@@ -62,6 +62,11 @@ floorplan_fault() {
     grep -q "tile chain from scan_in reaches no scan input" $OUT/tile_fault_check.log
 }
 step tile_floorplan_fault floorplan_fault
+
+# The routing marker check must stop on the report of top-36e's ECO routing, with one marker.
+step route_markers_fault env PSF_FAULT_ODB=build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
+  PSF_FAULT_REPORT=tests/cases/route_marker_drc.rpt PSF_FAULT_OUT=$OUT \
+  openroad -exit -no_splash -threads 1 tests/cases/route_markers_fault.tcl
 step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
   --out $OUT/early_tile -j 4
 

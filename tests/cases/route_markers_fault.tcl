@@ -1,0 +1,16 @@
+# The marker check must stop on a router report with a marker (PSF_FAULT_REPORT) and pass an
+# empty one. PSF_FAULT_ODB is any database, written again under PSF_FAULT_OUT on the stop.
+source [file join [file dirname [info script]] .. .. flow route_markers.tcl]
+read_db $::env(PSF_FAULT_ODB)
+set empty $::env(PSF_FAULT_OUT)/empty_drc.rpt
+close [open $empty w]
+check_markers $empty $::env(PSF_FAULT_OUT)/clean.odb
+if {![catch {check_markers $::env(PSF_FAULT_REPORT) $::env(PSF_FAULT_OUT)/kept.odb} message]} {
+  puts "the marker check passed a report with a marker"
+  exit 1
+}
+if {![file exists $::env(PSF_FAULT_OUT)/kept.odb]} {
+  puts "the marker check kept no database"
+  exit 1
+}
+puts "the marker check stopped: $message"
