@@ -130,6 +130,9 @@ module psf_broadcast (
   end
 
   // CONTROL PIPELINE
+  // valid[8] and the S7 valid copy below have the same input. Synthesis merged the pipeline's
+  // register into the kept copy (top-36e netlist), so the pipeline is kept as well.
+  (* keep *)
   always_ff @(posedge control_clk) begin
     if (reset) begin
       valid <= '0;
@@ -186,8 +189,7 @@ module psf_broadcast (
   // The output's skid entry gates at the east end of the spine take their own copy of the S7
   // valid. valid[8] also feeds the busy and empty terms, and the placer put it at x = 174 um, so
   // its path into the entry gates beside column 6 at x = 540 um crossed most of the spine
-  // (top-34 at global routing: -59.5 ps at SS). Both registers have the same input, so
-  // synthesis must keep them apart.
+  // (top-34 at global routing: -59.5 ps at SS).
   logic s7_valid_copy;
 
   (* keep *)
