@@ -28,9 +28,10 @@ OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-OWN_CHECKS = checks-flat-timing checks-clock checks-slvt checks-rf-ports checks-floorplan checks-reset-crossing
+OWN_CHECKS = checks-flat-timing checks-clock checks-slvt checks-rf-ports checks-floorplan checks-reset-crossing \
+  checks-kept-registers
 OWN_FAULTS = checks-flat-timing-fault checks-clock-fault checks-slvt-fault checks-rf-ports-fault \
-  checks-floorplan-fault checks-reset-crossing-fault
+  checks-floorplan-fault checks-reset-crossing-fault checks-kept-registers-fault
 
 .PHONY: own-checks own-checks-faults own-checks-placed own-checks-faults-placed checks-estimate $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -104,6 +105,10 @@ RESET_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
 
 checks-reset-crossing:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/checks/reset_crossing.py $(RESET_NETLIST)
+
+# KEPT REGISTERS
+checks-kept-registers:
+	$(PYTHON) flow/checks/kept_registers.py $(RESET_NETLIST)
 
 # FAULT CASES
 FAULTS = $(CHECKS_OUT)/faults
@@ -186,6 +191,18 @@ checks-reset-crossing-fault:
 	grep -E "^(u_|ERROR|RESET)|u_column_(3|5)\." $(FAULTS)/reset_crossing.log; \
 	grep -q "^FINDING: u_cfg_reset_sync reaches u_column_3.u_column_gate/ENA " $(FAULTS)/reset_crossing.log && \
 	  grep -q "^FINDING: u_cfg_reset_sync reaches u_column_5.bc_valid[^ /]*/D " $(FAULTS)/reset_crossing.log
+
+# The S7 valid copy and one port's window lane dropped, as a merge into their sources leaves them.
+checks-kept-registers-fault:
+	@mkdir -p $(FAULTS)
+	$(PYTHON) tests/cases/kept_registers_fault.py $(RESET_NETLIST) $(FAULTS)/kept_registers.v \
+	  --drop s7_valid --drop 'u_kernel_loader.g_port[2].window_lane[1]'
+	@if $(PYTHON) flow/checks/kept_registers.py $(FAULTS)/kept_registers.v > $(FAULTS)/kept_registers.log; then \
+	  echo "the kept register check passed a netlist without two copies"; exit 1; fi; \
+	cat $(FAULTS)/kept_registers.log; \
+	grep -q "^FINDING: S7 valid (CR-27): register s7_valid " $(FAULTS)/kept_registers.log && \
+	  grep -q "^FINDING: window lane (CR-22): register u_kernel_loader.g_port\[2\].window_lane\[1\] " \
+	  $(FAULTS)/kept_registers.log
 
 # PLACED DATABASES
 # Until the routed results exist, the checks run on netlists and estimated parasitics written

@@ -74,6 +74,8 @@ step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/res
 step top_synth make ci-top-synth NUM_CORES=4
 step reset_crossing make checks-reset-crossing
 step reset_crossing_fault make checks-reset-crossing-fault
+step kept_registers make checks-kept-registers
+step kept_registers_fault make checks-kept-registers-fault
 step top_early signoff_verdict signoff/psf_top.toml --early build/psf_top/results/asap7/psf_top/base/1_2_yosys.v \
   --out $OUT/early_top -j 4
 
