@@ -44,7 +44,7 @@ TILE_KEY_place := $(call chain,$(TILE_KEY_floorplan),flow/scan_stitch.tcl flow/p
 TILE_KEY_cts := $(call chain,$(TILE_KEY_place),flow/layout.mk flow/tile_clock.tcl flow/cts_repair.tcl)
 TILE_KEY_grt := $(call chain,$(TILE_KEY_cts),)
 TILE_KEY_route := $(call chain,$(TILE_KEY_grt),flow/route_markers.tcl flow/route_stage_markers.tcl)
-TILE_KEY_finish := $(call chain,$(TILE_KEY_route),flow/final_prepare.tcl)
+TILE_KEY_finish := $(call chain,$(TILE_KEY_route),flow/final_prepare.tcl flow/power_vias.tcl)
 TILE_KEY_views := $(call chain,$(TILE_KEY_finish),flow/level_views.tcl)
 
 # The top reads the tile through its views and its GDS, so their content joins the top's keys
@@ -64,7 +64,8 @@ TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_rou
   flow/top_grt_hold.tcl flow/spine_buffers.tcl flow/trunk_guides.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),flow/route_markers.tcl flow/route_stage_markers.tcl)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
-TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl)
+TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl \
+  flow/power_vias.tcl)
 
 STAGES = synth constraints floorplan place cts grt route finish
 
