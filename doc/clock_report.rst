@@ -1,7 +1,7 @@
-Clock insertion delay and skew of psf_top, run top-36e
-======================================================
+Clock insertion delay and skew of psf_top, run top-37 before its ECO stage
+==========================================================================
 
-These figures come from run top-36e (commit ``163aaff``). ``flow/checks/clock_latency.tcl`` read the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and wrote the clock arrivals at the slow, fast and typical corners. The document was written from them by ``flow/checks/clock_report.py``.
+These figures come from run top-37 before its ECO stage (commit ``45772e8``). ``flow/checks/clock_latency.tcl`` read the routed netlists and parasitics of both levels flat, with the functional-mode constraints, and wrote the clock arrivals at the slow, fast and typical corners. The document was written from them by ``flow/checks/clock_report.py``.
 
 Each latency runs from the clock edge at the driving cell of the core_clk pin (the SDC's BUFx4) to a clock pin, and lies midway between the early and the late arrival, which differ by the 5% derates. cfg_clk is counted from the same pin. Skew is the spread from the earliest to the latest sink of a clock over both levels, flops and SRAMs together. The targets are judged at the slow corner, and the other corners are given for reference. The arrivals hold the functional mode only. In shift mode the same trees run at 100 MHz.
 
@@ -43,143 +43,143 @@ core_clk
      - max slew (ps)
    * - slow
      - flops of the top
-     - 7,698
-     - 381.8
-     - 442.7
-     - 546.3
-     - 164.6
-     - 584.6
-     - 56.8
+     - 7,708
+     - 363.5
+     - 415.4
+     - 610.2
+     - 246.7
+     - 658.4
+     - 57.8
    * - slow
      - flops of the tiles
      - 34,928
-     - 397.8
-     - 441.8
-     - 486.3
-     - 88.6
-     - 521.5
+     - 379.7
+     - 413.9
+     - 445.6
+     - 65.9
+     - 478.0
      - 39.6
    * - slow
      - flops of both levels
-     - 42,626
-     - 381.8
-     - 441.9
-     - 546.3
-     - 164.6
-     - 584.6
-     - 56.8
+     - 42,636
+     - 363.5
+     - 414.1
+     - 610.2
+     - 246.7
+     - 658.4
+     - 57.8
    * - slow
      - SRAM clock pins
      - 8
-     - 366.4
-     - 399.1
-     - 430.5
-     - 64.2
-     - 458.7
-     - 30.0
+     - 357.0
+     - 380.6
+     - 426.1
+     - 69.0
+     - 453.7
+     - 27.2
    * - slow
      - all sinks
-     - 42,634
-     - 366.4
-     - 441.9
-     - 546.3
-     - 180.0
-     - 584.6
-     - 56.8
+     - 42,644
+     - 357.0
+     - 414.1
+     - 610.2
+     - 253.2
+     - 658.4
+     - 57.8
    * - fast
      - flops of the top
-     - 7,698
-     - 253.0
-     - 297.3
-     - 363.8
-     - 110.7
-     - 389.6
-     - 57.6
+     - 7,708
+     - 232.0
+     - 268.0
+     - 423.4
+     - 191.4
+     - 456.1
+     - 49.2
    * - fast
      - flops of the tiles
      - 34,928
-     - 258.5
-     - 291.9
-     - 327.8
-     - 69.4
-     - 352.7
+     - 239.4
+     - 264.0
+     - 288.3
+     - 48.9
+     - 310.2
      - 34.9
    * - fast
      - flops of both levels
-     - 42,626
-     - 253.0
-     - 292.9
-     - 363.8
-     - 110.7
-     - 389.6
-     - 57.6
+     - 42,636
+     - 232.0
+     - 264.8
+     - 423.4
+     - 191.4
+     - 456.1
+     - 49.2
    * - fast
      - SRAM clock pins
      - 8
-     - 235.4
-     - 262.2
-     - 287.4
-     - 52.0
-     - 306.0
-     - 19.1
+     - 221.7
+     - 241.5
+     - 278.0
+     - 56.3
+     - 295.8
+     - 15.7
    * - fast
      - all sinks
-     - 42,634
-     - 235.4
-     - 292.9
-     - 363.8
-     - 128.3
-     - 389.6
-     - 57.6
+     - 42,644
+     - 221.7
+     - 264.7
+     - 423.4
+     - 201.7
+     - 456.1
+     - 49.2
    * - typical
      - flops of the top
-     - 7,698
-     - 299.7
-     - 349.5
-     - 424.6
-     - 124.9
-     - 454.3
-     - 55.6
+     - 7,708
+     - 279.9
+     - 320.6
+     - 487.9
+     - 208.1
+     - 526.2
+     - 48.2
    * - typical
      - flops of the tiles
      - 34,928
-     - 308.1
-     - 345.5
-     - 384.6
-     - 76.5
-     - 413.0
+     - 289.3
+     - 317.4
+     - 344.2
+     - 54.9
+     - 369.7
      - 36.0
    * - typical
      - flops of both levels
-     - 42,626
-     - 299.7
-     - 346.2
-     - 424.6
-     - 124.9
-     - 454.3
-     - 55.6
+     - 42,636
+     - 279.9
+     - 317.9
+     - 487.9
+     - 208.1
+     - 526.2
+     - 48.2
    * - typical
      - SRAM clock pins
      - 8
-     - 282.9
-     - 311.9
-     - 339.5
-     - 56.5
-     - 361.7
-     - 22.7
+     - 270.7
+     - 291.9
+     - 331.7
+     - 61.0
+     - 353.1
+     - 19.6
    * - typical
      - all sinks
-     - 42,634
-     - 282.9
-     - 346.2
-     - 424.6
-     - 141.6
-     - 454.3
-     - 55.6
+     - 42,644
+     - 270.7
+     - 317.9
+     - 487.9
+     - 217.3
+     - 526.2
+     - 48.2
 
-At the slow corner the insertion delay of 546.3 ps meets the target of 595 ps, and the skew of 180.0 ps misses the target of 100 ps.
+At the slow corner the insertion delay of 610.2 ps misses the target of 595 ps, and the skew of 253.2 ps misses the target of 100 ps.
 
-The largest clock-pin slew at the slow corner is 56.8 ps, at ``u_kernel_loader.g_word[2].value[47]$_DFF_P_/CLK``.
+The largest clock-pin slew at the slow corner is 57.8 ps, at ``sd_data[223]$_DFF_P_/CLK``.
 
 cfg_clk
 -------
@@ -199,90 +199,90 @@ cfg_clk
    * - slow
      - flops of the top
      - 338
-     - 365.7
-     - 406.1
-     - 427.3
-     - 61.7
-     - 460.1
-     - 42.2
+     - 392.0
+     - 431.9
+     - 452.3
+     - 60.3
+     - 486.3
+     - 39.2
    * - slow
      - flops of both levels
      - 338
-     - 365.7
-     - 406.1
-     - 427.3
-     - 61.7
-     - 460.1
-     - 42.2
+     - 392.0
+     - 431.9
+     - 452.3
+     - 60.3
+     - 486.3
+     - 39.2
    * - slow
      - all sinks
      - 338
-     - 365.7
-     - 406.1
-     - 427.3
-     - 61.7
-     - 460.1
-     - 42.2
+     - 392.0
+     - 431.9
+     - 452.3
+     - 60.3
+     - 486.3
+     - 39.2
    * - fast
      - flops of the top
      - 338
-     - 234.9
-     - 254.9
-     - 267.4
-     - 32.4
-     - 287.2
-     - 22.3
+     - 254.1
+     - 273.7
+     - 284.9
+     - 30.8
+     - 305.5
+     - 20.9
    * - fast
      - flops of both levels
      - 338
-     - 234.9
-     - 254.9
-     - 267.4
-     - 32.4
-     - 287.2
-     - 22.3
+     - 254.1
+     - 273.7
+     - 284.9
+     - 30.8
+     - 305.5
+     - 20.9
    * - fast
      - all sinks
      - 338
-     - 234.9
-     - 254.9
-     - 267.4
-     - 32.4
-     - 287.2
-     - 22.3
+     - 254.1
+     - 273.7
+     - 284.9
+     - 30.8
+     - 305.5
+     - 20.9
    * - typical
      - flops of the top
      - 338
-     - 281.7
-     - 309.0
-     - 324.6
-     - 42.9
-     - 349.2
-     - 28.6
+     - 304.0
+     - 330.8
+     - 345.2
+     - 41.2
+     - 370.8
+     - 26.7
    * - typical
      - flops of both levels
      - 338
-     - 281.7
-     - 309.0
-     - 324.6
-     - 42.9
-     - 349.2
-     - 28.6
+     - 304.0
+     - 330.8
+     - 345.2
+     - 41.2
+     - 370.8
+     - 26.7
    * - typical
      - all sinks
      - 338
-     - 281.7
-     - 309.0
-     - 324.6
-     - 42.9
-     - 349.2
-     - 28.6
+     - 304.0
+     - 330.8
+     - 345.2
+     - 41.2
+     - 370.8
+     - 26.7
 
 cfg_clk reaches no flops of the tiles and no SRAM clock pins.
 
-At the slow corner the insertion delay of 427.3 ps misses the target of 420 ps, and the skew of 61.7 ps meets the target of 80 ps.
+At the slow corner the insertion delay of 452.3 ps misses the target of 420 ps, and the skew of 60.3 ps meets the target of 80 ps.
 
-The largest clock-pin slew at the slow corner is 42.2 ps, at ``u_control.u_ctrl_regs.zone_table[128]$_SDFFE_PP1P_/CLK``.
+The largest clock-pin slew at the slow corner is 39.2 ps, at ``u_control.u_ctrl_regs.zone_table[98]$_SDFFE_PP0P_/CLK``.
 
 Forwarded cfg_clk
 -----------------
@@ -300,29 +300,29 @@ cfg_clk is defined in the SDC as edges {1 2 5} of core_clk (941.18 ps), so it ri
      - duty cycle
      - pin slew (ps)
    * - slow
-     - 370.8
-     - 406.1
-     - -35.3
-     - 494.5
-     - 26.3%
-     - 59.1
+     - 397.3
+     - 431.9
+     - -34.6
+     - 497.5
+     - 26.4%
+     - 56.3
    * - fast
-     - 234.4
-     - 254.9
-     - -20.5
-     - 482.7
-     - 25.6%
-     - 28.5
+     - 254.6
+     - 273.7
+     - -19.0
+     - 485.8
+     - 25.8%
+     - 27.1
    * - typical
-     - 283.2
-     - 309.0
-     - -25.8
-     - 487.2
-     - 25.9%
-     - 39.1
+     - 306.3
+     - 330.8
+     - -24.5
+     - 490.4
+     - 26.1%
+     - 37.2
 
 Sources
 -------
 
-- arrivals: ``build/checks36e/clock``
+- arrivals: ``build/checks37/clock``
 - constraints: ``constraints``

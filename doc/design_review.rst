@@ -285,7 +285,7 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-22
      - Setup at SS misses by 114.1 ps after the ECO stage (182.6 ps before it) from the kernel window's lane register to the merge registers of the west kernel SRAMs, 8 um apart. Synthesis drives every load of the lane bit through one shared inverter, and the placer put it among the window's read select gates beside the east SRAMs, so the path crosses the spine twice. The ECO stage sizes cells only, on placement estimates for the changed nets, and had put the path at +0.5 ps.
      - major
-     - The window read select takes its own copy of the lane bits (``b6448ba``), so the lane register's inverter serves only the four merge registers, and an RTL assertion holds the copy equal to the lane outside WINDOW_IDLE. Bench, coverage and mutants pass as before. Run top-32 is the first built with it.
+     - The window read select takes its own copy of the lane bits (``b6448ba``), so the lane register's inverter serves only the four merge registers, and an RTL assertion holds the copy equal to the lane outside WINDOW_IDLE. Bench, coverage and mutants pass as before. Run top-32 is the first built with it. The copy did not reach the netlist before top-37, because synthesis merged the unkept lane registers into it (CR-28).
      - sign-off of run top-29e; setup of run top-32
    * - CR-23
      - Port register skew at SS rose to 90.6 ps on routed top-31 (top-29: 62.5 ps) against 47 ps. The late registers are column 6's seed registers beside the line buffer in column 4. They hang on column 4's copy of their stage gate, below which the tree builder put two buffer levels, the last driving 27 registers with 63 ps of delay, so they clock at up to 538.5 ps against a mean of 438.7 ps.
@@ -305,12 +305,67 @@ They were worked from its LVS, DRC, timing and clock reports and from trials at 
    * - CR-26
      - With cells over the tiles moved into the spine (CR-25), top-33's global routing stage moved 254 cells and ended with no overflow at -30.9 ps at SS (TNS -127 ps), against -151.9 ps for top-32. The worst path now runs from the window's SRAM number register ``window_sram`` at the west end of the spine through the read select into ``kw_read_data`` at the east end. ``window_sram`` also drives the gate enables beside the SRAMs at both ends, so the placer cannot put it beside the read select.
      - major
-     - The read select takes its own copy of the SRAM number (``read_sram``), as it does of the lane (CR-22), with an RTL assertion that it equals ``window_sram`` outside WINDOW_IDLE (``8990d9c``). In top-34's global routing the copy stood at the west end too, at -20.4 ps: the select reaches the word registers at both ends of the spine, so no one place serves it. The select loads at the window's accept and kw_read_data captures three cycles later, at the end of WINDOW_MERGE, so the constraints give its paths into kw_read_data two cycles, with hold at the launching edge. An RTL assertion checks that the select does not change at the edge before each capture; with the window's state machine changed to go from WINDOW_IDLE straight to WINDOW_MERGE, the top's unit test stops on it. Bench, coverage and mutants pass.
+     - The read select takes its own copy of the SRAM number (``read_sram``), as it does of the lane (CR-22), with an RTL assertion that it equals ``window_sram`` outside WINDOW_IDLE (``8990d9c``). In top-34's global routing the copy stood at the west end too, at -20.4 ps: the select reaches the word registers at both ends of the spine, so no one place serves it. The select loads at the window's accept and kw_read_data captures three cycles later, at the end of WINDOW_MERGE, so the constraints give its paths into kw_read_data two cycles, with hold at the launching edge. An RTL assertion checks that the select does not change at the edge before each capture; with the window's state machine changed to go from WINDOW_IDLE straight to WINDOW_MERGE, the top's unit test stops on it. Bench, coverage and mutants pass. Until top-37, synthesis merged ``window_sram`` into the copy (CR-28).
      - global routing of runs top-33 and top-34, unit test of the top on a changed copy of the RTL
    * - CR-27
      - In top-34's global routing the worst path (-59.5 ps at SS, ten endpoints) ran from the broadcast's S7 valid register at x = 174 um to the enables of the output's skid entry gates beside column 6 at x = 540 um, through three BUFx3 on the spine. The register also feeds the busy and empty terms; in top-33 the same path read -1.5 ps.
      - major
-     - The output takes its own copy of the S7 valid register (``s7_valid_copy``, kept apart in synthesis), with an RTL assertion that it equals ``valid[8]`` after reset; with the copy fed from ``valid[6]`` in a changed copy of the RTL, the top's unit test stops on it. Bench, coverage and mutants pass. Top-35, with this change and that of CR-26 (``a3ca76e``), reads -7.5 ps at SS at global routing, where neither path is among the failing ones; it has not been routed yet.
+     - The output takes its own copy of the S7 valid register (``s7_valid_copy``, kept apart in synthesis), with an RTL assertion that it equals ``valid[8]`` after reset; with the copy fed from ``valid[6]`` in a changed copy of the RTL, the top's unit test stops on it. Bench, coverage and mutants pass. Top-35, with this change and that of CR-26 (``a3ca76e``), reads -7.5 ps at SS at global routing, where neither path is among the failing ones. Until top-37, synthesis merged ``valid[8]`` into the copy (CR-28).
      - global routing of run top-34, unit test of the top on a changed copy of the RTL
+
+Review after top-36e's sign-off
+-------------------------------
+
+Top-36e's sign-off misses were traced to the causes below, from its netlist, its routed database and sign-off's reports, and from trials on its databases. Top-37 is the first run built with every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - CR-28
+     - The register copies of CR-22, CR-26 and CR-27 were missing from the netlist. Synthesis merges registers with the same input unless each is kept, and only one of each pair carried keep, so the window lanes merged into ``read_lane``, ``window_sram`` into ``read_sram`` and the broadcast's ``valid[8]`` into the S7 valid copy. Top-36e's worst setup path (-83.0 ps at SS) ran from ``read_lane[0]`` at the west end of the spine to an inverter 320 um east and back to the merge registers of ports 0 and 2. A second path (-69.3 ps) ran from the broadcast's swap through the loader's address adder into ``kernel_address``.
+     - major
+     - Every copy is kept, and each kernel SRAM port has its own window lane register (``4b1e8a9``, ``b8092cf``). A load's start selects between the start address and the next address, both finished a cycle earlier, so the swap no longer feeds the adder. The RTL assertions compare each port's lane with ``read_lane``. Bench, coverage and mutants pass.
+     - ``make checks-kept-registers`` on the synthesized top (18 registers) and its fault case; setup of run top-37 on its global routes: -11.6 ps at SS after repair (top-36: -115.4 ps), and the lane paths are not among the 44 failing endpoints at sign-off of top-37 before its ECO stage
+   * - CR-29
+     - Port register skew at SS was 58.1 ps on top-36e against 47.1 ps. The late-register moves after the tree build (CR-23) looked port registers up by their RTL names and found 16 of 459, left the scan chain ends out, and measured lateness against the port registers' own mean.
+     - minor
+     - Port registers are found by their database names and include the scan chain ends. The centre is the mean of all core registers, the late edge is the latest tile flop, and the moves repeat for up to four rounds (``85e6043``). At top-37's tree stage the rounds moved 1,025, 343, 35 and then no registers, 1,403 registers on 177 buffers.
+     - sign-off of top-37 before its ECO stage: the clock group passes, port register skew within 47.1 ps at every corner; but see CR-35
+   * - CR-30
+     - The clock trunk's nets were routed down the channels between tiles and along M6 over the lower tiles, up to 37 um below the trunk row, and clock_trunk_0_0_out ran on M4. On routed top-36, clock_trunk_1_out had 3,516 ohm against 2,822 ohm on clock_trunk_0_out, with 188 ps of slew into it, so the east half of the tree clocked about 40 ps after the west half.
+     - major
+     - After the last global routing and in the ECO stage, each of the seven trunk nets gets its own guides, a stack up to M6 over each pin and an M6 lane along the trunk row (``flow/trunk_guides.tcl``). A detailed routing trial on top-36's global routes with these guides ended with no violation, with clock_trunk_0_out and clock_trunk_1_out at 160.5 and 161.2 um (before 193.8 and 232.0 um) and every quarter net on M6.
+     - ``tests/cases/trunk_guides_probe.tcl`` on top-36's global routes; detailed routing of run top-37 with the guides: no violation after 14 passes
+   * - CR-31
+     - The static drop on VSS was 2.02% at a clock buffer of column 4 on top-36e, against the top's 2%. No full M8 strap crosses the strip between the SRAMs and the tiles, so the spine's current runs along the 0.12 um M5 straps, about 16 ohm for 0.48 mA.
+     - minor
+     - The spine's M5 straps are 0.216 um wide (``flow/top_pdn.tcl``). A trial on top-36e's placement read 9.8 mV on VSS and 11.2 mV on VDD, against 13.7 and 12.3 mV. Moving the M8 straps was not taken, because it put VSS via stacks into the trunk row.
+     - sign-off of top-37 before its ECO stage: VDD 1.68%, VSS 1.50%
+   * - CR-32
+     - The ECO stage's routing session left one M3 spacing marker between VDD and net20205 on top-36e, from its sixteenth pass to its last, and the layout went on to finish. Routing the marked net again on the routed top stopped in its first pass with DRT-1231 at a pin of a net that was not touched.
+     - major
+     - A marker left by detailed routing stops the route stage of both levels and the ECO stage's routing, with the routed database kept for diagnosis (``flow/route_markers.tcl``). The top's router gets 40 passes in place of 20.
+     - the landing step ``route_markers_fault`` (top-36e's router report, one marker); route stage of run top-37: no marker (FLW-0992); the ECO stage's routing session had not finished
+   * - CR-33
+     - Top-36e missed the 0.32 ns slew limit at SS on 134 pins, worst 0.466 ns. The ECO stage's slew and load repair ran without the margins that the flow's other stages use, so routed wires took pins over the limit again.
+     - minor
+     - The ECO stage's repair takes the flow's slew and capacitance margins of 20% (``flow/eco_repair.tcl``).
+     - open: the ECO stage of top-37 had not finished, and before it 334 pins miss at SS
+   * - CR-34
+     - Sign-off's drc of top-37 found eight V8.AUX.1 markers at (467.97, 113.70 to 114.13) um. With the wider spine M5 straps of CR-31, pdngen ended a VSS repair piece of M8 at x = 467.936 um, 0.024 um inside the M9 strap that ends at x = 467.96 um, and joined the two with a via 0.04 um wide, which sticks out of the strap by 0.016 um. A second such via stands at y = 73.4 um, outside the windows that drc read.
+     - minor
+     - The finish stage removes every via from M8 to M9 whose box is not inside a shape of its net on each layer, before the final database is written (``flow/power_vias.tcl``). On top-37's database before its ECO stage it removed exactly these two vias. The repair piece keeps its other joins.
+     - sign-off of top-37 before its ECO stage, finished with the step: drc passes on 236 windows, LVS, IR and grid pass
+   * - CR-35
+     - Column 5's seed data and retire registers clocked at up to 610.2 ps at SS on top-37 before its ECO stage, against 595 ps of insertion and 483.9 ps for the latest register of any other column, and the hold paths into them from tile 13 missed by 90.6 ps at FF. The late rounds of CR-29 put each moved group's buffer at the centre of its registers and fed it from the gate's output, so the gate's net reached up to 26 such buffers across about 70 x 45 um of the spine unbuffered. The tree stage estimates clock wires on M5 and saw them inside the window; on the global routes the branch to one buffer took 218 ps at FF.
+     - major
+     - Open. A trial placed each buffer beside the root's driver instead: at the tree stage it left 110 sinks late against 672, and on the global routes hold at FF improved from -113.9 to -38.8 ps, but setup at SS fell from -11.6 to -77.9 ps, and its hold session stopped on FLW-0997 because a pin of a trunk net had left the trunk row. The moves need a buffered feed that the estimate can see, such as a buffer at the root for each group of buffers.
+     - own clock report of top-37 before its ECO stage; global routing of the trial
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

@@ -3,7 +3,7 @@ Ioran-PSF integration notes
 
 Ioran-PSF is a hard block of 618.82 x 185.82 um (psf_top) for ASAP7, built for 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows on a 77.76 um column pitch, a 45 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
 
-We name the run behind every figure. Every figure of the top below comes from top-36e, the latest routed top: run top-36 (commit ``163aaff``) after its ECO stage, with the tile of tile-12, whose sign-off run passes. Sign-off and the project's own checks read both at commit ``31db7ea``.
+We name the run behind every figure. The latest routed top is top-37 (commit ``45772e8``), whose ECO stage has not finished. The clock figures and the open items below come from top-37 before that stage, finished and signed off at ``45772e8``. The hand-off views, the scan chains and the power figures were last written on top-36e, run top-36 (commit ``163aaff``) after its ECO stage, which remains the best complete layout. Both tops have the same floor plan, pins and macro positions, with the tile of tile-12, whose sign-off run passes.
 
 Hand-off views
 --------------
@@ -70,7 +70,7 @@ Clocks
 - In test mode the gate passes every core pulse, so cfg_clk follows core_clk.
 - The clock targets are 595 ps of insertion delay and 100 ps of skew for core_clk over both levels, and 420 ps and 80 ps for cfg_clk. The SDCs set no clock-pin slew limit.
 - ``flow/checks/clock_report.py --rst`` writes a clock report for each run, with the insertion delay to the flops and to the SRAM clock pins, the skew, the slew at the clock pins, and the cfg_clk pin's offset from the cfg registers' mean arrival and its duty cycle at every corner. The pin's offset matters because the AXI ports are timed against the pin, not against the registers.
-- On top-36e the cfg_clk pin rises 35.3 ps before the cfg registers' mean arrival at the slow corner (370.8 against 406.1 ps), and its high time is 494.5 ps of 1,882.36 ps (26.3%). The full report of that run is the clock report (``doc/clock_report.rst``).
+- On top-37 before its ECO stage the cfg_clk pin rises 34.6 ps before the cfg registers' mean arrival at the slow corner (397.3 against 431.9 ps), and its high time is 497.5 ps of 1,882.36 ps (26.4%). The full report of that run is the clock report (``doc/clock_report.rst``).
 
 Resets
 ------
@@ -318,10 +318,10 @@ Open items
 
 The block is not signed off. What is open at the top is listed in ``signoff/pending`` and summarized, with the figures of the latest runs, in the Status section of the Ioran-PSF overview. The items that bear on integration are these:
 
-- setup at the slow corner: top-36e misses it by 83.0 ps on 15 paths inside the top; hold is met at every corner, flat through both levels too
-- slew on 134 pins at the slow corner, and the core_clk port register skew: eight port registers clock more than the 47.1 ps allowed away from the mean arrival that the port budgets count from, the furthest 58.1 ps after it
-- core_clk skew over both levels (180.0 ps against 100 ps) and cfg_clk insertion delay (427.3 ps against 420 ps); cfg_clk skew (61.7 ps) and core_clk insertion delay (546.3 ps) meet their targets
-- static IR drop on VSS, 2.02% against the top's 2%, and one M3 spacing marker in the routed top; drc on sign-off's 236 windows passes
+- setup and hold: top-37 before its ECO stage misses setup by 98.0 ps at the slow corner and hold by 89.6 ps at the fast corner, inside the top; its ECO stage, which repairs both, has not finished. Top-36e after its ECO stage missed setup by 83.0 ps and met hold at every corner, flat through both levels too
+- slew on 334 pins at the slow corner before the ECO stage (134 on top-36e after it); the core_clk port register skew is met on top-37
+- core_clk over both levels: insertion 610.2 ps against 595 ps and skew 253.2 ps against 100 ps on top-37, both set by column 5's spine registers, and cfg_clk insertion 452.3 ps against 420 ps; cfg_clk skew (60.3 ps) meets its target. Top-36e read 546.3, 180.0 and 427.3 ps
+- IR drop is met on top-37 (1.68% on VDD, 1.50% on VSS), and its router left no marker; drc on sign-off's 236 windows found one VSS via of the power grid outside its M9 strap, which the finish stage now removes
 - the SRAM abstract assumption and the pin widths of the rotated SRAMs (Known weaknesses, in the same section)
 
-The hand-off views of top-36e carry these misses: they are views of a layout that is not signed off.
+The hand-off views of top-36e carry its own misses: they are views of a layout that is not signed off.

@@ -622,23 +622,35 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 6,063 (top-36e)
      - 39,691 (top-36e); 30,613 placed
      - top_plane_take.rst
+   * - top-37
+     - psf_top, 618.8 x 185.8 um
+     - commit ``45772e8`` (RTL ``b8092cf``)
+     - routed with no violation after 14 passes (first pass 33,507); finished and signed off at ``45772e8`` without its ECO stage, whose routing session was still running (66,002 violations after its third pass)
+     - -98.0 (before the ECO stage, SS, sign-off)
+     - -1,820
+     - -89.6 (before the ECO stage, FF, sign-off)
+     - 0
+     - 0 router violations; 8 drc markers, none with the finish step of CR-34
+     - 6,103 (sign-off)
+     - 39,411 (before the ECO stage); 30,769 placed
+     - top_kept_copies.rst
 
 Current state
 -------------
 
 - Tile (tile-12, the build of tile-10's inputs on the current machine): 68.0 x 68.0 um, 53.1%
   utilization, 15,831 cells, routed with no DRC or antenna violation, ``SIGNOFF PASS`` in both
-  modes at commits ``31db7ea`` and ``efb6496``, with the figures of tile-10. Its figures are recorded in
+  modes at commits ``31db7ea``, ``efb6496`` and ``45772e8``, with the figures of tile-10. Its figures are recorded in
   ``signoff.csv``.
-- Top (top-36e, top-36 after its ECO stage): 618.82 x 185.82 um (aspect 3.33, 114,990 um2),
-  routed to GDS. Its sign-off run at ``efb6496`` ends ``SIGNOFF OPEN``: it passes 25 groups, drc, LVS, equivalence, gate-level simulation
-  and levels among them, meets hold at every corner (+0.6 ps at FF) and misses setup (-83.0 ps at
-  SS on 15 endpoints), slew (134 pins at SS) and port register skew (58.1 ps against 47.1 ps). It
-  leaves routing open on one M3 spacing marker that the ECO stage's routing left and IR drop on VSS
-  (2.02% against 2%) (``top_plane_take.rst``, ``signoff/pending``). Its figures are recorded in
-  ``signoff.csv``.
+- Top (top-37, commit ``45772e8``): 618.82 x 185.82 um, routed with no violation. Its ECO stage
+  had not finished. Before that stage it passes routing, IR drop (1.68% on VDD) and the clock
+  group at sign-off, passes drc with the finish step of CR-34, and misses setup (-98.0 ps at SS), hold (-89.6 ps at FF), slew
+  and, in the own clock report, core_clk insertion (610.2 ps) and skew (253.2 ps)
+  (``top_kept_copies.rst``, ``signoff/pending``).
+- The best complete top is still top-36e (top-36 after its ECO stage), signed off at
+  ``efb6496`` with ``SIGNOFF OPEN``; its figures are the ones in ``signoff.csv``.
 
 Figures of runs after the clock tree are at the slow corner for setup and the fast corner for
 hold, with estimated wires until the run is routed and extracted. "frozen RTL" is the RTL of
-commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-36e) and
+commit ``bb1f747``. Pictures: ``psf_tile_6_final.png`` (tile-10), ``psf_top_6_final.png`` (top-37 before its ECO stage) and
 ``psf_top_6_final_congestion.png`` (top-18); the placed pictures of tile-8 and top-10 are kept for their records.
