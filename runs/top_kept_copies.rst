@@ -99,6 +99,10 @@ top-37e, from sign-off and the project's own checks.
      -
      - every signal net routed again from its guides: 195,168 violations at the first pass (top-36: 35,543), about 50 minutes; not finished when these figures were taken, so there is no top-37e
 
+The ECO stage's routing session began with five times the violations of top-36's. Its slow
+session, whose slew and load repair now takes the 20% margins of CR-33, added 647 buffers
+against 69 on top-36, and those are the first difference to check; the cause was not traced.
+
 The routed worst path before the ECO stage runs from line bank 1's narrow SRAM to
 column 7's seed registers, through a NOR2x1 that drives 33 fF of wire with 429 ps of slew. The
 kernel loader's lane paths of top-36e are gone from the list.
