@@ -1,8 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PSF_ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set micron [$block getDbUnitsPerMicron]
 
 # NETS TO ROUTE
 # The repair sessions left the nets of new, resized and moved cells without wires.
@@ -15,29 +13,14 @@ foreach net [$block getNets] {
 utl::info FLW 974 "[llength $route_nets] nets to route."
 
 if {$route_nets != {}} {
-  # GUIDES
-  # Global routing routes again only the nets whose pins changed, so one pin of each net to
-  # route is connected again.
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  foreach net $route_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm != ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -allow_congestion
-
-  # A resized trunk buffer gives its nets new global routes.
-  source $::env(PSF_FLOW)/trunk_guides.tcl
-  guide_trunk
-
-  # WIRES
-  # The router stopped in its third pass on top-29's ECO with DRT-1231 (a pin without access
-  # point) on a net that the repairs had not touched and that it had ripped up round a
-  # violation. Every signal net therefore loses its wires and is routed again from its guides,
-  # as in the route stage.
+  # WIRES AND GUIDES
+  # Every signal net loses its wires and all nets are routed globally again, as in the route
+  # stage. An ECO router stopped in its third pass on top-29's ECO with DRT-1231 (a pin without
+  # access point) on a net that the repairs had not touched and that it had ripped up round a
+  # violation, and on top-38's ECO in its first pass. Incremental global routing of only the
+  # changed nets put the 647 slew buffers' nets of top-37's ECO on M2 to M4 along the crowded
+  # spine for up to 70 um each, and the router's first pass then found 186,414 violations,
+  # about 150 on each such net, against 33,507 in the route stage.
   set cleared 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] != "NULL"} {
@@ -47,26 +30,21 @@ if {$route_nets != {}} {
   }
   utl::info FLW 976 "$cleared nets cleared of their wires."
 
-  # Incremental global routing gives no guides to a net whose pins share one routing cell, such
-  # as a buffer beside its load, and the router then leaves the net unrouted without a word.
-  # Such a net gets guides on M1 to M3 over its pins.
-  set guided 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getGuides]] > 0 || [llength [$net getITerms]] < 2} {
-      continue
-    }
-    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-    set xlo [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $micron}]
-    set ylo [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $micron}]
-    set xhi [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $micron}]
-    set yhi [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $micron}]
-    foreach name {M1 M2 M3} {
-      set layer [$tech findLayer $name]
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $xlo $ylo $xhi $yhi] 0
-    }
-    incr guided
+  source $::env(FASTROUTE_TCL)
+  set congestion $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+  file delete $congestion
+  global_route -congestion_report_file $congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  set overflows 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion r]
+    set overflows [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
   }
-  utl::info FLW 975 "$guided nets within one routing cell given guides over their pins."
+  utl::info FLW 968 "$overflows global routing overflows left for the detailed router."
+
+  # The trunk nets get their guides along the trunk row again.
+  source $::env(PSF_FLOW)/trunk_guides.tcl
+  guide_trunk
 
   # DETAILED ROUTING
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
