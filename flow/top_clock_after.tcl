@@ -425,42 +425,6 @@ proc tree_root {net} {
   return {}
 }
 
-# Feeds of the late groups. A root with more than four groups feeds them through BUFx12f
-# buffers, one for each run of up to eight groups from west to east, each at the centre of its
-# groups. In top-37 every group buffer hung on its gate's output, which reached up to 26 of
-# them across about 70 x 45 um of the spine, and column 5's spine registers clocked at up to
-# 610.2 ps at SS against 483.9 ps for any other column. The tree stage's estimate did not show
-# it, since it takes clock wires on M5.
-set ::late_feed_buffers 0
-proc late_feeds {root_name groups} {
-  set block [ord::get_db_block]
-  set root [$block findNet $root_name]
-  if {[llength $groups] <= 4} {
-    return [lrepeat [llength $groups] $root]
-  }
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set order [lsort -integer -index 1 [lmap index [lsearch -all $groups *] {
-    list $index [lindex [centroid [lindex $groups $index]] 0]
-  }]]
-  set feeds [lrepeat [llength $groups] NULL]
-  for {set first 0} {$first < [llength $order]} {incr first 8} {
-    set run [lmap entry [lrange $order $first [expr {$first + 7}]] {lindex $entry 0}]
-    set name late_feed_$::late_feed_buffers
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}[centroid [concat {*}[lmap index $run {lindex $groups $index}]]]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $root
-    set feed_net [odb::dbNet_create $block ${name}_out]
-    $feed_net setSigType CLOCK
-    [$buffer findITerm Y] connect $feed_net
-    foreach index $run {
-      lset feeds $index $feed_net
-    }
-    incr ::late_feed_buffers
-  }
-  return $feeds
-}
-
 set late_buffers 0
 set late_registers 0
 for {set round 0} {$round < 4} {incr round} {
@@ -499,9 +463,6 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set net [$clock_pin getNet]
-    if {[string match late_leaf_*_out [$net getName]]} {
-      continue
-    }
     set root [tree_root $net]
     if {$root == {} || [lindex $root 1] < 2} {
       continue
@@ -513,13 +474,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set moved 0
   dict for {name sinks} $late {
-    set groups [split_group $sinks]
-    set feeds [late_feeds $name $groups]
-    foreach group $groups feed $feeds {
+    foreach group [split_group $sinks] {
       set buffer [odb::dbInst_create $block $leaf_master late_leaf_$late_buffers]
       $buffer setLocation {*}[centroid $group]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $feed
+      [$buffer findITerm A] connect [$block findNet $name]
       set group_net [odb::dbNet_create $block late_leaf_${late_buffers}_out]
       $group_net setSigType CLOCK
       [$buffer findITerm Y] connect $group_net
@@ -541,8 +500,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-utl::info FLW 962 "$late_registers late registers on $late_buffers buffers at the roots of their trees,\
-  with $::late_feed_buffers feed buffers."
+utl::info FLW 962 "$late_registers late registers on $late_buffers buffers at the roots of their trees."
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set early_buffers 0
 for {set round 0} {$round < 8} {incr round} {
