@@ -195,8 +195,8 @@ top-stage-route: top-stage-grt
 # TIMING ECO
 # Timing is repaired on the routed database, one corner a session, and each session reads
 # parasitics extracted in a session of its own: slew, setup and hold at the slow corner, then
-# hold at the fast one. One routing session then routes every signal net again from its guides,
-# with new guides for the nets that the repairs changed.
+# hold at the fast one. One routing session then routes every signal net again, globally and in
+# detail, as the route stage does.
 # The stage starts from 5_3_fillcell.odb, which keeps the route as the router left it, and
 # writes its result over 5_route.odb, which finish reads. Since its result takes the route's
 # name, the stage records its key only once it has run, as the views do.

@@ -365,7 +365,12 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
    * - CR-35
      - Column 5's seed data and retire registers clocked at up to 610.2 ps at SS on top-37 before its ECO stage, against 595 ps of insertion and 483.9 ps for the latest register of any other column, and the hold paths into them from tile 13 missed by 90.6 ps at FF. The late rounds of CR-29 put each moved group's buffer at the centre of its registers and fed it from the gate's output, so the gate's net reached up to 26 such buffers across about 70 x 45 um of the spine unbuffered. The tree stage estimates clock wires on M5 and saw them inside the window; on the global routes the branch to one buffer took 218 ps at FF.
      - major
-     - Open. A trial placed each buffer beside the root's driver instead: at the tree stage it left 110 sinks late against 672, and on the global routes hold at FF improved from -113.9 to -38.8 ps, but setup at SS fell from -11.6 to -77.9 ps, and its hold session stopped on FLW-0997 because a pin of a trunk net had left the trunk row. The moves need a buffered feed that the estimate can see, such as a buffer at the root for each group of buffers.
-     - own clock report of top-37 before its ECO stage; global routing of the trial
+     - Open. A trial placed each buffer beside the root's driver instead: at the tree stage it left 110 sinks late against 672, and on the global routes hold at FF improved from -113.9 to -38.8 ps, but setup at SS fell from -11.6 to -77.9 ps, and its hold session stopped on FLW-0997 because a pin of a trunk net had left the trunk row. Run top-38 fed each run of up to eight groups of a root with more than four through a BUFx12f at their centre. At the tree stage 548 sinks stayed late and none was estimated after 540 ps, but routed and extracted at SS its latest core register clocked at 709.6 ps against 658.4 ps for top-37 read the same way, and setup fell from -98.0 to -161.5 ps, so the feeds were taken back (``e55a8b9``). No mend has been found.
+     - own clock report of top-37 before its ECO stage; global routing of the trial; routed run top-38 (``runs/top_eco_routing.rst``)
+   * - CR-36
+     - The ECO stage's routing session of top-37 began with 195,168 violations in its first pass, against 33,507 in the route stage, and had not finished after three passes. The session routed only the changed nets globally, incrementally, and laid the slow session's slew buffer nets, up to about 70 um long, on M2 to M4 along the middle of the spine, with 130 to 170 markers on each. Keeping the untouched nets' wires gave the same first pass on top-37 and stopped top-38's ECO on DRT-1231 at an untouched scan flop.
+     - major
+     - The session clears every signal wire and routes all nets globally again with the route stage's settings, then in detail (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968), and a marker left by the detailed router still stops the stage. On top-37's ECO it routed with no violation after 8 passes, but the new routes of the clock nets made a late-leaf branch 275.9 ps long at FF, and hold fell from -104.6 to -220.0 ps at FF and setup from -98.0 to -121.9 ps at SS. Open: the clock nets should keep their wires.
+     - ECO stage of top-37 with the new session (``runs/top_eco_routing.rst``)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

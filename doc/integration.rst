@@ -3,7 +3,7 @@ Ioran-PSF integration notes
 
 Ioran-PSF is a hard block of 618.82 x 185.82 um (psf_top) for ASAP7, built for 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows on a 77.76 um column pitch, a 45 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
 
-We name the run behind every figure. The latest routed top is top-37 (commit ``45772e8``), whose ECO stage has not finished. The clock figures and the open items below come from top-37 before that stage, finished and signed off at ``45772e8``. The hand-off views, the scan chains and the power figures were last written on top-36e, run top-36 (commit ``163aaff``) after its ECO stage, which remains the best complete layout. Both tops have the same floor plan, pins and macro positions, with the tile of tile-12, whose sign-off run passes.
+We name the run behind every figure. The latest routed top is top-37 (commit ``45772e8``), whose ECO stage did not give a better layout. The clock figures and the open items below come from top-37 before that stage, finished and signed off at ``45772e8``. The hand-off views, the scan chains and the power figures were last written on top-36e, run top-36 (commit ``163aaff``) after its ECO stage, which remains the best complete layout. Both tops have the same floor plan, pins and macro positions, with the tile of tile-12, whose sign-off run passes.
 
 Hand-off views
 --------------
@@ -318,7 +318,7 @@ Open items
 
 The block is not signed off. What is open at the top is listed in ``signoff/pending`` and summarized, with the figures of the latest runs, in the Status section of the Ioran-PSF overview. The items that bear on integration are these:
 
-- setup and hold: top-37 before its ECO stage misses setup by 98.0 ps at the slow corner and hold by 89.6 ps at the fast corner, inside the top; its ECO stage, which repairs both, has not finished. Top-36e after its ECO stage missed setup by 83.0 ps and met hold at every corner, flat through both levels too
+- setup and hold: top-37 before its ECO stage misses setup by 98.0 ps at the slow corner and hold by 89.6 ps at the fast corner, inside the top; its ECO stage routed with no violation but left setup at -121.9 ps and hold at -220.0 ps at the fast corner in its own extraction, so it was not finished. Top-36e after its ECO stage missed setup by 83.0 ps and met hold at every corner, flat through both levels too
 - slew on 334 pins at the slow corner before the ECO stage (134 on top-36e after it); the core_clk port register skew is met on top-37
 - core_clk over both levels: insertion 610.2 ps against 595 ps and skew 253.2 ps against 100 ps on top-37, both set by column 5's spine registers, and cfg_clk insertion 452.3 ps against 420 ps; cfg_clk skew (60.3 ps) meets its target. Top-36e read 546.3, 180.0 and 427.3 ps
 - IR drop is met on top-37 (1.68% on VDD, 1.50% on VSS), and its router left no marker; drc on sign-off's 236 windows found one VSS via of the power grid outside its M9 strap, which the finish stage now removes

@@ -625,7 +625,7 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-37
      - psf_top, 618.8 x 185.8 um
      - commit ``45772e8`` (RTL ``b8092cf``)
-     - routed with no violation after 14 passes (first pass 33,507); finished and signed off at ``45772e8`` without its ECO stage, whose routing session was still running (66,002 violations after its third pass)
+     - routed with no violation after 14 passes (first pass 33,507); finished and signed off at ``45772e8`` without its ECO stage; the ECO stage with the routing session of ``e55a8b9`` routed with no violation after 8 passes but read setup -121.9 ps at SS and hold -220.0 ps at FF, and was not finished
      - -98.0 (before the ECO stage, SS, sign-off)
      - -1,820
      - -89.6 (before the ECO stage, FF, sign-off)
@@ -633,17 +633,30 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - 0 router violations; 8 drc markers, none with the finish step of CR-34
      - 6,103 (sign-off)
      - 39,411 (before the ECO stage); 30,769 placed
-     - top_kept_copies.rst
+     - top_kept_copies.rst, top_eco_routing.rst
+   * - top-38
+     - psf_top, 618.8 x 185.8 um
+     - commit ``8700a15`` (RTL ``b8092cf``)
+     - top-37 with feed buffers for the late clock groups; routed with no violation after 15 passes (first pass 34,378); ECO stage stopped, change taken back
+     - -161.5 (routed, extracted, SS, probe)
+     - not taken
+     - -11.9 (routed, extracted, SS, probe)
+     - 0
+     - 0 router violations
+     - not taken
+     - not taken
+     - top_eco_routing.rst
 
 Current state
 -------------
 
 - Tile (tile-12, the build of tile-10's inputs on the current machine): 68.0 x 68.0 um, 53.1%
   utilization, 15,831 cells, routed with no DRC or antenna violation, ``SIGNOFF PASS`` in both
-  modes at commits ``31db7ea``, ``efb6496`` and ``45772e8``, with the figures of tile-10. Its figures are recorded in
+  modes at commits ``31db7ea``, ``efb6496``, ``45772e8`` and ``8700a15``, with the figures of tile-10. Its figures are recorded in
   ``signoff.csv``.
 - Top (top-37, commit ``45772e8``): 618.82 x 185.82 um, routed with no violation. Its ECO stage
-  had not finished. Before that stage it passes routing, IR drop (1.68% on VDD) and the clock
+  now routes with no violation, but its new clock routes made setup and hold worse, so it was
+  not finished (``top_eco_routing.rst``). Before that stage it passes routing, IR drop (1.68% on VDD) and the clock
   group at sign-off, passes drc with the finish step of CR-34, and misses setup (-98.0 ps at SS), hold (-89.6 ps at FF), slew
   and, in the own clock report, core_clk insertion (610.2 ps) and skew (253.2 ps)
   (``top_kept_copies.rst``, ``signoff/pending``).
