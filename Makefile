@@ -1,9 +1,11 @@
+# Threads are pinned for each level, because the router's result depends on their count.
 NUM_CORES ?= 8
+TOP_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := $(CURDIR)/build
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base
 
 include flow/dont_use.mk
 
@@ -11,12 +13,12 @@ TILE_WORK ?= $(BUILD)/psf_tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/psf_tile/base
 TILE_LOGS = $(TILE_WORK)/logs/asap7/psf_tile/base
 TILE_VIEWS = $(TILE_WORK)/views
-TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_tile.mk WORK_HOME=$(TILE_WORK) $(TILE_ARGS)
+TILE = $(ORFS) NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(CURDIR)/flow/psf_tile.mk WORK_HOME=$(TILE_WORK) $(TILE_ARGS)
 
 TOP_WORK ?= $(BUILD)/psf_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/psf_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/psf_top/base
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
+TOP = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/psf_top.mk WORK_HOME=$(TOP_WORK) \
   PSF_TILE_VIEWS=$(TILE_VIEWS) $(TOP_ARGS)
 
 .PHONY: all signoff handoff handoff-check handoff-check-fault pin-map tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final \
@@ -112,8 +114,7 @@ tile-cts: tile-place
 tile-grt: tile-cts
 	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" grt
 
-# A routing marker that three rounds of routing its nets again leave stops the stage
-# (flow/route_markers.tcl).
+# A marker that detailed routing leaves stops the stage (flow/route_markers.tcl).
 tile-route: tile-grt
 	$(TILE) DONT_USE_CELLS="$(PLACE_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_stage_markers.tcl route
 
@@ -141,7 +142,7 @@ SIZE_DEPTHS = 24 32 40 48
 tile-size: $(foreach depth,$(SIZE_DEPTHS),tile-size-$(depth))
 
 tile-size-%: inputs
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psf_tile.mk WORK_HOME=$(BUILD)/psf_tile_size/n$* $(TILE_ARGS) \
+	$(ORFS) NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=$(CURDIR)/flow/psf_tile.mk WORK_HOME=$(BUILD)/psf_tile_size/n$* $(TILE_ARGS) \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" VERILOG_TOP_PARAMS="N $*" \
 	  $(BUILD)/psf_tile_size/n$*/results/asap7/psf_tile/base/1_2_yosys.v
 	python3 flow/synth_count.py N=$* $(BUILD)/psf_tile_size/n$*/reports/asap7/psf_tile/base/synth_stat.txt

@@ -425,6 +425,43 @@ proc tree_root {net} {
   return {}
 }
 
+# Each late group's buffer stands beside its root's driver, in the direction of its registers,
+# and drives the wire to them itself. Placed at the centre of their registers, the buffers left
+# the gate's output net reaching up to 26 of them across about 70 x 45 um of the spine, which
+# the tree stage's estimate missed (CR-35). They keep out of the trunk row, so that the
+# legaliser leaves the trunk cells on it.
+set feed_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set trunk_low {}
+set trunk_high {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(root|trunk_[01_]+|tap_[0-7])$} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend trunk_low [$box yMin]
+    lappend trunk_high [$box yMax]
+  }
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set trunk_low [expr {[tcl::mathfunc::min {*}$trunk_low] - 2 * $row_height}]
+set trunk_high [expr {[tcl::mathfunc::max {*}$trunk_high] + 2 * $row_height}]
+
+proc beside_driver {driver group trunk_low trunk_high} {
+  lassign [inst_centre $driver] driver_x driver_y
+  lassign [centroid $group] group_x group_y
+  set reach [ord::microns_to_dbu 4]
+  set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+  set x $group_x
+  set y $group_y
+  if {$distance > $reach} {
+    set x [expr {$driver_x + ($group_x - $driver_x) * $reach / $distance}]
+    set y [expr {$driver_y + ($group_y - $driver_y) * $reach / $distance}]
+  }
+  if {$y > $trunk_low && $y < $trunk_high} {
+    set y [expr {$group_y >= ($trunk_low + $trunk_high) / 2 ? $trunk_high : $trunk_low - [ord::microns_to_dbu 0.27]}]
+  }
+  return [list $x $y]
+}
+
 set late_buffers 0
 set late_registers 0
 for {set round 0} {$round < 4} {incr round} {
@@ -475,8 +512,9 @@ for {set round 0} {$round < 4} {incr round} {
   set moved 0
   dict for {name sinks} $late {
     foreach group [split_group $sinks] {
-      set buffer [odb::dbInst_create $block $leaf_master late_leaf_$late_buffers]
-      $buffer setLocation {*}[centroid $group]
+      set buffer [odb::dbInst_create $block $feed_master late_leaf_$late_buffers]
+      $buffer setLocation {*}[beside_driver [[[$block findNet $name] getFirstOutput] getInst] $group \
+        $trunk_low $trunk_high]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect [$block findNet $name]
       set group_net [odb::dbNet_create $block late_leaf_${late_buffers}_out]
