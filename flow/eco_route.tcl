@@ -15,16 +15,10 @@ utl::info FLW 974 "[llength $route_nets] nets to route."
 if {$route_nets != {}} {
   # WIRES AND GUIDES
   # Every signal net but the clock's loses its wires and all nets are routed globally again, as
-  # in the route stage. An ECO router stopped in its third pass on top-29's ECO with DRT-1231 (a
-  # pin without access point) on a net that the repairs had not touched and that it had ripped
-  # up round a violation, and on top-38's ECO in its first pass. Incremental global routing of
-  # only the changed nets put the 647 slew buffers' nets of top-37's ECO on M2 to M4 along the
-  # crowded spine for up to 70 um each, and the router's first pass then found 186,414
-  # violations, about 150 on each such net, against 33,507 in the route stage.
-  # The clock nets keep their wires and get back the guides that the route stage drew them
-  # from, because the repairs were made on those wires. Routed again from new global routes,
-  # a branch of top-37's kernel loader took 275.9 ps at FF and hold fell from -104.6 to
-  # -220.0 ps (CR-36).
+  # in the route stage, because incremental global routing of the changed nets alone lays the
+  # new buffers' nets along the crowded spine on M2 to M4 and leaves the detailed router far
+  # more violations than the route stage had. The clock nets keep their wires and get back the
+  # guides that the route stage drew them from, because the repairs were made on those wires.
   set clock_guides {}
   set cleared 0
   foreach net [$block getNets] {
@@ -79,25 +73,30 @@ if {$route_nets != {}} {
   guide_trunk
 
   # DETAILED ROUTING
-  # A pin without access point (DRT-1231) stopped the router on kept wires before. The clock
-  # nets then lose theirs too and are routed again within the same guides.
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    utl::warn FLW 966 "Detailed routing stopped on DRT-1231 with the clock wires kept, so the clock nets are routed again."
-    foreach name [dict keys $clock_guides] {
-      set net [$block findNet $name]
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_args
+  # A net whose pin the router finds without access point loses its wires and is routed again
+  # (route_in_detail), a clock net too. Every clock net whose wires the routing changed is
+  # listed, since the timing repairs were made on the old ones.
+  source $::env(PSF_FLOW)/marker_mend.tcl
+  set clock_wires [dict create]
+  dict for {name guides} $clock_guides {
+    dict set clock_wires $name [wire_entries [[$block findNet $name] getWire]]
   }
-  source $::env(PSF_FLOW)/route_markers.tcl
-  check_markers $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt $::env(RESULTS_DIR)/5_4_eco_markers.odb
+  set kept $::env(RESULTS_DIR)/5_4_eco_markers.odb
+  route_in_detail [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1] $kept
+  mend_markers $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_mend $kept
+
+  set changed {}
+  dict for {name entries} $clock_wires {
+    if {[wire_entries [[$block findNet $name] getWire]] != $entries} {
+      lappend changed $name
+    }
+  }
+  set handle [open $::env(REPORTS_DIR)/5_4_eco_clock_wires.rpt w]
+  puts $handle [join $changed "\n"]
+  close $handle
+  utl::info FLW 908 "[llength $changed] of [dict size $clock_wires] clock nets changed by the routing:\
+    [lrange $changed 0 9]"
 
   set open {}
   foreach net [$block getNets] {
