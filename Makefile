@@ -65,8 +65,8 @@ TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl f
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl \
   flow/top_grt_hold.tcl flow/spine_buffers.tcl flow/trunk_guides.tcl)
 TOP_KEY_route := $(call chain,$(TOP_KEY_grt),flow/top_route_markers.tcl)
-TOP_KEY_mend := $(call chain,$(TOP_KEY_route),flow/marker_mend.tcl flow/route_mend.tcl)
-TOP_KEY_eco := $(call chain,$(TOP_KEY_mend),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl)
+TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+  flow/marker_mend.tcl)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl \
   flow/power_vias.tcl)
 
@@ -81,7 +81,7 @@ $(TOP_WORK)/keys/%:
 	  $(lastword $(subst -, ,$*)) $(CURDIR)/constraints/psf_top.flow.sdc
 
 TILE_KEYS = $(foreach stage,$(STAGES),$(TILE_WORK)/keys/$(stage)-$(TILE_KEY_$(stage)))
-TOP_KEYS = $(foreach stage,$(subst route,route mend,$(STAGES)),$(TOP_WORK)/keys/$(stage)-$(TOP_KEY_$(stage)))
+TOP_KEYS = $(foreach stage,$(STAGES),$(TOP_WORK)/keys/$(stage)-$(TOP_KEY_$(stage)))
 
 # Keys are checked in stage order, so an earlier stage's clearing comes first.
 tile-keys: inputs
@@ -151,7 +151,7 @@ tile-size-%: inputs
 # TOP
 # Each top stage first brings the tile's views up to date, in a make of its own, so that the
 # top's keys are taken over the views that the stage will read.
-TOP_STAGES = synth floorplan place cts grt route mend eco final
+TOP_STAGES = synth floorplan place cts grt route eco final
 
 $(foreach stage,$(TOP_STAGES),top-$(stage)): top-%:
 	$(MAKE) --no-print-directory tile-views
@@ -191,23 +191,18 @@ top-stage-grt: top-stage-cts
 	    RUN_LOG_NAME_STEM=5_1_grt_hold_fast && test -f $(TOP_RESULTS)/5_1_grt_fast.odb && \
 	  cp $(TOP_RESULTS)/5_1_grt_fast.odb $(TOP_RESULTS)/5_1_grt.odb; fi
 
-# The top's route stage keeps its database whatever markers the router left. The mend stage
-# runs the router again on it where markers are left, and a marker still left then stops the
-# flow (flow/marker_mend.tcl).
+# The top's route stage keeps its database whatever markers the router left, for the ECO
+# stage's routing (flow/top_route_markers.tcl).
 top-stage-route: top-stage-grt
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/top_route_markers.tcl route
-
-top-stage-mend: top-stage-route
-	if [ ! -f $(TOP_RESULTS)/5_3_mend.odb ]; then \
-	  $(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/route_mend.tcl \
-	    RUN_LOG_NAME_STEM=5_3_mend && test -f $(TOP_RESULTS)/5_3_mend.odb; fi
 
 # TIMING ECO
 # Timing is repaired on the routed database, one corner a session, and each session reads
 # parasitics extracted in a session of its own: slew, setup and hold at the slow corner, then
 # hold at the fast one. One routing session then routes every signal net but the clock's again,
-# globally and in detail, as the route stage does. The clock nets keep their wires.
-# The stage starts from 5_3_mend.odb, the routed database after the mend stage, and
+# globally and in detail, as the route stage does. The clock nets keep their wires, except those
+# that a marker of the route stage names. A marker left after that routing stops the stage.
+# The stage starts from 5_3_fillcell.odb, which keeps the route as the router left it, and
 # writes its result over 5_route.odb, which finish reads. Since its result takes the route's
 # name, the stage records its key only once it has run, as the views do.
 eco_run = $(1) $(4) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(2).tcl RUN_LOG_NAME_STEM=5_4_eco_$(3)
@@ -215,8 +210,8 @@ eco_run = $(1) $(4) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(2).tcl RUN_LOG_NAME_STEM
 # $(1) is the level's flow command, $(2) its results folder and $(3) the stage's key file.
 eco_stage = if [ ! -f $(3) ]; then \
   rm -f $(2)/5_4_* $(dir $(3))eco-* && \
-  $(call eco_run,$(1),spef,spef_route,CORNERS=slow PSF_ECO_INPUT=5_3_mend.odb) && \
-  $(call eco_run,$(1),repair,slow,CORNERS=slow PSF_ECO_INPUT=5_3_mend.odb PSF_ECO_OUTPUT=5_4_eco_slow.odb) && \
+  $(call eco_run,$(1),spef,spef_route,CORNERS=slow PSF_ECO_INPUT=5_3_fillcell.odb) && \
+  $(call eco_run,$(1),repair,slow,CORNERS=slow PSF_ECO_INPUT=5_3_fillcell.odb PSF_ECO_OUTPUT=5_4_eco_slow.odb) && \
   $(call eco_run,$(1),spef,spef_slow,CORNERS=fast PSF_ECO_INPUT=5_4_eco_slow.odb) && \
   $(call eco_run,$(1),repair,fast,CORNERS=fast PSF_ECO_SETUP=0 PSF_ECO_INPUT=5_4_eco_slow.odb \
     PSF_ECO_OUTPUT=5_4_eco_fast.odb) && \
@@ -225,7 +220,7 @@ eco_stage = if [ ! -f $(3) ]; then \
   cp $(2)/5_4_eco.odb $(2)/5_route.odb && \
   touch $(3); fi
 
-top-stage-eco: top-stage-mend
+top-stage-eco: top-stage-route
 	$(call eco_stage,$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)",$(TOP_RESULTS),$(TOP_WORK)/keys/eco-$(TOP_KEY_eco))
 
 top-stage-final: top-stage-eco

@@ -12,13 +12,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 974 "[llength $route_nets] nets to route."
 
-if {$route_nets != {}} {
+# The nets that the route stage's markers name.
+source $::env(PSF_FLOW)/marker_mend.tcl
+set marked [marker_nets [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt]]
+utl::info FLW 909 "[llength $marked] nets named by the route stage's markers: [lmap net $marked {$net getName}]"
+
+if {$route_nets != {} || $marked != {}} {
   # WIRES AND GUIDES
   # Every signal net but the clock's loses its wires and all nets are routed globally again, as
   # in the route stage, because incremental global routing of the changed nets alone lays the
   # new buffers' nets along the crowded spine on M2 to M4 and leaves the detailed router far
   # more violations than the route stage had. The clock nets keep their wires and get back the
-  # guides that the route stage drew them from, because the repairs were made on those wires.
+  # guides that the route stage drew them from, because the repairs were made on those wires. A
+  # clock net that a route stage marker names is routed again within those guides.
   set clock_guides {}
   set cleared 0
   foreach net [$block getNets] {
@@ -30,12 +36,16 @@ if {$route_nets != {}} {
         list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] \
           [$guide isConnectedToTerm]
       }]
+      if {[lsearch -exact $marked $net] >= 0} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
     } elseif {[$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  utl::info FLW 976 "$cleared nets cleared of their wires, [dict size $clock_guides] clock nets kept."
+  utl::info FLW 976 "$cleared nets cleared of their wires, [dict size $clock_guides] clock nets keep their guides."
 
   source $::env(FASTROUTE_TCL)
   set congestion $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
@@ -76,7 +86,6 @@ if {$route_nets != {}} {
   # A net whose pin the router finds without access point loses its wires and is routed again
   # (route_in_detail), a clock net too. Every clock net whose wires the routing changed is
   # listed, since the timing repairs were made on the old ones.
-  source $::env(PSF_FLOW)/marker_mend.tcl
   set clock_wires [dict create]
   dict for {name guides} $clock_guides {
     dict set clock_wires $name [wire_entries [[$block findNet $name] getWire]]

@@ -131,7 +131,7 @@ proc mend_markers {report prefix kept_database} {
     }
     utl::info FLW 904 "[llength $nets] nets lose their wires: [lmap net $nets {$net getName}]"
     route_in_detail [list -output_drc ${prefix}_${round}_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1] $kept_database
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1] $kept_database
     set markers [read_markers ${prefix}_${round}_drc.rpt]
     if {$markers == {}} {
       utl::info FLW 907 "$count routing markers mended in $round rounds, none left."

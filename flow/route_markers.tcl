@@ -1,6 +1,6 @@
 # A marker that detailed_route leaves stops the tile's route stage, so that no layout with a
 # marker goes on to finish. The routed database is kept under another name for the diagnosis.
-# The top's markers are mended first (flow/marker_mend.tcl).
+# The top's markers are mended in its ECO stage's routing instead (flow/marker_mend.tcl).
 proc check_markers {report kept_database} {
   if {![file exists $report]} {
     utl::error FLW 990 "The router's report $report is missing."

@@ -9,7 +9,7 @@ keys=$2
 stage=$3
 key=$4
 
-stages="synth constraints floorplan place cts grt route mend eco finish views"
+stages="synth constraints floorplan place cts grt route eco finish views"
 patterns_synth="1_*"
 patterns_constraints="1_synth.*"
 patterns_floorplan="2_*"
@@ -17,7 +17,6 @@ patterns_place="3_*"
 patterns_cts="4_*"
 patterns_grt="5_1_* route.guide"
 patterns_route="5_2_* 5_3_* 5_route.* *.rsz.v"
-patterns_mend="5_3_mend*"
 patterns_eco="5_4_*"
 patterns_finish="6_*"
 patterns_views=""
