@@ -365,12 +365,18 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
    * - CR-35
      - Column 5's seed data and retire registers clocked at up to 610.2 ps at SS on top-37 before its ECO stage, against 595 ps of insertion and 483.9 ps for the latest register of any other column, and the hold paths into them from tile 13 missed by 90.6 ps at FF. The late rounds of CR-29 put each moved group's buffer at the centre of its registers and fed it from the gate's output, so the gate's net reached up to 26 such buffers across about 70 x 45 um of the spine unbuffered. The tree stage estimates clock wires on M5 and saw them inside the window; on the global routes the branch to one buffer took 218 ps at FF.
      - major
-     - Open. A trial placed each buffer beside the root's driver instead: at the tree stage it left 110 sinks late against 672, and on the global routes hold at FF improved from -113.9 to -38.8 ps, but setup at SS fell from -11.6 to -77.9 ps, and its hold session stopped on FLW-0997 because a pin of a trunk net had left the trunk row. Run top-38 fed each run of up to eight groups of a root with more than four through a BUFx12f at their centre. At the tree stage 548 sinks stayed late and none was estimated after 540 ps, but routed and extracted at SS its latest core register clocked at 709.6 ps against 658.4 ps for top-37 read the same way, and setup fell from -98.0 to -161.5 ps, so the feeds were taken back (``e55a8b9``). No mend has been found.
-     - own clock report of top-37 before its ECO stage; global routing of the trial; routed run top-38 (``runs/top_eco_routing.rst``)
+     - Each late group's buffer, a BUFx6f, stands within 4 um of its root's driver, in the direction of its registers and out of the trunk row, and drives the wire to them itself (``flow/top_clock_after.tcl``, ``f23c1ba``). Feed buffers at the centre of the groups (run top-38) made the routed clock later and were taken back (``e55a8b9``). Top-39 is the first layout with the buffers beside the driver: 1,347 late registers on 160 buffers, and on its global routes setup -90.4 ps at SS and hold -55.4 ps at FF after the stage's hold session. Its routed clock figures are not yet measured.
+     - own clock report of top-37 before its ECO stage; routed run top-38 (``runs/top_eco_routing.rst``); own clock report of top-39, not yet run (``runs/top_route_markers.rst``)
    * - CR-36
      - The ECO stage's routing session of top-37 began with 195,168 violations in its first pass, against 33,507 in the route stage, and had not finished after three passes. The session routed only the changed nets globally, incrementally, and laid the slow session's slew buffer nets, up to about 70 um long, on M2 to M4 along the middle of the spine, with 130 to 170 markers on each. Keeping the untouched nets' wires gave the same first pass on top-37 and stopped top-38's ECO on DRT-1231 at an untouched scan flop.
      - major
-     - The session clears every signal wire and routes all nets globally again with the route stage's settings, then in detail (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968), and a marker left by the detailed router still stops the stage. On top-37's ECO it routed with no violation after 8 passes, but the new routes of the clock nets made a late-leaf branch 275.9 ps long at FF, and hold fell from -104.6 to -220.0 ps at FF and setup from -98.0 to -121.9 ps at SS. Open: the clock nets should keep their wires.
-     - ECO stage of top-37 with the new session (``runs/top_eco_routing.rst``)
+     - The session clears every signal wire but the clock nets' and routes all nets globally again with the route stage's settings, then in detail (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968). The clock nets keep their wires and get back their route-stage guides, because the repairs were made on those wires. Only a clock net that a marker of the route stage names loses its wires and is routed again within those guides (CR-37). When the router stops on a pin without access point (DRT-1231), only that pin's net loses its wires and the router runs again. Every clock net whose wires the session changed is listed (FLW-0908). On top-37's ECO the session with every wire cleared routed with no violation after 8 passes, but the new clock routes made a late-leaf branch 275.9 ps long at FF, and hold fell from -104.6 to -220.0 ps at FF. The session with the clock wires kept has not yet run on a layout.
+     - ECO stage of top-37 (``runs/top_eco_routing.rst``); ECO stage of top-39, not yet run
+
+   * - CR-37
+     - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its 40 passes, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. The pads are 0.198 um long across M3's direction and stand at every crossing of a strap and a rail.
+     - major
+     - The top's route stage keeps its database and counts its markers (FLW-0975). The ECO stage routes every signal net again and also clears the wires of each clock net that a marker names (FLW-0909). Markers that the ECO routing leaves are mended by clearing the wires of the nets that they name and running the router again, up to three rounds, and a marker left after that stops the stage with FLW-0991 (``flow/marker_mend.tcl``). A run of the router on a routed database works over the whole die (on the routed tile, unchanged, its first pass found 382 violations and took 27 minutes at 3 threads), so no stage of its own mends the route stage's markers ahead of the ECO stage.
+     - ``route_markers_fault`` in the landing checks (the mend stops on top-36e's marker, whose net it cannot route again); route stage of top-39 (``runs/top_route_markers.rst``); ECO stage of top-39, not yet run
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

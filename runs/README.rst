@@ -647,19 +647,35 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - not taken
      - top_eco_routing.rst
 
+   * - top-39
+     - psf_top, 618.8 x 185.8 um
+     - commit ``88af8ff`` (RTL ``b8092cf``), 12 threads
+     - late groups' buffers beside their root's driver (CR-35); global routing ended; detailed routing at its 17th pass with 4 violations when recorded; ECO stage not run
+     - -90.4 (global routing, SS)
+     - not taken
+     - -55.4 (global routing, FF)
+     - 0
+     - 4 router violations after the tenth to sixteenth passes
+     - not taken
+     - 36,924 after global routing's slow session
+     - top_route_markers.rst
+
 Current state
 -------------
 
 - Tile (tile-12, the build of tile-10's inputs on the current machine): 68.0 x 68.0 um, 53.1%
   utilization, 15,831 cells, routed with no DRC or antenna violation, ``SIGNOFF PASS`` in both
-  modes at commits ``31db7ea``, ``efb6496``, ``45772e8`` and ``8700a15``, with the figures of tile-10. Its figures are recorded in
+  modes at commits ``31db7ea``, ``efb6496``, ``45772e8`` and ``8700a15`` and on the build of the
+  current tile inputs at ``88af8ff``, with the figures of tile-10. Its figures are recorded in
   ``signoff.csv``.
-- Top (top-37, commit ``45772e8``): 618.82 x 185.82 um, routed with no violation. Its ECO stage
-  now routes with no violation, but its new clock routes made setup and hold worse, so it was
-  not finished (``top_eco_routing.rst``). Before that stage it passes routing, IR drop (1.68% on VDD) and the clock
+- Top (top-37, commit ``45772e8``): 618.82 x 185.82 um, routed with no violation. Its ECO stage,
+  with the routing session of ``e55a8b9``, routed with no violation, but its new clock routes
+  made setup and hold worse, so it was not finished (``top_eco_routing.rst``). Before that stage it passes routing, IR drop (1.68% on VDD) and the clock
   group at sign-off, passes drc with the finish step of CR-34, and misses setup (-98.0 ps at SS), hold (-89.6 ps at FF), slew
   and, in the own clock report, core_clk insertion (610.2 ps) and skew (253.2 ps)
   (``top_kept_copies.rst``, ``signoff/pending``).
+- Top-39 (commit ``88af8ff``) is the first layout of the current flow, and its detailed routing
+  had not ended when recorded (``top_route_markers.rst``).
 - The best complete top is still top-36e (top-36 after its ECO stage), signed off at
   ``efb6496`` with ``SIGNOFF OPEN``; its figures are the ones in ``signoff.csv``.
 
