@@ -350,7 +350,7 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
    * - CR-32
      - The ECO stage's routing session left one M3 spacing marker between VDD and net20205 on top-36e, from its sixteenth pass to its last, and the layout went on to finish. Routing the marked net again on the routed top stopped in its first pass with DRT-1231 at a pin of a net that was not touched.
      - major
-     - A marker left by detailed routing stops the route stage of both levels and the ECO stage's routing, with the routed database kept for diagnosis (``flow/route_markers.tcl``). The top's router gets 40 passes in place of 20.
+     - A marker left by detailed routing stops the tile's route stage, and the top's ECO stage once its mend has failed (CR-37), with the routed database kept for diagnosis (``flow/route_markers.tcl``, ``flow/marker_mend.tcl``). The top's router gets 40 passes in place of 20.
      - the landing step ``route_markers_fault`` (top-36e's router report, one marker); route stage of run top-37: no marker (FLW-0992); the ECO stage's routing session had not finished
    * - CR-33
      - Top-36e missed the 0.32 ns slew limit at SS on 134 pins, worst 0.466 ns. The ECO stage's slew and load repair ran without the margins that the flow's other stages use, so routed wires took pins over the limit again.
@@ -374,9 +374,9 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
      - ECO stage of top-37 (``runs/top_eco_routing.rst``); ECO stage of top-39, not yet run
 
    * - CR-37
-     - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its 40 passes, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. The pads are 0.198 um long across M3's direction and stand at every crossing of a strap and a rail.
+     - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its last pass, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. The pads are 0.198 um long across M3's direction and stand at every crossing of a strap and a rail.
      - major
      - The top's route stage keeps its database and counts its markers (FLW-0975). The ECO stage routes every signal net again and also clears the wires of each clock net that a marker names (FLW-0909). Markers that the ECO routing leaves are mended by clearing the wires of the nets that they name and running the router again, up to three rounds, and a marker left after that stops the stage with FLW-0991 (``flow/marker_mend.tcl``). A run of the router on a routed database works over the whole die (on the routed tile, unchanged, its first pass found 382 violations and took 27 minutes at 3 threads), so no stage of its own mends the route stage's markers ahead of the ECO stage.
-     - ``route_markers_fault`` in the landing checks (the mend stops on top-36e's marker, whose net it cannot route again); route stage of top-39 (``runs/top_route_markers.rst``); ECO stage of top-39, not yet run
+     - ``route_markers_fault`` in the landing checks (the mend stops on top-36e's marker, whose net it cannot route again); route stage of top-39, which repeats the two markers and hands them on (``runs/top_route_markers.rst``); ECO stage of top-39, not yet run
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

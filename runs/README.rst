@@ -650,12 +650,12 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-39
      - psf_top, 618.8 x 185.8 um
      - commit ``88af8ff`` (RTL ``b8092cf``), 12 threads
-     - late groups' buffers beside their root's driver (CR-35); global routing ended; detailed routing at its 17th pass with 4 violations when recorded; ECO stage not run
+     - late groups' buffers beside their root's driver (CR-35); routed with the two markers of CR-37 left after the last pass, handed to the ECO stage; ECO stage not run
      - -90.4 (global routing, SS)
      - not taken
      - -55.4 (global routing, FF)
      - 0
-     - 4 router violations after the tenth to sixteenth passes
+     - 2 router violations after the route stage
      - not taken
      - 36,924 after global routing's slow session
      - top_route_markers.rst
@@ -674,8 +674,8 @@ Current state
   group at sign-off, passes drc with the finish step of CR-34, and misses setup (-98.0 ps at SS), hold (-89.6 ps at FF), slew
   and, in the own clock report, core_clk insertion (610.2 ps) and skew (253.2 ps)
   (``top_kept_copies.rst``, ``signoff/pending``).
-- Top-39 (commit ``88af8ff``) is the first layout of the current flow, and its detailed routing
-  had not ended when recorded (``top_route_markers.rst``).
+- Top-39 (commit ``88af8ff``) is the first layout of the current flow. Its route stage ended
+  with the two markers of CR-37, and its ECO stage has not run (``top_route_markers.rst``).
 - The best complete top is still top-36e (top-36 after its ECO stage), signed off at
   ``efb6496`` with ``SIGNOFF OPEN``; its figures are the ones in ``signoff.csv``.
 

@@ -2,7 +2,7 @@ Routing markers at the supply stacks and run top-39
 ====================================================
 
 At ``f23c1ba``, ``make signoff`` from a clean checkout stopped in the top's route stage on two
-machines. After its 40 passes at 12 threads the router left two markers on M3, and the stage's
+machines. After its last pass at 12 threads the router left two markers on M3, and the stage's
 marker check ended the flow::
 
     [ERROR FLW-0991] 2 routing markers left, among them: srcs: net:_10454_ net:VSS; bbox = (84.5460, 108.5560) - (84.5610, 108.5570) on Layer M3; srcs: net:VSS net:clknet_3_6__leaf_u_kernel_loader.write_c
@@ -79,9 +79,16 @@ layout with the late groups' buffers beside their root's driver (CR-35).
    * - global routing, hold session at FF
      - hold -51.3 ps before it, 1,147 hold buffers, -55.4 ps after it
    * - detailed routing, violations after each pass
-     - 32,870; 6,629; 5,577; 765; 259; 149; 55; 48; 48; then 4 from the tenth pass on
+     - 32,870; 6,629; 5,577; 765; 259; 149; 55; 48; 48; 4 from the tenth pass, 3 from the 18th, 2
+       from the 31st to the last
+
+The route stage took 2 h 45 min and left exactly the two markers of ``f23c1ba``, at the same
+boxes, the second against the VSS pad of the same strap at y = 110.16 um. The route is
+deterministic at a fixed thread count, so the route stage of ``88af8ff`` repeats the one that
+stopped ``make signoff``. It now ends with::
+
+    [WARNING FLW-0975] 2 routing markers left for the ECO stage's routing.
 
 The hold session's repair left the worst hold slack at FF worse than it found it; the cause
-was not traced in this run. The detailed routing had reached its 17th pass with 4 violations
-when this record was written. Not run yet on top-39: the ECO stage, finish, sign-off, the own
+was not traced in this run. Not run yet on top-39: the ECO stage, finish, sign-off, the own
 checks, the scan shift simulation and the hand-off views.
