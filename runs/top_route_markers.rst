@@ -90,5 +90,32 @@ stopped ``make signoff``. It now ends with::
     [WARNING FLW-0975] 2 routing markers left for the ECO stage's routing.
 
 The hold session's repair left the worst hold slack at FF worse than it found it; the cause
-was not traced in this run. Not run yet on top-39: the ECO stage, finish, sign-off, the own
-checks, the scan shift simulation and the hand-off views.
+was not traced in this run.
+
+The ECO stage was started on the routed top-39. Its extraction sessions and repair sessions
+ended, and its routing session had begun when this was written (``5_4_eco_*.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session
+     - setup, SS
+     - hold
+   * - extraction of the routed top
+     - -112.8 ps (TNS -861 ps)
+     - -9.8 ps at SS
+   * - slow repair (734 slew and 13 capacitance misses, 604 buffers, 83 resized)
+     - +3.0 ps, estimated
+     - +10.2 ps at SS, estimated
+   * - extraction after the slow repair, fast corner
+     - 
+     - -42.1 ps at FF (TNS -1.10 ns)
+   * - fast repair (40 hold buffers)
+     - 
+     - +10.0 ps at FF, estimated
+
+The routing session named the two nets of the route stage's markers (FLW-0909) and kept 1,563
+clock nets' guides. Routed top-37 read hold -89.6 ps at FF at sign-off before its ECO stage;
+top-39's -42.1 ps comes from the ECO stage's own extraction and is not a sign-off figure. Not run
+yet on top-39: the end of the ECO stage, finish, sign-off, the own checks, the scan shift
+simulation and the hand-off views.
