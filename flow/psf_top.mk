@@ -59,6 +59,7 @@ export CORE_AREA = $(PSF_MARGIN) $(PSF_MARGIN) $(shell $(PSF_PYTHON) -c 'print(r
 export MACRO_PLACEMENT_TCL = $(PSF_FLOW)/top_macros.tcl
 export FOOTPRINT_TCL = $(PSF_FLOW)/top_pins.tcl
 export PDN_TCL = $(PSF_FLOW)/top_pdn.tcl
+export POST_PDN_TCL = $(PSF_FLOW)/supply_pads.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4

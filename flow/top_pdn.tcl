@@ -17,7 +17,12 @@ add_pdn_stripe -grid block_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -fo
 # drop at the spine's clock buffers sat mostly in the M5 run from their rails up to M8
 # (top-36e: VSS 2.02% at a clock buffer of column 4, in the rows between an SRAM and the upper
 # tiles, which no VSS M8 strap crosses).
-add_pdn_stripe -grid block_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.5
+# Each crossing with an M2 rail gets an M3 pad 0.198 um wide, 9 nm inside the strap. At an
+# offset of 1.5 um the pad's west edge stood 15 nm from the wire of the M3 track beside it, so
+# that track was illegal beside every pad, and the router left its markers there (run top-39).
+# The offset of 1.503 um puts the core-relative west edge of every pad on the 36 nm track
+# pitch, 18 nm from the track wires on both sides (flow/supply_pads.tcl checks it).
+add_pdn_stripe -grid block_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.503
 add_pdn_stripe -grid block_grid -layer M8 -width 1.0 -spacing 3.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid block_grid -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid block_grid -layers {M1 M2}

@@ -68,6 +68,9 @@ step tile_floorplan_fault floorplan_fault
 step route_markers_fault env PSF_FAULT_ODB=build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
   PSF_FAULT_REPORT=tests/cases/route_marker_drc.rpt PSF_FAULT_OUT=$OUT \
   openroad -exit -no_splash -threads 1 tests/cases/route_markers_fault.tcl
+# The supply pad check must stop on the tile's grid and pass the spine's straps.
+step supply_pads_fault env PSF_FAULT_ODB=build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
+  openroad -exit -no_splash -threads 1 tests/cases/supply_pads_fault.tcl
 step tile_early signoff_verdict signoff/psf_tile.toml --early build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
   --out $OUT/early_tile -j 4
 
