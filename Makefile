@@ -57,7 +57,7 @@ TOP_KEY_synth := $(call chain,top,$(TOP_RTL) $(COMMON_FLOW) flow/psf_top.mk flow
   flow/mend_tile_lef.py designs/psf_top.json $(TILE_VIEW_FILES))
 TOP_KEY_constraints := $(call chain,$(TOP_KEY_synth),$(wildcard constraints/psf_top.*.sdc) flow/tied_gate_clocks.tcl)
 TOP_KEY_floorplan := $(call chain,$(TOP_KEY_constraints),flow/top_macros.tcl flow/top_pins.tcl flow/top_fastroute.tcl \
-  flow/top_pdn.tcl flow/supply_pads.tcl flow/scan_replace.tcl)
+  flow/top_pdn.tcl flow/channel_straps.tcl flow/supply_pads.tcl flow/scan_replace.tcl)
 TOP_KEY_place := $(call chain,$(TOP_KEY_floorplan),flow/scan_stitch.tcl flow/top_scan_stitch.tcl flow/place_repair.tcl \
   flow/top_anchor.tcl)
 TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl flow/top_clock_after.tcl \
