@@ -64,9 +64,9 @@ TOP_KEY_cts := $(call chain,$(TOP_KEY_place),flow/layout.mk flow/top_clock.tcl f
   flow/top_cts_repair.tcl flow/corner_repair.tcl)
 TOP_KEY_grt := $(call chain,$(TOP_KEY_cts),flow/top_route.mk flow/top_global_route.tcl flow/top_grt_repair.tcl \
   flow/top_grt_hold.tcl flow/spine_buffers.tcl flow/trunk_guides.tcl)
-TOP_KEY_route := $(call chain,$(TOP_KEY_grt),flow/top_route_markers.tcl)
+TOP_KEY_route := $(call chain,$(TOP_KEY_grt),flow/top_route_markers.tcl flow/marker_mend.tcl)
 TOP_KEY_eco := $(call chain,$(TOP_KEY_route),flow/eco_spef.tcl flow/eco_repair.tcl flow/eco_route.tcl \
-  flow/marker_mend.tcl)
+  flow/clock_wires.tcl)
 TOP_KEY_finish := $(call chain,$(TOP_KEY_eco),$(wildcard $(TILE_RESULTS)/6_final.gds) flow/final_prepare.tcl \
   flow/power_vias.tcl)
 
@@ -191,17 +191,17 @@ top-stage-grt: top-stage-cts
 	    RUN_LOG_NAME_STEM=5_1_grt_hold_fast && test -f $(TOP_RESULTS)/5_1_grt_fast.odb && \
 	  cp $(TOP_RESULTS)/5_1_grt_fast.odb $(TOP_RESULTS)/5_1_grt.odb; fi
 
-# The top's route stage keeps its database whatever markers the router left, for the ECO
-# stage's routing (flow/top_route_markers.tcl).
+# The top's route stage mends the markers that name a clock net, and keeps those on signal
+# nets alone for the ECO stage's routing (flow/top_route_markers.tcl).
 top-stage-route: top-stage-grt
 	$(TOP) DONT_USE_CELLS="$(PLACE_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/top_route_markers.tcl route
 
 # TIMING ECO
 # Timing is repaired on the routed database, one corner a session, and each session reads
 # parasitics extracted in a session of its own: slew, setup and hold at the slow corner, then
-# hold at the fast one. One routing session then routes every signal net but the clock's again,
-# globally and in detail, as the route stage does. The clock nets keep their wires, except those
-# that a marker of the route stage names. A marker left after that routing stops the stage.
+# hold at the fast one. The repairs leave every cell on a clock net as it is. One routing
+# session then routes every signal net again, globally and in detail, as the route stage does,
+# while the clock nets keep their wires. A marker left after that routing stops the stage.
 # The stage starts from 5_3_fillcell.odb, which keeps the route as the router left it, and
 # writes its result over 5_route.odb, which finish reads. Since its result takes the route's
 # name, the stage records its key only once it has run, as the views do.

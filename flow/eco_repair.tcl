@@ -48,9 +48,25 @@ report_tns -min
 grt::have_routes
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+
+# CLOCK WIRES
+# The resizer destroys the wires of every net on a cell that it resizes, a clock net too (six
+# leaf nets of the tile in a probe with a setup margin of 150 ps). The clock wires are
+# detached for the repairs and attached again after them, once the clock cells have their
+# masters back (CLOCK CELLS below).
+set clock_wires {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] == "CLOCK" && [$net getWire] != "NULL"} {
+    set wire [$net getWire]
+    $wire detach
+    lappend clock_wires [list $net $wire]
+  }
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus]]
 }
 
 # On top-18 the clock-gate enables missed setup with slews of 0.8 to 1.9 ns on unbuffered
@@ -113,6 +129,39 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 
+# CLOCK CELLS
+# A cell on a clock net that the repairs resized gets its master back, so that the clock wires
+# that these repairs are timed on reach the routed layout unchanged (flow/clock_wires.tcl).
+# Its data pins keep the buffers that the repairs put on them. A cell marked dont-touch would
+# have kept its master, but the resizer then inserts no hold buffer at its inputs (RSZ-3009 on
+# the tile's placed registers).
+set clock_cells {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] == "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $before [[$iterm getInst] getName]]} {
+        lappend clock_cells [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set reverted 0
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  set master [lindex [dict get $before $name] 0]
+  if {[[$inst getMaster] getName] != $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr reverted
+  }
+}
+utl::info FLW 921 "$reverted of [llength $clock_cells] cells on clock nets resized by the repairs got their masters back."
+foreach entry $clock_wires {
+  lassign $entry net wire
+  $wire attach $net
+}
+utl::info FLW 928 "[llength $clock_wires] clock nets got their wires back after the repairs."
+
 # LEGALISATION
 # Unchanged cells are locked, so that only new and resized cells move. Where a new cell finds
 # no gap wide enough among them (DPL-0036 on ORFS's gcd, filled densely), all cells are
@@ -144,8 +193,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if {$failed} {
-  utl::warn FLW 978 "Legalisation around locked cells failed ($message), legalising all cells."
+  utl::warn FLW 978 "Legalisation around locked cells failed ($message), legalising all cells but the clock's."
+  foreach name $clock_cells {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
   detailed_placement -max_displacement {60 60}
+  foreach name $clock_cells {
+    [$block findInst $name] setPlacementStatus [lindex [dict get $before $name] 4]
+  }
 }
 check_placement
 
@@ -159,10 +214,14 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     incr new_cells
-  } elseif {[dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+  } elseif {[lrange [dict get $before $name] 0 3] == [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient]]} {
     continue
   }
   incr changed
+  if {[lsearch -sorted -exact $clock_cells $name] >= 0} {
+    utl::error FLW 926 "Cell $name on a clock net was changed by the repair."
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {

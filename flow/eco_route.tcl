@@ -7,45 +7,44 @@ set block [ord::get_db_block]
 set route_nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {[$net getSigType] == "CLOCK"} {
+      utl::error FLW 929 "Clock net [$net getName] has no wires after the repairs."
+    }
     lappend route_nets $net
   }
 }
 utl::info FLW 974 "[llength $route_nets] nets to route."
 
-# The nets that the route stage's markers name.
+# The nets that the route stage's markers name. Markers on a clock net were mended in the
+# route stage (flow/top_route_markers.tcl), so these are signal nets, which this session
+# routes again anyway.
 source $::env(PSF_FLOW)/marker_mend.tcl
 set marked [marker_nets [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt]]
 utl::info FLW 909 "[llength $marked] nets named by the route stage's markers: [lmap net $marked {$net getName}]"
 
 if {$route_nets != {} || $marked != {}} {
-  # WIRES AND GUIDES
-  # Every signal net but the clock's loses its wires and all nets are routed globally again, as
-  # in the route stage, because incremental global routing of the changed nets alone lays the
-  # new buffers' nets along the crowded spine on M2 to M4 and leaves the detailed router far
-  # more violations than the route stage had. The clock nets keep their wires and get back the
-  # guides that the route stage drew them from, because the repairs were made on those wires. A
-  # clock net that a route stage marker names is routed again within those guides.
-  set clock_guides {}
+  # WIRES
+  # Every signal net loses its wires and all are routed globally again, as in the route stage,
+  # because incremental global routing of the changed nets alone lays the new buffers' nets
+  # along the crowded spine on M2 to M4 and leaves the detailed router far more violations
+  # than the route stage had. The clock nets keep their wires, held as fixed shapes
+  # (flow/clock_wires.tcl), because the repairs were made on them.
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getSigType] == "CLOCK" && [$net getWire] != "NULL"} {
-      dict set clock_guides [$net getName] [lmap guide [$net getGuides] {
-        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] \
-          [$guide isConnectedToTerm]
-      }]
-      if {[lsearch -exact $marked $net] >= 0} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    } elseif {[$net getWire] != "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] != "CLOCK" && [$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  utl::info FLW 976 "$cleared nets cleared of their wires, [dict size $clock_guides] clock nets keep their guides."
+  utl::info FLW 976 "$cleared nets cleared of their wires."
+
+  # The router's pin access runs while the clock nets are regular nets, because the router
+  # writes no access point for a pin of a special net and crashed writing them back (signal 11
+  # in dbITerm::setAccessPoint on the tile). Detailed routing then reads the stored points.
+  pin_access
+  source $::env(PSF_FLOW)/clock_wires.tcl
+  set clock_wires [clock_wire_entries]
+  set held [hold_clock_wires]
 
   source $::env(FASTROUTE_TCL)
   set congestion $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
@@ -58,54 +57,30 @@ if {$route_nets != {} || $marked != {}} {
     close $handle
   }
   utl::info FLW 968 "$overflows global routing overflows left for the detailed router."
-
-  set restored 0
-  dict for {name guides} $clock_guides {
-    if {$guides == {}} {
-      continue
-    }
-    set net [$block findNet $name]
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper to_term
-      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $to_term
-    }
-    incr restored
-  }
-  utl::info FLW 967 "$restored clock nets routed within their route stage guides."
-
-  # The trunk nets get their guides along the trunk row again.
-  source $::env(PSF_FLOW)/trunk_guides.tcl
-  guide_trunk
+  drop_held_guides $held
 
   # DETAILED ROUTING
-  # A net whose pin the router finds without access point loses its wires and is routed again
-  # (route_in_detail), a clock net too. Every clock net whose wires the routing changed is
-  # listed, since the timing repairs were made on the old ones.
-  set clock_wires [dict create]
-  dict for {name guides} $clock_guides {
-    dict set clock_wires $name [wire_entries [[$block findNet $name] getWire]]
-  }
+  # A signal net whose pin the router finds without access point loses its wires and is
+  # routed again (route_in_detail). A marker that names no signal net, such as one between a
+  # held clock wire and a supply, cannot be mended here and stops the stage.
   set kept $::env(RESULTS_DIR)/5_4_eco_markers.odb
-  route_in_detail [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1] $kept
-  mend_markers $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_mend $kept
-
-  set changed {}
-  dict for {name entries} $clock_wires {
-    if {[wire_entries [[$block findNet $name] getWire]] != $entries} {
-      lappend changed $name
-    }
+  if {[catch {
+    route_in_detail [list -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -no_pin_access -verbose 1] $kept
+    mend_markers $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_mend $kept -no_pin_access
+  } message]} {
+    release_clock_wires $held
+    write_db $kept
+    error $message
   }
-  set handle [open $::env(REPORTS_DIR)/5_4_eco_clock_wires.rpt w]
-  puts $handle [join $changed "\n"]
-  close $handle
-  utl::info FLW 908 "[llength $changed] of [dict size $clock_wires] clock nets changed by the routing:\
-    [lrange $changed 0 9]"
+  release_clock_wires $held
+
+  set changed [changed_wires $clock_wires]
+  if {$changed != {}} {
+    utl::error FLW 908 "[llength $changed] of [dict size $clock_wires] clock nets changed by the routing:\
+      [lrange $changed 0 9]"
+  }
+  utl::info FLW 920 "The [dict size $clock_wires] clock nets kept their wires."
 
   set open {}
   foreach net [$block getNets] {

@@ -47,18 +47,6 @@ proc pin_net {name} {
   return [$iterm getNet]
 }
 
-# The entries of a wire, to tell whether routing changed it.
-proc wire_entries {wire} {
-  if {$wire == "NULL"} {
-    return {}
-  }
-  set entries {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend entries [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $entries
-}
-
 # Runs detailed_route with the given arguments. The router may stop on a pin without access
 # point (DRT-1231), also on a net that it ripped up round a violation. That net alone then
 # loses its wires and the router runs again, up to six times. Returns the names of the nets
@@ -108,8 +96,8 @@ proc marker_nets {markers} {
 # Mends the markers of a routing report on the loaded, routed database. The signal nets that
 # the markers name lose their wires and are routed again within their guides, up to three
 # times while markers are left. Stops with FLW-0991 when a marker is left, writing the
-# database under kept_database for the diagnosis.
-proc mend_markers {report prefix kept_database} {
+# database under kept_database for the diagnosis. Further arguments go to the router.
+proc mend_markers {report prefix kept_database args} {
   set markers [read_markers $report]
   if {$markers == {}} {
     utl::info FLW 992 "No routing marker left."
@@ -131,7 +119,7 @@ proc mend_markers {report prefix kept_database} {
     }
     utl::info FLW 904 "[llength $nets] nets lose their wires: [lmap net $nets {$net getName}]"
     route_in_detail [list -output_drc ${prefix}_${round}_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1] $kept_database
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 1 -verbose 1 {*}$args] $kept_database
     set markers [read_markers ${prefix}_${round}_drc.rpt]
     if {$markers == {}} {
       utl::info FLW 907 "$count routing markers mended in $round rounds, none left."

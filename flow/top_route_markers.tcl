@@ -1,15 +1,17 @@
-# The top's route stage writes its database whatever markers the router left, because the ECO
-# stage routes every signal net again and also clears the wires of the clock nets that a marker
-# names (flow/eco_route.tcl). A marker left after the ECO stage's routing stops the flow.
+# The top's route stage mends the markers that name a clock net here, before the ECO stage
+# times and repairs the routed top, because the ECO stage's routing keeps every clock wire
+# (flow/clock_wires.tcl). Markers on signal nets alone go to the ECO stage, which routes every
+# signal net again.
+source $::env(PSF_FLOW)/marker_mend.tcl
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file exists $report]} {
-  utl::error FLW 990 "The router's report $report is missing."
-}
-set handle [open $report r]
-set markers [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-if {$markers == 0} {
+set markers [read_markers $report]
+set clock_nets [lsearch -all -inline -exact [lmap net [marker_nets $markers] {$net getSigType}] CLOCK]
+if {$markers == {}} {
   utl::info FLW 992 "No routing marker left."
+} elseif {$clock_nets != {}} {
+  utl::warn FLW 927 "[llength $markers] routing markers left, [llength $clock_nets] clock nets among their nets:\
+    mended in this stage."
+  mend_markers $report $::env(REPORTS_DIR)/5_2_route_mend $::env(RESULTS_DIR)/5_2_route_markers.odb
 } else {
-  utl::warn FLW 975 "$markers routing markers left for the ECO stage's routing."
+  utl::warn FLW 975 "[llength $markers] routing markers left on signal nets, for the ECO stage's routing."
 }

@@ -64,7 +64,7 @@ floorplan_fault() {
 step tile_floorplan_fault floorplan_fault
 
 # The routing marker check and the top's marker mend must stop on the report of top-36e's ECO
-# routing, with one marker.
+# routing, with one marker, and clock wires held for the ECO routing must come back unchanged.
 step route_markers_fault env PSF_FAULT_ODB=build/psf_tile/results/asap7/psf_tile/base/3_place.odb \
   PSF_FAULT_REPORT=tests/cases/route_marker_drc.rpt PSF_FAULT_OUT=$OUT \
   openroad -exit -no_splash -threads 1 tests/cases/route_markers_fault.tcl
