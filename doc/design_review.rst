@@ -365,18 +365,17 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
    * - CR-35
      - Column 5's seed data and retire registers clocked at up to 610.2 ps at SS on top-37 before its ECO stage, against 595 ps of insertion and 483.9 ps for the latest register of any other column, and the hold paths into them from tile 13 missed by 90.6 ps at FF. The late rounds of CR-29 put each moved group's buffer at the centre of its registers and fed it from the gate's output, so the gate's net reached up to 26 such buffers across about 70 x 45 um of the spine unbuffered. The tree stage estimates clock wires on M5 and saw them inside the window; on the global routes the branch to one buffer took 218 ps at FF.
      - major
-     - Each late group's buffer, a BUFx6f, stands within 4 um of its root's driver, in the direction of its registers and out of the trunk row, and drives the wire to them itself (``flow/top_clock_after.tcl``, ``f23c1ba``). Feed buffers at the centre of the groups (run top-38) made the routed clock later and were taken back (``e55a8b9``). Top-39 is the first layout with the buffers beside the driver: 1,347 late registers on 160 buffers, and on its global routes setup -90.4 ps at SS and hold -55.4 ps at FF after the stage's hold session. Its routed clock figures are not yet measured.
-     - own clock report of top-37 before its ECO stage; routed run top-38 (``runs/top_eco_routing.rst``); own clock report of top-39, not yet run (``runs/top_route_markers.rst``)
+     - Each late group's buffer, a BUFx6f, stands within 4 um of its root's driver, in the direction of its registers and out of the trunk row, and drives the wire to them itself (``flow/top_clock_after.tcl``, ``f23c1ba``). Feed buffers at the centre of the groups (run top-38) made the routed clock later and were taken back (``e55a8b9``). Top-39 is the first layout with the buffers beside the driver: 1,347 late registers on 160 buffers, and on its global routes setup -90.4 ps at SS and hold -55.4 ps at FF after the stage's hold session. Top-40's tree stage gave the same figures, and its global routes read setup -112.5 ps at SS and hold -14.9 ps at FF. The routed clock figures of neither are measured.
+     - own clock report of top-37 before its ECO stage; routed run top-38 (``runs/top_eco_routing.rst``); own clock report of top-40, not yet run (``runs/top_supply_pads.rst``)
    * - CR-36
-     - The ECO stage's routing session of top-37 began with 195,168 violations in its first pass, against 33,507 in the route stage, and had not finished after three passes. The session routed only the changed nets globally, incrementally, and laid the slow session's slew buffer nets, up to about 70 um long, on M2 to M4 along the middle of the spine, with 130 to 170 markers on each. Keeping the untouched nets' wires gave the same first pass on top-37 and stopped top-38's ECO on DRT-1231 at an untouched scan flop.
+     - The ECO stage's routing session of top-37 began with 195,168 violations in its first pass, against 33,507 in the route stage, and had not finished after three passes. The session routed only the changed nets globally, incrementally, and laid the slow session's slew buffer nets, up to about 70 um long, on M2 to M4 along the middle of the spine, with 130 to 170 markers on each. Keeping the untouched nets' wires gave the same first pass on top-37 and stopped top-38's ECO on DRT-1231 at an untouched scan flop. The session that then cleared every signal wire and the clock nets' too routed with no violation after 8 passes, but its new clock routes made a late-leaf branch 275.9 ps long at FF, and hold fell from -104.6 to -220.0 ps at FF.
      - major
-     - The session clears every signal wire but the clock nets' and routes all nets globally again with the route stage's settings, then in detail (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968). The clock nets keep their wires and get back their route-stage guides, because the repairs were made on those wires. Only a clock net that a marker of the route stage names loses its wires and is routed again within those guides (CR-37). When the router stops on a pin without access point (DRT-1231), only that pin's net loses its wires and the router runs again. Every clock net whose wires the session changed is listed (FLW-0908). On top-37's ECO the session with every wire cleared routed with no violation after 8 passes, but the new clock routes made a late-leaf branch 275.9 ps long at FF, and hold fell from -104.6 to -220.0 ps at FF. The session with the clock wires kept has not yet run on a layout.
-     - ECO stage of top-37 (``runs/top_eco_routing.rst``); ECO stage of top-39, not yet run
-
+     - The session clears every signal wire and routes the signal nets again globally and in detail with the route stage's settings (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968). The clock wires on which the repairs were timed reach the routed layout unchanged. The repair sessions detach the clock wires while the resizer works, because it destroys the wires of every net of a cell that it resizes, and give each resized cell on a clock net its master back (``flow/eco_repair.tcl``, FLW-0921). The routing session runs the router's pin access, then holds every clock wire as fixed shapes of its net, which the router keeps clear of and does not route, and attaches the same wires again afterwards (``flow/clock_wires.tcl``). A clock net without wires after the repairs (FLW-0929) or with changed wires after the routing (FLW-0908), and a changed cell on a clock net (FLW-0926), stop the stage. When the router stops on a pin without access point (DRT-1231), only that signal net loses its wires and the router runs again.
+     - ``route_markers_fault`` in the landing checks (held wires come back unchanged, a changed wire is reported); probes on the routed tile (``runs/top_supply_pads.rst``); ECO stage of top-40, not yet run
    * - CR-37
-     - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its last pass, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. The pads are 0.198 um long across M3's direction and stand at every crossing of a strap and a rail.
+     - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its last pass, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. Top-39 (``88af8ff``) repeated both. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. Each stack has two M3 enclosures across M3's direction, 0.198 and 0.184 um long, at every crossing of a strap and a rail, and at the strap offset of 1.5 um the west edge of every 0.198 um enclosure stood 15 nm from the wire of the M3 track beside it, against 18 nm of spacing.
      - major
-     - The top's route stage keeps its database and counts its markers (FLW-0975). The ECO stage routes every signal net again and also clears the wires of each clock net that a marker names (FLW-0909). Markers that the ECO routing leaves are mended by clearing the wires of the nets that they name and running the router again, up to three rounds, and a marker left after that stops the stage with FLW-0991 (``flow/marker_mend.tcl``). A run of the router on a routed database works over the whole die (on the routed tile, unchanged, its first pass found 382 violations and took 27 minutes at 3 threads), so no stage of its own mends the route stage's markers ahead of the ECO stage.
-     - ``route_markers_fault`` in the landing checks (the mend stops on top-36e's marker, whose net it cannot route again); route stage of top-39, which repeats the two markers and hands them on (``runs/top_route_markers.rst``); ECO stage of top-39, not yet run
+     - The spine's M5 straps stand at an offset of 1.503 um, which puts both edges of every enclosure 18 nm from the track wires beside them (``flow/top_pdn.tcl``). The straps that pdngen adds by itself in channels that no strap of the pattern crosses, beside tiles 7 and 15 and between SRAMs, are moved west onto the same grid with their vias (``flow/channel_straps.tcl``), and the floor plan stops when any M3 pad of a supply stack stands closer than the spacing to a track wire (FLW-0916, ``flow/supply_pads.tcl``). A marker that the route stage leaves on a clock net is mended in the route stage, before the ECO stage times the layout, and markers on signal nets alone go to the ECO stage's routing (FLW-0975, ``flow/top_route_markers.tcl``). Markers are mended by clearing the wires of the nets that they name and running the router again, up to three rounds, and a marker left after that, or one that names no net that may be routed again, stops the flow with FLW-0991 (``flow/marker_mend.tcl``).
+     - ``supply_pads_fault`` in the landing checks (the check stops on the tile's grid and passes the spine's straps); floor plan of top-40, all 27,332 pads at 18 nm or more; route stage of top-40 (``runs/top_supply_pads.rst``); ``route_markers_fault`` (the mend stops on top-36e's marker, whose net it cannot route again)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

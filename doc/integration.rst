@@ -3,7 +3,7 @@ Ioran-PSF integration notes
 
 Ioran-PSF is a hard block of 618.82 x 185.82 um (psf_top) for ASAP7, built for 1.0625 GHz. It holds 16 copies of the hardened tile psf_tile (68.0 um square) in two rows on a 77.76 um column pitch, a 45 um spine between them with the control logic and eight SRAM macros, and one power mesh on M8 and M9. These notes give what we expect the chip to provide at the block's boundary, and what the hand-off views assume. The function at the ports is specified in the interface note, and the build in the plan.
 
-We name the run behind every figure. The latest finished top is top-37 (commit ``45772e8``) before its ECO stage, whose ECO stage did not give a better layout. Run top-39 of the current flow (commit ``88af8ff``) has not yet been finished. The clock figures and the open items below come from top-37 before that stage, finished and signed off at ``45772e8``. The hand-off views, the scan chains and the power figures were last written on top-36e, run top-36 (commit ``163aaff``) after its ECO stage, which remains the best complete layout. Both tops have the same floor plan, pins and macro positions, with the tile of tile-12, whose sign-off run passes.
+We name the run behind every figure. The latest finished top is top-37 (commit ``45772e8``) before its ECO stage, whose ECO stage did not give a better layout. Run top-40 of the current flow (commit ``5f06e55``) has not yet been finished. The clock figures and the open items below come from top-37 before that stage, finished and signed off at ``45772e8``. The hand-off views, the scan chains and the power figures were last written on top-36e, run top-36 (commit ``163aaff``) after its ECO stage, which remains the best complete layout. Both tops have the same floor plan, pins and macro positions, with the tile of tile-12, whose sign-off run passes. Top-40 keeps them, and only the spine's M5 supply straps moved, by a few nanometres, onto the M3 track grid.
 
 Hand-off views
 --------------

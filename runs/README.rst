@@ -659,6 +659,18 @@ to top-5 did not time the registers behind clock gates with a tied enable
      - not taken
      - 36,924 after global routing's slow session
      - top_route_markers.rst
+   * - top-40
+     - psf_top, 618.8 x 185.8 um
+     - commit ``5f06e55`` (RTL ``b8092cf``), 12 threads
+     - supply pads on the M3 track grid (CR-37); global routing ended with no overflow; route stage running when this was written
+     - -112.5 (global routing, SS)
+     - not taken
+     - -14.9 (global routing, FF)
+     - 0
+     - not taken
+     - not taken
+     - 40,077 routed nets after global routing
+     - top_supply_pads.rst
 
 Current state
 -------------
@@ -674,8 +686,11 @@ Current state
   group at sign-off, passes drc with the finish step of CR-34, and misses setup (-98.0 ps at SS), hold (-89.6 ps at FF), slew
   and, in the own clock report, core_clk insertion (610.2 ps) and skew (253.2 ps)
   (``top_kept_copies.rst``, ``signoff/pending``).
-- Top-39 (commit ``88af8ff``) is the first layout of the current flow. Its route stage ended
-  with the two markers of CR-37, and its ECO stage has not run (``top_route_markers.rst``).
+- Top-39 (commit ``88af8ff``) ended its route stage with the two markers of CR-37, and its ECO
+  stage did not finish (``top_route_markers.rst``).
+- Top-40 (commit ``5f06e55``) is the first layout of the current flow, with the supply pads on
+  the M3 track grid and the ECO stage that keeps the clock wires. It had reached its route
+  stage when this was written (``top_supply_pads.rst``).
 - The best complete top is still top-36e (top-36 after its ECO stage), signed off at
   ``efb6496`` with ``SIGNOFF OPEN``; its figures are the ones in ``signoff.csv``.
 
