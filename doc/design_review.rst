@@ -376,6 +376,6 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
      - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its last pass, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. Top-39 (``88af8ff``) repeated both. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. Each stack has two M3 enclosures across M3's direction, 0.198 and 0.184 um long, at every crossing of a strap and a rail, and at the strap offset of 1.5 um the west edge of every 0.198 um enclosure stood 15 nm from the wire of the M3 track beside it, against 18 nm of spacing.
      - major
      - The spine's M5 straps stand at an offset of 1.503 um, which puts both edges of every enclosure 18 nm from the track wires beside them (``flow/top_pdn.tcl``). The straps that pdngen adds by itself in channels that no strap of the pattern crosses, beside tiles 7 and 15 and between SRAMs, are moved west onto the same grid with their vias (``flow/channel_straps.tcl``), and the floor plan stops when any M3 pad of a supply stack stands closer than the spacing to a track wire (FLW-0916, ``flow/supply_pads.tcl``). A marker that the route stage leaves on a clock net is mended in the route stage, before the ECO stage times the layout, and markers on signal nets alone go to the ECO stage's routing (FLW-0975, ``flow/top_route_markers.tcl``). Markers are mended by clearing the wires of the nets that they name and running the router again, up to three rounds, and a marker left after that, or one that names no net that may be routed again, stops the flow with FLW-0991 (``flow/marker_mend.tcl``).
-     - ``supply_pads_fault`` in the landing checks (the check stops on the tile's grid and passes the spine's straps); floor plan of top-40, all 27,332 pads at 18 nm or more; route stage of top-40 (``runs/top_supply_pads.rst``); ``route_markers_fault`` (the mend stops on top-36e's marker, whose net it cannot route again)
+     - ``supply_pads_fault`` in the landing checks (the check stops on the tile's grid and passes the spine's straps); floor plan of top-40, all 27,332 pads at 18 nm or more; route stage of top-40, no marker after 10 passes (``runs/top_supply_pads.rst``); ``route_markers_fault`` (the mend stops on top-36e's marker, whose net it cannot route again)
 
 The locked cell counts (52,000 for the tile and 28,000 for the top) are twice the planned sizes. They are ceilings that bound synthesis, and the planned sizes are reached by setting N at trial synthesis.

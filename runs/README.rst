@@ -662,12 +662,12 @@ to top-5 did not time the registers behind clock gates with a tied enable
    * - top-40
      - psf_top, 618.8 x 185.8 um
      - commit ``5f06e55`` (RTL ``b8092cf``), 12 threads
-     - supply pads on the M3 track grid (CR-37); global routing ended with no overflow; route stage running when this was written
+     - supply pads on the M3 track grid (CR-37); routed with no violation after 10 passes (first pass 32,008), no marker left; ECO stage not run
      - -112.5 (global routing, SS)
      - not taken
      - -14.9 (global routing, FF)
      - 0
-     - not taken
+     - 0 router violations
      - not taken
      - 40,077 routed nets after global routing
      - top_supply_pads.rst
@@ -689,8 +689,8 @@ Current state
 - Top-39 (commit ``88af8ff``) ended its route stage with the two markers of CR-37, and its ECO
   stage did not finish (``top_route_markers.rst``).
 - Top-40 (commit ``5f06e55``) is the first layout of the current flow, with the supply pads on
-  the M3 track grid and the ECO stage that keeps the clock wires. It had reached its route
-  stage when this was written (``top_supply_pads.rst``).
+  the M3 track grid and the ECO stage that keeps the clock wires. Its route stage ended with
+  no marker, and its ECO stage has not run (``top_supply_pads.rst``).
 - The best complete top is still top-36e (top-36 after its ECO stage), signed off at
   ``efb6496`` with ``SIGNOFF OPEN``; its figures are the ones in ``signoff.csv``.
 

@@ -89,7 +89,8 @@ one more path and tried the mend:
      - 92, 91, 91, 3, 3, 0 violations, 26 min; the same crash
    * - pin access run before the wires are held, routing with ``-no_pin_access``, on the
        repaired tile with one new buffer, 3 threads
-     - running when this was written
+     - 6,040; 940; 723; 372 violations after the first four passes, at about 25 min a pass with
+       the top's route beside it; still running when this was written
 
 Run top-40
 ----------
@@ -120,9 +121,17 @@ roots' drivers, CR-35).
    * - synthesis to the end of global routing
      - 2 h 17 min
      - 2 h 7 min
+   * - detailed routing, violations after each pass
+     - 32,870; 6,629; 5,577; 765; 259; 149; 55; 48; 48; 4 from the tenth pass, 3 from the 18th,
+       2 from the 31st to the last
+     - 32,008; 5,696; 4,706; 464; 211; 110; 36; 1; 1; 0
    * - route stage
      - 2 h 45 min, two markers left
-     - running when this was written
+     - 1 h 55 min, no marker and no antenna violation left
 
-Not run on top-40 yet: the end of its route stage, its ECO stage, finish, sign-off, the own
-clock report and checks, the scan shift simulation and the hand-off views.
+The route stage ended with::
+
+    [INFO FLW-0992] No routing marker left.
+
+Not run on top-40 yet: its ECO stage (started when this was written), finish, sign-off, the
+own clock report and checks, the scan shift simulation and the hand-off views.
