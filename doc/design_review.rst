@@ -370,7 +370,7 @@ Top-36e's sign-off misses were traced to the causes below, from its netlist, its
    * - CR-36
      - The ECO stage's routing session of top-37 began with 195,168 violations in its first pass, against 33,507 in the route stage, and had not finished after three passes. The session routed only the changed nets globally, incrementally, and laid the slow session's slew buffer nets, up to about 70 um long, on M2 to M4 along the middle of the spine, with 130 to 170 markers on each. Keeping the untouched nets' wires gave the same first pass on top-37 and stopped top-38's ECO on DRT-1231 at an untouched scan flop. The session that then cleared every signal wire and the clock nets' too routed with no violation after 8 passes, but its new clock routes made a late-leaf branch 275.9 ps long at FF, and hold fell from -104.6 to -220.0 ps at FF.
      - major
-     - The session clears every signal wire and routes the signal nets again globally and in detail with the route stage's settings (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968). The clock wires on which the repairs were timed reach the routed layout unchanged. The repair sessions detach the clock wires while the resizer works, because it destroys the wires of every net of a cell that it resizes, and give each resized cell on a clock net its master back (``flow/eco_repair.tcl``, FLW-0921). The routing session runs the router's pin access, then holds every clock wire as fixed shapes of its net, which the router keeps clear of and does not route, and attaches the same wires again afterwards (``flow/clock_wires.tcl``). A clock net without wires after the repairs (FLW-0929) or with changed wires after the routing (FLW-0908), and a changed cell on a clock net (FLW-0926), stop the stage. When the router stops on a pin without access point (DRT-1231), only that signal net loses its wires and the router runs again.
+     - The session clears every signal wire and routes the signal nets again globally and in detail with the route stage's settings (``flow/eco_route.tcl``). Overflow left by the global router is reported (FLW-0968). The clock wires on which the repairs were timed reach the routed layout unchanged. The repair sessions detach the clock wires while the resizer works, because it destroys the wires of every net of a cell that it resizes. The cells on clock nets are dont-touch for the slew, load and setup repairs, and any cell on a clock net that is still resized gets its master back (``flow/eco_repair.tcl``, FLW-0921). The routing session runs the router's pin access, then holds every clock wire as fixed shapes of its net, which the router keeps clear of and does not route, and attaches the same wires again afterwards (``flow/clock_wires.tcl``). A clock net without wires after the repairs (FLW-0929) or with changed wires after the routing (FLW-0908), and a changed cell on a clock net (FLW-0926), stop the stage. When the router stops on a pin without access point (DRT-1231), only that signal net loses its wires and the router runs again.
      - ``route_markers_fault`` in the landing checks (held wires come back unchanged, a changed wire is reported); probes on the routed tile (``runs/top_supply_pads.rst``); ECO stage of top-40, not yet run
    * - CR-37
      - At ``f23c1ba`` the top's route stage at 12 threads left two M3 markers after its last pass, and the marker check stopped ``make signoff`` with FLW-0991. Both lie at the M3 pads of the supply stacks from the M2 rails to the spine's M5 straps: net ``_10454_`` against the VSS pad at x = 84.561 to 84.759 um, y = 108.523 to 108.557 um, and VSS against a clock leaf of the kernel loader. Top-39 (``88af8ff``) repeated both. The one marker of top-36e's ECO routing was of the same kind, against a VDD pad. Each stack has two M3 enclosures across M3's direction, 0.198 and 0.184 um long, at every crossing of a strap and a rail, and at the strap offset of 1.5 um the west edge of every 0.198 um enclosure stood 15 nm from the wire of the M3 track beside it, against 18 nm of spacing.

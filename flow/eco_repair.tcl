@@ -76,10 +76,32 @@ foreach inst [$block getInsts] {
 # Slew and load take the flow's margins, as in the earlier stages. Without them the session
 # repaired 173 slew misses on routed top-36 and sign-off still found 134 on top-36e, where the
 # new and rerouted wires came out above this session's figures.
+# The cells on clock nets are marked dont-touch for the slew, load and setup repairs, which
+# would otherwise size registers and gates on the clock wires (42 registers on top-40's slow
+# session, all given back their masters afterwards). The mark is taken off again for the hold
+# repair, which inserts no hold buffer at a dont-touch cell's input (RSZ-3009 on the tile's
+# placed registers).
+set clock_cells {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] == "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $before [[$iterm getInst] getName]]} {
+        lappend clock_cells [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
 if {![env_var_equals PSF_ECO_SETUP 0]} {
+  foreach name $clock_cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
   repair_design_helper
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 0 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  foreach name $clock_cells {
+    [$block findInst $name] setDoNotTouch 0
+  }
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10 -verbose
 
@@ -130,22 +152,9 @@ report_tns -max
 report_tns -min
 
 # CLOCK CELLS
-# A cell on a clock net that the repairs resized gets its master back, so that the clock wires
-# that these repairs are timed on reach the routed layout unchanged (flow/clock_wires.tcl).
-# Its data pins keep the buffers that the repairs put on them. A cell marked dont-touch would
-# have kept its master, but the resizer then inserts no hold buffer at its inputs (RSZ-3009 on
-# the tile's placed registers).
-set clock_cells {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] == "CLOCK"} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $before [[$iterm getInst] getName]]} {
-        lappend clock_cells [[$iterm getInst] getName]
-      }
-    }
-  }
-}
-set clock_cells [lsort -unique $clock_cells]
+# A cell on a clock net that the repairs resized still gets its master back here, so that the
+# clock wires that these repairs are timed on reach the routed layout unchanged
+# (flow/clock_wires.tcl). Its data pins keep the buffers that the repairs put on them.
 set reverted 0
 foreach name $clock_cells {
   set inst [$block findInst $name]

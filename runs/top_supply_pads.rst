@@ -81,6 +81,9 @@ one more path and tried the mend:
        masters back
      - 32 clock cells reverted, all 359 clock nets with their wires; with the revert left out
        the session stopped on FLW-0926 at ``s1_column[0]``
+   * - the same, clock cells marked dont-touch for the slew, load and setup repairs only
+     - setup estimate +155.2 ps (+153.7 ps before), no clock cell resized, all 359 clock nets
+       with their wires
    * - ECO routing (every signal net cleared) with the clock wires held as fixed shapes, 3
        threads
      - no violation after 32 min; then signal 11 in ``dbITerm::setAccessPoint`` as the router
@@ -133,5 +136,28 @@ The route stage ended with::
 
     [INFO FLW-0992] No routing marker left.
 
-Not run on top-40 yet: its ECO stage (started when this was written), finish, sign-off, the
-own clock report and checks, the scan shift simulation and the hand-off views.
+The ECO stage was started on the routed top-40 with the scripts of ``d6e3410``. Its first
+sessions gave (``5_4_eco_*.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO session
+     - figures
+   * - extraction of the routed top
+     - setup -119.3 ps at SS (TNS -1,229 ps), hold +9.0 ps at SS
+   * - slow repair
+     - 603 buffers in 716 nets, 80 cells resized, 5 hold buffers; setup +6.5 ps and hold +13.7 ps
+       at SS estimated before 42 resized registers on clock nets got their masters back, which
+       leaves the setup estimate after the repair unknown; 1,599 clock nets with their wires
+   * - extraction after the slow repair, fast corner
+     - hold -38.1 ps at FF (TNS -648 ps)
+   * - fast repair
+     - 823 hold buffers (FLW-0972; the resizer's own line reads 12, the count of its last
+       round); hold +10.0 ps at FF estimated; no clock cell resized
+
+The 42 registers that the slow repair had sized on their clock nets are why the repair sessions
+now mark the cells on clock nets dont-touch for the slew, load and setup repairs (after
+``d6e3410``), which the tile probe above passed. Not run on top-40 yet: the rest of its ECO
+stage, finish, sign-off, the own clock report and checks, the scan shift simulation and the
+hand-off views.
