@@ -92,8 +92,10 @@ one more path and tried the mend:
      - 92, 91, 91, 3, 3, 0 violations, 26 min; the same crash
    * - pin access run before the wires are held, routing with ``-no_pin_access``, on the
        repaired tile with one new buffer, 3 threads
-     - 6,040; 940; 723; 372 violations after the first four passes, at about 25 min a pass with
-       the top's route beside it; still running when this was written
+     - 6,040; 940; 723; 372; 360; 344; 344 violations after the first seven passes, at about
+       25 min a pass with the top's route beside it, where the same routing with pin access in
+       the router reached 0 after its sixth; still running when this was written, so neither
+       its convergence nor the absence of the crash is shown
 
 Run top-40
 ----------
@@ -160,4 +162,5 @@ The 42 registers that the slow repair had sized on their clock nets are why the 
 now mark the cells on clock nets dont-touch for the slew, load and setup repairs (after
 ``d6e3410``), which the tile probe above passed. Not run on top-40 yet: the rest of its ECO
 stage, finish, sign-off, the own clock report and checks, the scan shift simulation and the
-hand-off views.
+hand-off views. Its routing session, with the scripts of ``d6e3410``, cleared 35,112 signal
+nets, held 1,599 clock nets and left 12 global routing overflows for the detailed router.
